@@ -504,12 +504,22 @@ module pcf_compactor
     end
   end
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  record_held_until_taken: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  record_held_until_taken: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     record_valid && !record_ready |=> record_valid && $stable(record_data) && $stable(record_keep)
                                       && $stable(record_dest) && $stable(record_last));
 
-  entry_has_length: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  entry_has_length: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     entry_valid |-> entry_length != '0);
 
 endmodule

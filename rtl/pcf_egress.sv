@@ -81,8 +81,18 @@ module pcf_egress (
 
   assign egress_busy = m_axis_tvalid | spare_valid;
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  beat_held_until_moved: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  beat_held_until_moved: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tkeep)
                                         && $stable(m_axis_tdest) && $stable(m_axis_tlast));
 

@@ -284,21 +284,31 @@ module pcf_ingress
   // window waits
   assign front_busy = packet_admitted | (start_pending & !recovering) | !windows_empty;
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // flow control
   ring_not_full: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     ring_write_valid |-> ring_count < 10'(RING_BEATS)
   );
 
   meta_not_full: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     meta_open_valid |-> meta_count < 8'(META_ENTRIES)
   );
 
   // at most one packet start in any two consecutive cycles, checked a cycle
   // after the port, where every accepted beat is seen
   start_spacing: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     start_pending |=> !start_pending
   );
 

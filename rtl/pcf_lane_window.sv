@@ -83,14 +83,24 @@ module pcf_lane_window
     end
   end
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the window bus writes each shadow half once between swaps and never straddles a swap
   shadow_half_written_once : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     write && !swap |-> !written[half]
   );
 
   window_whole_at_swap : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     swap |-> written[0] == written[1]
   );
 

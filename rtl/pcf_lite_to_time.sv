@@ -144,25 +144,43 @@ module pcf_lite_to_time (
   assign set_load = load & held_set;
   assign load_value = held;
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit lite_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_lite) begin
+    if (rst_lite_n === 1'b0) begin
+      lite_reset_seen <= 1'b1;
+    end
+  end
+
+  bit time_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_time) begin
+    if (rst_time_n === 1'b0) begin
+      time_reset_seen <= 1'b1;
+    end
+  end
+
   // one write at a time, and its value holds until it is answered
   single_request: assert property (
-    @(posedge clk_lite) disable iff (rst_lite_n !== 1'b1)
+    @(posedge clk_lite) disable iff (!lite_reset_seen || rst_lite_n !== 1'b1)
     (pending | sent) |-> !(time_write_inc | time_write_set)
   );
 
   held_stable: assert property (
-    @(posedge clk_lite) disable iff (rst_lite_n !== 1'b1)
+    @(posedge clk_lite) disable iff (!lite_reset_seen || rst_lite_n !== 1'b1)
     sent |-> $stable(held) && $stable(held_set)
   );
 
   single_answer: assert property (
-    @(posedge clk_lite) disable iff (rst_lite_n !== 1'b1)
+    @(posedge clk_lite) disable iff (!lite_reset_seen || rst_lite_n !== 1'b1)
     !(time_write_done & time_write_error)
   );
 
   // the time domain loads only a value held since its request left
   load_stable: assert property (
-    @(posedge clk_time) disable iff (rst_time_n !== 1'b1)
+    @(posedge clk_time) disable iff (!time_reset_seen || rst_time_n !== 1'b1)
     load |-> $stable(held) && $stable(held_set)
   );
 

@@ -218,20 +218,30 @@ module pcf_meta_queue
     end
   endfunction
 
-  queue_not_overflowed: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_not_overflowed: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     9'(meta_count) + 9'(meta_open_valid) <= 9'(META_ENTRIES) + 9'(entry_take));
 
-  queue_not_underflowed: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  queue_not_underflowed: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     entry_take |-> entry_valid && (meta_count != 8'd0));
 
-  bank_not_overwritten: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  bank_not_overwritten: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     entry_write |-> distance(write_pointer, read_pointer) < META_ENTRIES);
 
   // a verdict must find a closed entry that has none yet
-  verdict_has_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  verdict_has_entry: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     verdict_valid |-> verdict_pointer != (entry_write ? advance(write_pointer) : write_pointer));
 
-  read_select_at_pointer: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  read_select_at_pointer: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     read_select == META_ENTRIES'(1) << read_pointer[INDEX_BITS-1:0]);
 
 endmodule

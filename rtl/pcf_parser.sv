@@ -150,15 +150,25 @@ module pcf_parser (
   assign tail_entry = engine_done[0] ? engine_entry[0] : engine_entry[1];
   assign tail_data = engine_done[0] ? engine_data[0] : engine_data[1];
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // beat 3 of the next packet is written only after an engine's last read
   tail_bytes_held: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     (header_write && (header_slot == 2'd3)) |->
       !(g_engine[0].u_engine.stage inside {2'd1, 2'd2}) && !(g_engine[1].u_engine.stage inside {2'd1, 2'd2})
   );
 
   one_engine_done: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     !(engine_done[0] & engine_done[1])
   );
 

@@ -160,13 +160,23 @@ module pcf_parser_engine (
   assign done_entry = entry;
   assign done_data = {transport_found ? read_data : 64'd0, final_protocol, final_flags};
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   start_when_free: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     start |-> (stage == 2'd0) || (stage == 2'd3)
   );
 
   read_in_range: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     (stage != 2'd0) && (ipv4 || ipv6) |-> position >= 6'd8
   );
 

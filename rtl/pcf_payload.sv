@@ -403,25 +403,35 @@ module pcf_payload
   assign release_pointer = write_pointer - ring_count[8:0] + release_applied[8:0];
   assign written_count = ring_count - release_applied - 10'(even_pending) - 10'(odd_pending);
 
-  ring_not_overfilled: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ring_not_overfilled: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     11'(ring_count) + 11'(ring_write_valid) <= 11'(RING_BEATS) + 11'(release_applied));
 
-  ring_not_overreleased: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  ring_not_overreleased: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     release_applied <= ring_count);
 
-  stage_not_overwritten: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  stage_not_overwritten: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     !((even_load && even_pending && phase_read) || (odd_load && odd_pending && phase_read)));
 
-  read_of_written_beat: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  read_of_written_beat: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     take_head |-> 10'(9'(head_address - release_pointer)) < written_count);
 
-  read_of_written_next_beat: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  read_of_written_next_beat: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     take_next |-> 10'(9'(next_address - release_pointer)) < written_count);
 
-  beat_taken_when_valid: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  beat_taken_when_valid: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     beat_take |-> beat_valid);
 
-  job_within_packet: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  job_within_packet: assert property (@(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     job_valid |-> (job_stored_beats != 9'd0) && (job_read_beats <= job_stored_beats));
 
 endmodule

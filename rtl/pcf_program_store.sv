@@ -90,11 +90,21 @@ module pcf_program_store
     end
   end
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // host accesses and pass fetches share the single port
-  host_access_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(host_access && fetch_enable))
+  host_access_alone: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(host_access && fetch_enable))
     else $error("program store host access coincides with a sequencer read");
 
-  host_access_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) host_access |-> !capture_enable)
+  host_access_stopped: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) host_access |-> !capture_enable)
     else $error("program store host access while capture is enabled");
 
 endmodule

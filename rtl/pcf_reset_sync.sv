@@ -29,11 +29,30 @@ module pcf_reset_sync (
     settled_n <= delay_n;
   end
 
-  assign rst_n = test_mode ? rst_async_n : settled_n;
+  // The test bypass is built from kit gates. Synthesis otherwise folds the
+  // select into a consensus form, in which rst_async_n still reaches the
+  // domain with test_mode low.
+  logic func_mode;
+
+  assign func_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_reset_select (
+    .A1(test_mode),
+    .A2(rst_async_n),
+    .B1(func_mode),
+    .B2(settled_n),
+    .Y (rst_n)
+  );
 
   // reset status for other domains, which take it through synchronizers of
   // their own; it leads rst_n by two cycles so that a receiver blocks its
   // loads before the sender's toggle clears
-  assign status_n = test_mode ? rst_async_n : sync_n;
+  AO22x1_ASAP7_75t_L u_status_select (
+    .A1(test_mode),
+    .A2(rst_async_n),
+    .B1(func_mode),
+    .B2(sync_n),
+    .Y (status_n)
+  );
 
 endmodule

@@ -196,22 +196,32 @@ module pcf_sequencer
     end
   end
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A window at the queue head is sent in the next even pass cycle, within
   // two cycles unless a host access holds the pass back, so it is written
   // well before the end of the next pass.
-  window_sent_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_sent_in_time: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $past(window_valid && !send_second && !send_first && !host_access) |-> send_first)
     else $error("waiting window not sent in the next even pass cycle");
 
-  second_half_of_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  second_half_of_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     send_second |-> window_valid)
     else $error("second window half sent without a window at the queue head");
 
-  half_zero_even: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  half_zero_even: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     send_first |-> in_pass && !insn_index[0] && !insn_last)
     else $error("window half 0 outside an even pass cycle");
 
-  length_copy_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  length_copy_steady: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     running || in_pass |-> !$changed(length_copy))
     else $error("program length copy changed during a pass");
 

@@ -366,26 +366,36 @@ module pcf_spine
   assign chain_valid = link_valid[0];
   assign chain_value = link_value[0];
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every tile port sees the instruction of a pass cycle in the same cycle,
   // two cycles after it leaves the sequencer
   for (genvar t = 0; t < TILES; t++) begin : g_check
-    insn_same_at_tiles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    insn_same_at_tiles: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       tile_insn_valid[t] == tile_insn_valid[0] && tile_insn_first[t] == tile_insn_first[0] &&
       tile_insn_last[t] == tile_insn_last[0] && tile_insn_index[t] == tile_insn_index[0] &&
       tile_insn_word[t] === tile_insn_word[0])
       else $error("instruction differs between tile ports");
 
-    insn_two_stages: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    insn_two_stages: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       $past(rst_n, 1) && $past(rst_n, 2) |->
         tile_insn_valid[t] == $past(insn_valid, 2) && tile_insn_first[t] == $past(insn_first, 2) &&
         tile_insn_last[t] == $past(insn_last, 2) && tile_insn_index[t] == $past(insn_index, 2))
       else $error("instruction stage count differs at a tile port");
 
-    window_half_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    window_half_aligned: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       tile_win_valid[t] |-> tile_win_half[t] == tile_insn_index[t][0])
       else $error("window half not aligned with the pass cycle at a tile port");
 
-    verdict_three_after_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    verdict_three_after_last: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       tile_vrd_valid[t] != '0 |-> $past(tile_insn_last[t], 3))
       else $error("tile verdicts not 3 cycles after the last instruction at its port");
   end

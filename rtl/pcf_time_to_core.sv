@@ -108,20 +108,38 @@ module pcf_time_to_core (
     end
   end
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  bit time_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_time) begin
+    if (rst_time_n === 1'b0) begin
+      time_reset_seen <= 1'b1;
+    end
+  end
+
   // held value changes only with the toggle, and toggles are two cycles apart
   held_with_toggle: assert property (
-    @(posedge clk_time) disable iff (rst_time_n !== 1'b1)
+    @(posedge clk_time) disable iff (!time_reset_seen || rst_time_n !== 1'b1)
     $changed(held) |-> $changed(send_toggle)
   );
 
   toggle_spacing: assert property (
-    @(posedge clk_time) disable iff (rst_time_n !== 1'b1)
+    @(posedge clk_time) disable iff (!time_reset_seen || rst_time_n !== 1'b1)
     $changed(send_toggle) |=> $stable(send_toggle)
   );
 
   // the core loads only a held value that has been stable for two core cycles
   load_stable: assert property (
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    @(posedge clk_core) disable iff (!core_reset_seen || rst_core_n !== 1'b1)
     load |-> $stable(held) && $past($stable(held))
   );
 

@@ -64,9 +64,19 @@ module pcf_verdict_chain
   assign shift_out_valid = hold_valid[0];
   assign shift_out_value = hold_value[0];
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A pass of P cycles has at most P / 2 verdicts, which leave the chain in
   // as many cycles, so the chain is empty when the next pass's verdicts load.
-  drained_before_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  drained_before_load: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     load |-> hold_valid == '0 && !shift_in_valid)
     else $error("verdict chain not drained before the next pass's verdicts load");
 

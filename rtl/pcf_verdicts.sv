@@ -49,10 +49,20 @@ module pcf_verdicts
 
   assign verdict_busy = due != 6'd0 || verdict_valid;
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // When lane 0 of a pass is due at the head, it is there if the pass had
   // any lanes, and only the verdicts of this pass and of those that ended
   // since are still due, so every earlier pass delivered exactly its lanes.
-  first_verdict_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  first_verdict_on_time: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $past(pass_end, HEAD_DELAY) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) &&
       $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, HEAD_DELAY) |->
       chain_valid == ($past(pass_lanes, HEAD_DELAY) != 6'd0) &&
@@ -60,11 +70,11 @@ module pcf_verdicts
         $past(ended_lanes, 3) + $past(ended_lanes, 2) + $past(ended_lanes, 1))
     else $error("verdicts of a pass not at the chain's head in their cycles");
 
-  verdict_due: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  verdict_due: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     chain_valid && $past(rst_n, 1) && $past(rst_n, 2) |-> due != 6'd0)
     else $error("verdict at the chain's head with none due");
 
-  due_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  due_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     7'(due) + 7'(ended_lanes) < 7'd64);
 
 endmodule

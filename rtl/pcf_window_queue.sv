@@ -149,13 +149,23 @@ module pcf_window_queue
 
   assign window_valid = |(read_select & complete & closed);
 
+  // checks start once a reset has acted, because a random start state can
+  // read as released before the reset has reached every register
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   allocate_with_room: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     allocate |-> count < 3'(ENTRIES)
   );
 
   take_allocated: assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || rst_n !== 1'b1)
     take |-> count != 3'd0
   );
 

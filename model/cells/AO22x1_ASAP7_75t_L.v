@@ -1,0 +1,13 @@
+// Behavioural model of the kit's two-by-two AND-OR gate, for simulators that
+// do not take the kit's cell library.
+module AO22x1_ASAP7_75t_L (
+  output Y,
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
