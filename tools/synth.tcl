@@ -42,10 +42,11 @@ foreach module $blackboxes {
 read_rtl -top $top {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
-# instantiated clock gates stay, also those whose enable is held
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# instantiated kit cells stay: clock gates, also those whose enable is held, and the
+# reset synchronizers' test bypass, which the SDC's case analysis would fold away
+set kit_cells [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
+if {[llength $kit_cells]} {
+  set_dont_touch $kit_cells
 }
 
 synthesize -effort high -stages $out_dir/stages
