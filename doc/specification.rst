@@ -46,7 +46,7 @@ Units
    * - Metadata queue
      - top
      - core
-     - stamp, length, port, flags and verdict of each packet in flight, 96 entries
+     - stamp, length, port, flags and verdict of each packet in flight, 76 entries
    * - Compactor
      - top
      - core
@@ -395,7 +395,8 @@ The program store's two SRAMs sit at the spine's root and face each other
 across it. The parser and ingress lie in the west of the hub near the ingress
 pins, and the register file and time unit by the west edge. The top's own
 cells cover about 15,200 um2 after routing, 35% of the core that the tiles
-and SRAMs leave free (the hub, the spine and the margins). Signals use M1 to
+and SRAMs leave free (the hub, the spine and the margins), and about 28% at
+placement. The floorplan check holds the placed top to 25 to 40%. Signals use M1 to
 M7, and M7 also runs over the tiles.
 
 Power
@@ -550,10 +551,12 @@ aligning packets to rows. Even beats go to the SRAM pair 0 and 1, odd beats to
 and reads take odd cycles.
 
 The metadata of each admitted packet (stamp, stored length, port, cut flag,
-sequence number and, once known, its verdict) waits in a 96-entry queue. At
-line rate with egress keeping up, the packets in flight are about two batches
-of 32 and those being parsed, at most 71 in the workload and program length
-runs, so 96 entries leave a margin of 25. The compactor takes packets in
+sequence number and, once known, its verdict) waits in a 76-entry queue. At
+line rate with egress keeping up, the packets in flight are two batches of 32
+and those being parsed, 71 in the workload and program length runs, so 76
+entries leave a margin of 5. A fuller queue only holds ingress, as when egress
+stalls, and loses no packet. Each entry costs about 150 cells, and the top's
+planned size keeps the depth near that bound. The compactor takes packets in
 arrival order. It skips a dropped packet without
 reading its beats. For a captured packet it reads the first
 ``ceil(min(capture length, stored length) / 32)`` beats, prepends the record

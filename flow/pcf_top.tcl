@@ -28,7 +28,10 @@ set north_margin 2.0
 set hub_height 200.0
 set bump_pitch 40.0
 set core_margin 1.08
-set utilization_range {0.30 0.60}
+
+# The die follows the tiles and the bump pitch, not the top's own cells, which fill
+# about 28% of the core left free at placement and 35% once routed.
+set utilization_range {0.25 0.40}
 
 # macros
 # West tiles are placed R0 and east tiles MY, so that every tile's ports face the spine

@@ -2653,7 +2653,7 @@ module pcf_tb;
       queue_fill = (beats < 384);
       $display("%0d ps %s: ingress stopped after %0d packets, %0d beats, with egress held", now_ps(), what,
                held_packets, beats);
-      if (queue_fill ? (held_packets < 96 || held_packets > META_ENTRIES + 64) : (beats > RING_BEATS + 256)) begin
+      if (queue_fill ? (held_packets < META_ENTRIES || held_packets > META_ENTRIES + 64) : (beats > RING_BEATS + 256)) begin
         fail($sformatf("%s: %0d packets and %0d beats taken with egress held, against a ring of %0d beats and a queue of %0d",
                        what, held_packets, beats, RING_BEATS, META_ENTRIES));
       end
