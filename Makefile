@@ -191,9 +191,9 @@ top-check: $(BUILD)/pcf_top/reports/place_summary.txt
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 4
 CI_STEPS := model top-function tile-function tile-flow tile-equivalence tile-early tile-check \
-  tile-views top-synthesis top-early
+  tile-views top-synthesis top-flow top-early top-check
 CI_NEEDS := tile-equivalence:tile-flow tile-early:tile-flow tile-check:tile-flow tile-views:tile-flow \
-  top-synthesis:tile-views top-early:top-synthesis
+  top-synthesis:tile-views top-flow:top-synthesis top-early:top-flow top-check:top-flow
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
@@ -251,8 +251,13 @@ ci-tile-views: tile-views
 
 ci-top-synthesis: top-synth
 
-ci-top-early: $(BUILD)/pcf_top/synth.v
-	signoff run signoff/pcf_top.toml -j $(CI_JOBS) --early $< --out $(CI_DIR)/top-early
+# the top to placement, with the same stops as the tile's
+ci-top-flow: top-place
+
+ci-top-early: top-place
+	signoff run signoff/pcf_top.toml -j $(CI_JOBS) --early $(BUILD)/pcf_top/detail_place.def --out $(CI_DIR)/top-early
+
+ci-top-check: top-check
 
 versions:
 	@$(TOOL_VERSIONS)
