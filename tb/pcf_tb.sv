@@ -3125,7 +3125,9 @@ module pcf_tb;
       end
 
       // not idle with capture disabled: egress held keeps the pipeline busy
+      // the counting traffic drains first, so that the held packets fit the metadata queue
       wait_sent();
+      wait_idle("counting traffic drained");
       dma_mode = DMA_HOLD;
       queue_packets(segment_first(slot, 0), 24);
       wait_sent();
