@@ -144,20 +144,24 @@ module pcf_lite_to_time (
   assign set_load = load & held_set;
   assign load_value = held;
 
-  // checks start once a reset has acted, because a random start state can
-  // read as released before the reset has reached every register
+  // Checks start once the reset has been low for several cycles in a row,
+  // longer than a random start state can hold its register chain low.
+  int unsigned lite_reset_low_cycles = 0;
   bit lite_reset_seen = 1'b0;
 
   always_ff @(posedge clk_lite) begin
-    if (rst_lite_n === 1'b0) begin
+    lite_reset_low_cycles <= (rst_lite_n === 1'b0) ? lite_reset_low_cycles + 1 : 0;
+    if (lite_reset_low_cycles >= 4) begin
       lite_reset_seen <= 1'b1;
     end
   end
 
+  int unsigned time_reset_low_cycles = 0;
   bit time_reset_seen = 1'b0;
 
   always_ff @(posedge clk_time) begin
-    if (rst_time_n === 1'b0) begin
+    time_reset_low_cycles <= (rst_time_n === 1'b0) ? time_reset_low_cycles + 1 : 0;
+    if (time_reset_low_cycles >= 4) begin
       time_reset_seen <= 1'b1;
     end
   end

@@ -108,20 +108,24 @@ module pcf_time_to_core (
     end
   end
 
-  // checks start once a reset has acted, because a random start state can
-  // read as released before the reset has reached every register
+  // Checks start once the reset has been low for several cycles in a row,
+  // longer than a random start state can hold its register chain low.
+  int unsigned core_reset_low_cycles = 0;
   bit core_reset_seen = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core_n === 1'b0) begin
+    core_reset_low_cycles <= (rst_core_n === 1'b0) ? core_reset_low_cycles + 1 : 0;
+    if (core_reset_low_cycles >= 8) begin
       core_reset_seen <= 1'b1;
     end
   end
 
+  int unsigned time_reset_low_cycles = 0;
   bit time_reset_seen = 1'b0;
 
   always_ff @(posedge clk_time) begin
-    if (rst_time_n === 1'b0) begin
+    time_reset_low_cycles <= (rst_time_n === 1'b0) ? time_reset_low_cycles + 1 : 0;
+    if (time_reset_low_cycles >= 4) begin
       time_reset_seen <= 1'b1;
     end
   end

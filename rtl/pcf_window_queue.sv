@@ -149,12 +149,14 @@ module pcf_window_queue
 
   assign window_valid = |(read_select & complete & closed);
 
-  // checks start once a reset has acted, because a random start state can
-  // read as released before the reset has reached every register
+  // Checks start once the reset has been low for several cycles in a row,
+  // longer than a random start state can hold its register chain low.
+  int unsigned reset_low_cycles = 0;
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (rst_n === 1'b0) begin
+    reset_low_cycles <= (rst_n === 1'b0) ? reset_low_cycles + 1 : 0;
+    if (reset_low_cycles >= 8) begin
       reset_seen <= 1'b1;
     end
   end
