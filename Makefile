@@ -221,9 +221,9 @@ ci:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-# The top's bench, with its mutants, tests the tile where it stands.
+# The top's bench, with its coverage and mutants, tests the tile where it stands.
 ci-top-function:
-	signoff run signoff/pcf_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/top
+	signoff run signoff/pcf_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top
 
 ci-tile-function:
 	signoff run signoff/pcf_tile.toml -j $(CI_JOBS) --only lock,design --out $(CI_DIR)/tile

@@ -394,8 +394,8 @@ hub, near the egress pins, with a shared 16 um channel for their datapath.
 The program store's two SRAMs sit at the spine's root and face each other
 across it. The parser and ingress lie in the west of the hub near the ingress
 pins, and the register file and time unit by the west edge. The top's own
-cells cover about 15,200 um2 after routing, 35% of the core that the tiles
-and SRAMs leave free (the hub, the spine and the margins), and about 28% at
+cells cover about 14,800 um2 after routing, 34% of the core that the tiles
+and SRAMs leave free (the hub, the spine and the margins), and about 26% at
 placement. The floorplan check holds the placed top to 25 to 40%. Signals use M1 to
 M7, and M7 also runs over the tiles.
 
