@@ -108,13 +108,3 @@ set_max_delay $period -ignore_clock_latency -from [get_cells {u_lite_to_time.req
 # the acknowledge toggle has no hold relation to clk_lite
 set_false_path -hold -from [get_cells {u_lite_to_time.request_seen*}] -to [get_clocks clk_lite]
 
-# reset status between domains
-# The synchronized status can still reach the other domains' synchronizers beside the
-# test-mode path, and is bounded to one shift period.
-set_max_delay $period -ignore_clock_latency -from [get_cells {u_time_reset.sync_n*}] -to [get_clocks {clk_core clk_lite}]
-# the time reset status has no hold relation to the core and lite clocks
-set_false_path -hold -from [get_cells {u_time_reset.sync_n*}] -to [get_clocks {clk_core clk_lite}]
-# The lite domain's reset status enters the time side of the time writes within one shift period.
-set_max_delay $period -ignore_clock_latency -from [get_cells {u_lite_reset.sync_n*}] -to [get_clocks clk_time]
-# the lite reset status has no hold relation to clk_time
-set_false_path -hold -from [get_cells {u_lite_reset.sync_n*}] -to [get_clocks clk_time]
