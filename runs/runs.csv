@@ -25,3 +25,5 @@ top-06c-routed,final,0.0,0.0,5.3,0,0,15157
 tile-05-signoff-bench-runs,signoff,0.0,0.0,5.1,0,0,4561.9
 top-07a-first-signoff,signoff,0.0,0.0,4.7,0,,15157
 top-07b-program-store-grid,final,0.0,0.0,3.7,0,0,
+tile-06c-assertions-after-reset,signoff,0.0,0.0,5.1,0,0,4561.9
+top-08-rtl-fixes-and-signoff,signoff,0.0,0.0,1.8,1,0,14750
