@@ -12,22 +12,40 @@ all six SRAMs.
 
 <img src="runs/pcf_top.png" alt="routed pcf_top: eight tiles either side of the spine over the hub" height="420">
 
-The design is **not signed off**. The table gives each target against the
-latest measured figure and the run that gave it. Runs are recorded in `runs/`
-and `runs/runs.csv`.
+Both levels are signed off. `pcf_tile` and `pcf_top` each passed a whole run of
+the sign-off command (SIGNOFF PASS), the top's with every check including drc
+and the tile's own run (levels). Excerpts of both runs are in
+`runs/pcf_tile-signoff.txt` and `runs/pcf_top-signoff.txt`.
+
+The table gives each target against the latest measured figure and the run
+that gave it. Runs are recorded in `runs/` and `runs/runs.csv`, and the sign-off
+command's main figures in `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 0.5 packet a cycle (500 per 1,000 cycles) at line rate, against 297.6 Mpps needed | 500 packets per 1,000 cycles in the workload run; every program length of 1, 2, 3, 63 and 64 at 500 | tile-05 sign-off bench, 3a8e324 |
-| Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +86 ps (SS), hold +5.1 ps (FF), func and shift, extracted | tile-05, 3a8e324 |
-| Timing, `pcf_top` | the same | setup +110 ps (SS), hold +4.7 ps (FF), shift hold +18.9 ps, extracted; flat across both levels: setup +86 ps, hold +4.7 ps | top-07 sign-off, layout of ccf7ea6; `make check-flat-timing` |
-| SLVT share | at most 35% of instances at each level | 1.0% tile, 1.9% top (final layouts) | `make check-slvt` on tile-05 and top-06, 3a8e324 |
-| Tile starting utilization | 52% | 54.3% at placement with taps; 60.8% after clock tree and hold repair | `make check-utilization`, tile-02 and tile-05 |
-| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.51% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt), a290453 |
-| Static IR drop, top | the specification's share is 1.8% at workload power | 1.06% VDD, 1.41% VSS, worst at the program store's SRAMs after their own mesh (1.90% and 2.13% before it) | top-07b partial sign-off (grid, routing, power, ir, slack, electrical), a290453 |
-| Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.17% VDD, 0.15% VSS | tile-05, 3a8e324 |
-| Size | about 224,000 placed instances | 211,908 at detailed placement (8 x 19,345 + 57,148); 294,853 after the clock trees and hold repair (8 x 24,893 + 95,709) | tile-02, top-04, tile-05, top-06 |
+| Throughput | 0.5 packet a cycle (500 per 1,000 cycles) at line rate, against 297.6 Mpps needed | 500 packets per 1,000 cycles in the workload run; every program length of 1, 2, 3, 63 and 64 at 500 | tile-06c and top-08 sign-off bench, 1825dd8 |
+| Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +86 ps (SS), hold +5.1 ps (FF), func and shift, extracted | tile-06c, 1825dd8 |
+| Timing, `pcf_top` | the same | setup +119 ps (SS), hold +1.8 ps (FF), shift hold +14.7 ps (SS), extracted | top-08, 33ed04c |
+| Timing across both levels | the same | setup +86.0 ps (SS), hold +1.8 ps (FF); shift hold +7.1 ps (FF) | `make check-flat-timing` on tile-06c and top-08 |
+| SLVT share | at most 35% of instances at each level | 1.0% tile, 2.0% top (final layouts) | `make check-slvt`, 33ed04c |
+| Tile starting utilization | 52% | 54.3% at placement with taps; 60.8% after clock tree and hold repair | `make check-utilization`, tile-02 and tile-06c |
+| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.51% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.18% and SRAMs 1.48% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt), 33ed04c |
+| Static IR drop, top | the specification's share is 1.8% at workload power | 1.07% VDD, 1.42% VSS, worst at the program store's SRAMs | top-08, 33ed04c |
+| Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.17% VDD, 0.15% VSS | tile-06c, 1825dd8 |
+| Size | about 224,000 placed instances | 8 x 19,345 + 55,055 = 209,815 at detailed placement; 8 x 24,893 + 97,878 = 297,022 after the clock trees and hold repair | tile-02, top-08 |
+| Top's own logic | at most 1.5 times the planned 32,000 cells | 47,862 synthesized cells, 47,749 without buffers and ties, as the check counts them | top-08, 33ed04c |
 | SRAM power for IR | 8 mW per 256x128, 1.5 mW per 64x28 | given to the power analysis by the locked limits | |
+
+## RTL freeze
+
+The RTL is frozen at commit 5251351, its last change, on which both levels
+were signed off. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
+
+| Level | Die outline | Die area | Core | Utilization |
+|---|---|---|---|---|
+| `pcf_tile` | 63.612 x 125.280 um | 7,969 um2 | 61.452 x 123.120 um inside a 1.08 um margin | sized for the specification's 52%; 54.3% at placement with taps, 60.8% after the clock tree and hold repair |
+| `pcf_top` | 160 x 720 um, 4 x 18 bump pitches of 40 um | 115,200 um2 | 157.788 x 717.660 um | set by the tiles and the bumps; the top's own cells fill 26% of the free core at placement and 34% routed |
 
 ## Documents
 
@@ -53,7 +71,7 @@ every result and may be a link to a folder elsewhere.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, testbench and mutants, the tile's flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | the test command: model tests, testbench with coverage and mutants, the tile's flow through placement with its checks and equivalence, the tile's views, the top's synthesis and placement with its checks, early sign-off of both placed levels |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
 | `make tile-gds`, `make top-gds`, `make tile-views` | the GDS of each level, the tile's LEF, Liberty, netlist and SPEF |
@@ -62,34 +80,28 @@ every result and may be a link to a folder elsewhere.
 
 ## Open items
 
-The RTL is not frozen yet: freezing waits for a whole sign-off of both
-levels. What is open, with its figure:
+Nothing is on the pending list. What is still open or thin, with its figure:
 
-- `pcf_top`'s whole sign-off run (top-07, all checks but drc) passed 23
-  checks and failed gatesim, size, crossings, ir and levels. The ir miss, at
-  the program store's SRAMs, was mended by their own mesh (top-07b); the
-  others are listed in `signoff/pending` with their figures and causes. Its drc was not run: the top's
-  sampled windows take several hours on this machine.
-- `pcf_tile` fails only gatesim (listed in `signoff/pending`): an RTL
-  assertion of the metadata queue, which the tile's bench simulates as RTL,
-  fires in the two cycles before the settled core reset acts from a random
-  start. The netlists themselves pass.
-- The top's own logic synthesizes to 50,548 cells against a planned 32,000,
-  mostly the metadata queue (14,658 cells for 96 entries of about 98 bits)
-  and the parser with its window queue (12,516). Both are sized by the rate,
-  not padded.
-- Hold repair added about 4,600 buffers to each tile, mostly on scan paths
-  between neighbouring flip-flops, and the top's repair a similar share, so
-  the final layouts hold 294,853 instances against about 224,000 as placed.
-- The top's figures in the table come from two runs: top-07 on the layout of
-  ccf7ea6 (every check but drc) and top-07b, a partial run on the layout
-  rebuilt with the program store's own mesh (a290453), which passed every
-  check it ran. No whole run has judged the rebuilt top yet.
-- The reset synchronizer's test bypass is synthesized in a consensus form that
-  leaves `rst_core_n` structurally live into 983 registers in func mode, which
-  the crossings check fails.
-- The floorplan check fails on the top's utilization of 0.284 against the
-  flow's own range of 0.30 to 0.60, since the metadata queue shrank; the hub
-  can come down one bump pitch.
-- CI passed whole in a clean clone of commit ccf7ea6 with an empty HOME, in
-  28 minutes against its 20-minute aim; the mutants take 14 of them.
+- One mutant survives in each level's run. At the top, `u_time_to_core.toggle_seen`
+  inverted makes the core load the held time a cycle or two before the toggle
+  announces it, which the bench's stamp windows allow; a test that pins the
+  load to the toggle is not written. In the tile, `u_decode.store_a` stuck at 1
+  only opens the scratch word select when no instruction uses it, which by
+  reading changes no output; the command's proof did not settle it.
+- The top's hold slack at FF is +1.8 ps, at sign-off and in flat timing, the
+  thinnest margin of the design.
+- The metadata queue has 76 entries against 71 packets in flight at line rate
+  (a margin of 5), set by the top's planned size. A fuller queue holds ingress
+  and loses nothing.
+- Hold repair added 4,589 buffers to each tile and 21,250 to the top (tree
+  stage and ECO), mostly on scan paths between neighbouring flip-flops, so the
+  final layouts hold 297,022 instances against about 224,000 as placed.
+- The top's global route ended with one track of overflow on one edge; the
+  detailed router closed it with no violation.
+- Figures on paths and power of the SRAMs are estimates: their timing views
+  are typical only, and their power is the stated 8 and 1.5 mW.
+- The rtl check proves all but 10 of the top's 64,869 compare points; those
+  (`u_ingress.meta_length`) rest on 20,000 random cycles.
+- CI passed whole in a clean clone of commit 33ed04c with an empty HOME, 12
+  steps in 33 minutes, against its 20-minute aim; the top's bench, coverage
+  and mutants take 17 of them.
