@@ -632,7 +632,9 @@ in its domain and then passes two more flip-flops without asynchronous reset.
 Only that last output is used, as the domain's synchronous reset and as the
 reset status that other domains see, because an asynchronous edge into
 ordinary logic would have no setup relation to the clock. With ``test_mode``
-high the reset port drives the domain reset directly. All other registers use
+high the reset port drives the domain reset directly, through an AND-OR kit
+cell (``AO22x1``) that synthesis keeps, so that with ``test_mode`` low the port
+reaches nothing beyond the synchronizer. All other registers use
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
 
 No port accepts a transfer while the logic behind it is in reset.
