@@ -629,9 +629,11 @@ modes. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 Each domain has its own reset, ``rst_core_n``, ``rst_lite_n`` and
 ``rst_time_n``. Each is asserted asynchronously into a two-stage synchronizer
 in its domain and then passes two more flip-flops without asynchronous reset.
-Only that last output is used, as the domain's synchronous reset and as the
-reset status that other domains see, because an asynchronous edge into
-ordinary logic would have no setup relation to the clock. With ``test_mode``
+Only that last output is the domain's synchronous reset, because an
+asynchronous edge into ordinary logic would have no setup relation to the
+clock. The reset status that other domains take through synchronizers of their
+own is the synchronizer's output, two cycles ahead of the domain reset, so that
+a receiver blocks its loads before the sender's toggle clears. With ``test_mode``
 high the reset port drives the domain reset directly, through an AND-OR kit
 cell (``AO22x1``) that synthesis keeps, so that with ``test_mode`` low the port
 reaches nothing beyond the synchronizer. All other registers use
