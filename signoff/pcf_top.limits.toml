@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 100000
 
 [limits]
 ir_drop_pct = 1.8
@@ -85,3 +85,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_packets_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 115250
