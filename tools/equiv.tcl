@@ -9,9 +9,21 @@ file mkdir $work_dir/in
 set work [exec realpath $work_dir]
 set project [pwd]
 
+# macros and hardened blocks are compared at their pins
+set libraries $corner_libs(slow)
+set blackbox_options {}
+if {[info exists ::env(EQUIV_MACRO_LIBS)]} {
+  set libraries [concat $libraries [lmap lib $::env(EQUIV_MACRO_LIBS) { file normalize $lib }]]
+}
+if {[info exists ::env(EQUIV_BLACKBOXES)]} {
+  foreach module $::env(EQUIV_BLACKBOXES) {
+    lappend blackbox_options --blackbox $module
+  }
+}
+
 # reference without the scan outputs, which the RTL ties low
-set lib_options [concat {*}[lmap lib $corner_libs(slow) { list --lib $lib }]]
-exec gatesyn ref --top $top {*}$lib_options -o $work/in/reference.v \
+set lib_options [concat {*}[lmap lib $libraries { list --lib $lib }]]
+exec gatesyn ref --top $top {*}$lib_options {*}$blackbox_options -o $work/in/reference.v \
   --findings $work/in/findings.txt --remove-port scan_out {*}$sources >@ stdout 2>@ stderr
 
 # netlist with the scan outputs made inner wires
@@ -35,8 +47,13 @@ set channel [open $project/tools/equiv.job]
 set job [read $channel]
 close $channel
 set quoted [lmap name $clocks { format '%s' $name }]
-set libraries [lmap lib $corner_libs(slow) { format '%s' $lib }]
-set job [string map [list @TOP@ $top @CLOCKS@ [join $quoted {, }] @LIBERTY@ [join $libraries {, }]] $job]
+set quoted_libraries [lmap lib $libraries { format '%s' $lib }]
+set job [string map [list @TOP@ $top @CLOCKS@ [join $quoted {, }] @LIBERTY@ [join $quoted_libraries {, }]] $job]
+
+# With several clocks the proof leaves glitches on clocks and resets to the crossing checks.
+if {[llength $clocks] > 1} {
+  append job "control_rule: off\n"
+}
 set channel [open $work/job.yaml w]
 puts -nonewline $channel $job
 close $channel
