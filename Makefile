@@ -312,9 +312,9 @@ CHECK_IR_PICTURES ?= runs/ir-
 CHECK_IR_TILE_LAYOUT = $(firstword $(wildcard $(CHECK_TILE_SIGNOFF)/layout/final.def) $(CHECK_TILE_LAYOUT))
 CHECK_IR_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.def) $(CHECK_TOP_LAYOUT))
 
-.PHONY: checks check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization
+.PHONY: checks check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization check-equivalence
 
-checks: check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization
+checks: check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization check-equivalence
 
 # The tile runs alone, then the top with the tile's netlist in each of its eight copies,
 # so that its 32 tile chains are shifted through the tiles.
@@ -347,6 +347,15 @@ check-ir:
 	  --tile-sdc constraints/pcf_tile.func.sdc --supply-liberty $(CHECK_IR_LIBERTY) --scale $(CHECK_IR_SCALE) \
 	  --limit-pct $(CHECK_IR_LIMIT_PCT) --activity $(CHECK_IR_ACTIVITY) --openroad "$(CHECK_OPENROAD)" \
 	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/ir --table $(CHECK_IR_TABLE) --pictures $(CHECK_IR_PICTURES)
+
+# each level's final netlist against the RTL, the top with the tile and the SRAMs
+# compared at their pins
+check-equivalence: $(BUILD)/pcf_tile/final.odb $(BUILD)/pcf_top/final.odb
+	$(PROVE_NETLIST) pcf_tile clk_core $(BUILD)/pcf_tile/final.v $(BUILD)/pcf_tile/stages \
+	  $(CHECK_DIR)/equivalence_tile $(TILE_RTL)
+	EQUIV_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" EQUIV_BLACKBOXES=pcf_tile \
+	  $(PROVE_NETLIST) pcf_top "clk_core clk_lite clk_time" $(BUILD)/pcf_top/final.v $(BUILD)/pcf_top/stages \
+	  $(CHECK_DIR)/equivalence_top $(TOP_RTL)
 
 check-slvt:
 	python3 scripts/check_slvt.py --limit $(CHECK_SLVT_LIMIT) pcf_tile=$(CHECK_TILE_LAYOUT) pcf_top=$(CHECK_TOP_LAYOUT)

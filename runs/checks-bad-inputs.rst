@@ -115,3 +115,18 @@ SLVT share and utilization
   utilization: 67.4% with taps (66.8% without), against the starting target of 52%, +15.4 points
   utilization: allowed 50% to 60%, since the specification states no range
   utilization: FAIL
+
+Equivalence of the final netlists
+---------------------------------
+
+A copy of the top's final netlist (top-08 layout, commit 33ed04c) had one AND2x2
+cell, ``_4049_``, made an OR2x2, and the equivalence script ran on it as
+``make check-equivalence`` runs it on the real netlist::
+
+  EQUIV_MACRO_LIBS="... pcf_tile_slow.lib" EQUIV_BLACKBOXES=pcf_tile \
+    tclsh tools/equiv.tcl pcf_top "clk_core clk_lite clk_time" build/eqbad/final_bad.v ...
+
+  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+  equivalence: build/eqbad/final_bad.v against the RTL of pcf_top ends with exit code 1, no proof
+
+The unchanged netlists of both levels were proved equal in 9.5 minutes.
