@@ -8,6 +8,11 @@ source flow/$level.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+# CI shares the machine between its branches and sets each stage's thread count
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
 set_thread_count $threads
 set open_corners slow
 
