@@ -4,7 +4,11 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 source flow/asap7.tcl
-set_thread_count 8
+set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 
 # slow corner, LVT first so that its units and flip-flops lead; macros last
 foreach lib [concat $corner_libs(slow) $extra_libs] {
