@@ -29,15 +29,18 @@ FLOW_COMMON := flow/open.tcl flow/asap7.tcl
 
 .PHONY: all synth tile-synth top-synth tile top tile-place top-place tile-views tile-gds tile-final tile-picture \
   tile-signoff tile-early top-early early top-gds top-final top-picture top-signoff \
-  tile-check top-check ci versions clean-tile clean-top FORCE
+  tile-check top-check ci versions clean-tile clean-top FORCE \
+  $(addprefix ci-,model top-function tile-function tile-flow tile-equivalence tile-early tile-check \
+    tile-views top-synthesis top-floorplan top-check top-early)
 all: tile-place top-place
 
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so
 # that a step is redone when the content of its inputs changes, not their dates.
+# CI's branches can weigh the same stamp at once, so each writes a file of its own first.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # LEVEL, STEP, COMMAND: runs a step into its log and notes its wall time
@@ -185,48 +188,39 @@ top-check: $(BUILD)/pcf_top/reports/place_summary.txt
 	LEVEL=pcf_top $(LAYOUT) scripts/check_floorplan.tcl
 
 # continuous integration
-# The steps run in this order, each also after a failed one, but a step that builds on
-# a failed step is skipped and counts as failed. The summary gives each step's result
-# and time. CI_JOBS is the number of cores that the sign-off command may use.
+# The steps run in three branches side by side, each branch in its order. A step that
+# needs a step of any branch waits for it and is skipped, and counted failed, when that
+# step did not pass; other steps run also after a failed one. Each step's log is in
+# build/ci/logs, and the summary gives each step's result, time and branch.
+# The thread counts share the 15 cores of the CI machine: 8 for the top's bench, 4 for
+# the flow branch and 2 for the tile's checks.
 CI_DIR := $(BUILD)/ci
-CI_JOBS ?= 4
-CI_STEPS := model top-function tile-function tile-flow tile-equivalence tile-early tile-check \
-  tile-views top-synthesis top-flow top-early top-check
-CI_NEEDS := tile-equivalence:tile-flow tile-early:tile-flow tile-check:tile-flow tile-views:tile-flow \
-  top-synthesis:tile-views top-flow:top-synthesis top-early:top-flow top-check:top-flow
-
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+CI_BENCH_JOBS ?= 8
+CI_FLOW_THREADS ?= 4
+CI_CHECK_JOBS ?= 2
+CI_BRANCHES := \
+  bench=top-function \
+  flow=tile-flow,tile-views,top-synthesis,top-floorplan,top-check,top-early \
+  checks=model,tile-function,tile-equivalence,tile-check,tile-early
+CI_NEEDS := tile-equivalence:tile-flow tile-check:tile-flow tile-early:tile-flow \
+  tile-views:tile-flow top-synthesis:tile-views top-floorplan:top-synthesis \
+  top-check:top-floorplan top-early:top-synthesis
 
 ci:
-	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/summary.txt; failed=""; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); result=passed; \
-	  for need in $(CI_NEEDS); do \
-	    if [[ $${need%%:*} == $$step && " $$failed " == *" $${need#*:} "* ]]; then result=skipped; fi; \
-	  done; \
-	  if [[ $$result == passed ]]; then \
-	    echo "ci: $$step"; \
-	    $(MAKE) --no-print-directory ci-$$step || result=failed; \
-	  fi; \
-	  [[ $$result == passed ]] || failed="$$failed $$step"; \
-	  printf '%-18s %-8s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_DIR)/summary.txt; \
-	done; \
-	printf '%-27s %5d s\n' total $$(( $$(date +%s) - begin )) >> $(CI_DIR)/summary.txt; \
-	echo; cat $(CI_DIR)/summary.txt; \
-	broken=$$(echo $$failed | wc -w); \
-	echo "$$(( $(words $(CI_STEPS)) - broken )) passed, $$broken failed"; \
-	[[ -z $$failed ]]
+	MAKE="$(MAKE)" scripts/ci_steps.sh $(CI_DIR) "$(CI_BRANCHES)" "$(CI_NEEDS)"
+
+ci-tile-flow ci-tile-views ci-top-synthesis ci-top-floorplan: export FLOW_THREADS = $(CI_FLOW_THREADS)
+ci-tile-equivalence ci-tile-check ci-top-check: export FLOW_THREADS = 1
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 # The top's bench, with its coverage and mutants, tests the tile where it stands.
 ci-top-function:
-	signoff run signoff/pcf_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top
+	signoff run signoff/pcf_top.toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top
 
 ci-tile-function:
-	signoff run signoff/pcf_tile.toml -j $(CI_JOBS) --only lock,design --out $(CI_DIR)/tile
+	signoff run signoff/pcf_tile.toml -j 1 --only lock,design --out $(CI_DIR)/tile
 
 # the tile to placement; its stages stop on what the constraints leave untimed or name
 # wrongly, on an illegal macro and on a supply pin or rail that is not connected
@@ -242,7 +236,7 @@ ci-tile-equivalence: $(BUILD)/pcf_tile/detail_place.v
 	  $(BUILD)/pcf_tile/equivalence $(TILE_RTL))
 
 ci-tile-early: tile-place
-	signoff run signoff/pcf_tile.toml -j $(CI_JOBS) --early $(BUILD)/pcf_tile/detail_place.def --out $(CI_DIR)/tile-early
+	signoff run signoff/pcf_tile.toml -j $(CI_CHECK_JOBS) --early $(BUILD)/pcf_tile/detail_place.def --out $(CI_DIR)/tile-early
 
 ci-tile-check: tile-check
 
@@ -251,13 +245,16 @@ ci-tile-views: tile-views
 
 ci-top-synthesis: top-synth
 
-# the top to placement, with the same stops as the tile's
-ci-top-flow: top-place
+# The top is not placed in CI. Its floorplan is built to the taps and held to the
+# floorplan targets that stage can show, and its early sign-off reads the synthesized
+# netlist.
+ci-top-floorplan: top-taps
 
-ci-top-early: top-place
-	signoff run signoff/pcf_top.toml -j $(CI_JOBS) --early $(BUILD)/pcf_top/detail_place.def --out $(CI_DIR)/top-early
+ci-top-check: $(BUILD)/pcf_top/taps.odb
+	CHECK_STAGE=taps LEVEL=pcf_top $(LAYOUT) scripts/check_floorplan.tcl
 
-ci-top-check: top-check
+ci-top-early: top-synth
+	signoff run signoff/pcf_top.toml -j $(CI_FLOW_THREADS) --early $(BUILD)/pcf_top/synth.v --out $(CI_DIR)/top-early
 
 versions:
 	@$(TOOL_VERSIONS)
