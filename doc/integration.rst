@@ -1,88 +1,519 @@
 Integration notes
 =================
 
-These notes are for the chip that places ``pcf_top``. The ports, registers and
-their outcomes are in the interface specification. The floorplan, clocking and
-power are in the Derwent-PCF specification.
+``pcf_top`` is delivered as a hard block of 160 by 720 um, four by eighteen
+bump pitches of 40 um, with eight copies of ``pcf_tile`` and all six SRAMs
+inside it. The chip places the block whole. Ports lie on its south and west
+edges, power comes in on M9 from the package bumps, and signals inside use M1
+to M7. The ports, registers and their outcomes are in the Derwent-PCF
+interface specification, and the floorplan, clocking and power are derived in
+the Derwent-PCF specification.
+
+Figures below name the run that gave them: ``tile-06c`` is the tile's sign-off
+at commit 1825dd8 and ``top-08`` the top's at commit 33ed04c. Pin positions
+are read from the ``top-08`` layout and follow the pin plan of the top's flow
+settings.
+
+Placement
+---------
+
+The block's lower-left corner must sit on the package's bump grid, so that the
+bumps fall at x = 20 + 40i and y = 20 + 40j um in the block's own coordinates
+(i from 0 to 3, j from 0 to 17), VDD where i + j is even and VSS where it is
+odd. The block is laid out and analysed in R0. MX or MY would exchange its VDD
+and VSS bumps.
+
+No placement, routing or fill of the chip may enter the block. M8 and M9 over
+the block belong to its supply grid, and the chip's routing reaches the block
+only at its pins.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.4 um deep from the die edge and as wide as
+its layer's default wire (24 nm on M4 and M5, 32 nm on M6 and M7). On each edge
+segment the pins are spread evenly in the order given, bit 0 of a bus first,
+and alternate between the segment's two layers, the first pin on the lower
+layer. Positions are pin centres along the edge from the block's lower-left
+corner.
+
+The MAC's stream enters on the west half of the south edge and the DMA
+engine's stream leaves on its east half, both in their interface's order from
+west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in order from west to east
+     - Direction
+     - From (um)
+     - To (um)
+     - Layers
+   * - ``s_axis_tdata[0:255]``
+     - in
+     - 0.156
+     - 70.032
+     - M5, M7
+   * - ``s_axis_tkeep[0:31]``
+     - in
+     - 70.284
+     - 78.736
+     - M5, M7
+   * - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - in
+     - 79.020
+     - 79.596
+     - M5, M7, M5
+   * - ``s_axis_tready``
+     - out
+     - 79.888
+     - 79.888
+     - M7
+   * - ``m_axis_tdata[0:255]``
+     - out
+     - 80.124
+     - 149.776
+     - M5, M7
+   * - ``m_axis_tkeep[0:31]``
+     - out
+     - 150.012
+     - 158.480
+     - M5, M7
+   * - ``m_axis_tdest[0:1]``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - out
+     - 158.748
+     - 159.568
+     - M5, M7, M5, M7
+   * - ``m_axis_tready``
+     - in
+     - 159.852
+     - 159.852
+     - M5
+
+The 292 ingress pins stand about 0.274 um apart and the 293 egress pins about
+0.273 um apart.
+
+The clocks, resets, AXI4-Lite slave, test controls and the top's own scan
+chains lie on the west edge beside the hub, from south to north, about 1.50 um
+apart on M4 and M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in order from south to north
+     - Direction
+     - From (um)
+     - To (um)
+   * - ``clk_core``, ``rst_core_n``, ``clk_lite``, ``rst_lite_n``, ``clk_time``, ``rst_time_n``
+     - in
+     - 0.732
+     - 8.208
+   * - ``s_axil_awaddr[0:11]``, ``s_axil_awvalid``
+     - in
+     - 9.708
+     - 27.660
+   * - ``s_axil_awready``
+     - out
+     - 29.136
+     - 29.136
+   * - ``s_axil_wdata[0:31]``, ``s_axil_wstrb[0:3]``, ``s_axil_wvalid``
+     - in
+     - 30.636
+     - 84.492
+   * - ``s_axil_wready``, ``s_axil_bresp[0:1]``, ``s_axil_bvalid``
+     - out
+     - 85.968
+     - 90.492
+   * - ``s_axil_bready``, ``s_axil_araddr[0:11]``, ``s_axil_arvalid``
+     - in
+     - 91.984
+     - 111.420
+   * - ``s_axil_arready``, ``s_axil_rdata[0:31]``, ``s_axil_rresp[0:1]``, ``s_axil_rvalid``
+     - out
+     - 112.912
+     - 165.228
+   * - ``s_axil_rready``, ``scan_en``, ``test_mode``
+     - in
+     - 166.736
+     - 169.744
+   * - ``scan_in[32:39]``
+     - in
+     - 171.228
+     - 181.712
+   * - ``scan_out[32:39]``
+     - out
+     - 183.180
+     - 193.680
+
+``clk_core`` is on M4 and ``rst_core_n`` on M6, and the layers alternate from
+there. The time inputs are ``clk_time`` and ``rst_time_n``.
+
+The tiles' scan chains come out at the north end of each tile row, so their
+ports sit on the west edge level with that end, each tile's inputs beside its
+outputs, about 0.94 um apart on M4 and M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile row
+     - Pins, in order from south to north
+     - From (um)
+     - To (um)
+   * - 0
+     - ``scan_in[0:3]``, ``scan_out[0:3]``, ``scan_in[4:7]``, ``scan_out[4:7]``
+     - 315.180
+     - 329.296
+   * - 1
+     - ``scan_in[8:11]``, ``scan_out[8:11]``, ``scan_in[12:15]``, ``scan_out[12:15]``
+     - 444.588
+     - 458.704
+   * - 2
+     - ``scan_in[16:19]``, ``scan_out[16:19]``, ``scan_in[20:23]``, ``scan_out[20:23]``
+     - 573.996
+     - 588.112
+   * - 3
+     - ``scan_in[24:27]``, ``scan_out[24:27]``, ``scan_in[28:31]``, ``scan_out[28:31]``
+     - 703.404
+     - 717.520
 
 Clocks
 ------
 
-``clk_lite`` must be ``clk_core`` divided by two, with the rising edges of both
-aligned at the block's ports within the skew that the chip's clock tree
-allows for synchronous clocks. The block times every path between the two
-domains as synchronous and has no synchronizer between them. ``clk_time`` is
-asynchronous to both and needs no relation.
+.. list-table::
+   :header-rows: 1
 
-In shift mode the three clocks run at 100 MHz with ``scan_en`` and
-``test_mode`` high. ``test_mode`` must be low in functional operation, because
-it bypasses the reset synchronizers.
+   * - Clock
+     - Functional period
+     - Shift period
+     - Latency SS
+     - Latency TT
+     - Latency FF
+     - Relation
+   * - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - 573 ps
+     - 434 ps
+     - 355 ps
+     - reference
+   * - ``clk_lite``
+     - 2.222 ns
+     - 10 ns
+     - 585 ps
+     - 429 ps
+     - 338 ps
+     - ``clk_core`` divided by 2, synchronous
+   * - ``clk_time``
+     - 4.000 ns
+     - 10 ns
+     - 163 ps
+     - 122 ps
+     - 99 ps
+     - asynchronous to both
+
+The latency is the mean clock arrival at the top's own registers, from the
+clock pin, in ``top-08``. The chip's clock tree should treat each clock pin as
+a sink with that insertion delay. In the functional mode the skew at the top's
+port registers was at most 9 ps on ``clk_core`` at every corner.
+
+``clk_lite`` must be divided from ``clk_core`` outside the block, and both
+must reach their pins with rising edges aligned: every rising edge of
+``clk_lite`` falls on a rising edge of ``clk_core``, and ``clk_lite`` is high
+for the first core period of its own. Paths between the two domains are timed
+as synchronous, with no synchronizer, and the block's constraints count no skew
+between the two pins beyond the 35 ps setup and 8 ps hold uncertainty. The top
+delays the root of its ``clk_lite`` tree to the core tree's mean arrival, so
+the two latencies above differ by 12 ps at SS. Any skew that the chip leaves
+between the two pins comes out of the margins of the paths that cross between
+the domains. ``clk_time`` needs no relation to the other two.
+
+Each tile has its own clock tree behind its ``clk_core`` pin. Its insertion
+delay target is 250 ps with a tolerance of 40 ps at SS, and ``tile-06c``
+measured 226 ps at SS, 168 ps at TT and 136 ps at FF. The top's tree balances
+the tiles' clock pins against its own registers by that delay, which the chip
+need not see.
+
+Port budgets
+------------
+
+Input and output delays count from the mean arrival of the port's clock at
+the block's own port registers, not from the clock pin. A chip register whose
+clock arrives with the latency above therefore sees the budgets as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block, functional
+     - Delay outside the block, shift
+   * - ingress stream (``s_axis_*``)
+     - ``clk_core``
+     - 500 ps, inputs and ``s_axis_tready``
+     - 3,000 ps
+   * - egress stream (``m_axis_*``)
+     - ``clk_core``
+     - 555 ps, outputs and ``m_axis_tready``
+     - 3,000 ps
+   * - AXI4-Lite (``s_axil_*``)
+     - ``clk_lite``
+     - 890 ps
+     - 3,000 ps
+   * - ``scan_en``, ``test_mode``, chains 0 to 37
+     - ``clk_core``
+     - 445 ps
+     - 3,000 ps
+   * - chain 38
+     - ``clk_lite``
+     - 889 ps
+     - 3,000 ps
+   * - chain 39
+     - ``clk_time``
+     - 1,600 ps
+     - 3,000 ps
+   * - ``rst_core_n``, ``rst_lite_n``, ``rst_time_n``
+     - own domain
+     - released within one period of the domain's clock
+     - 3,000 ps
+
+Hold is met with a minimum delay of 0 at every port. Every input is timed with
+a ``BUFx2_ASAP7_75t_R`` driver and every output with a 4 fF load.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released into its own synchronizer,
-so the chip can release the three in any order. A reset pulse only needs the
-minimum pulse width of the synchronizer's flip-flops. The domain reset is taken
-two flip-flops behind the synchronizer, so it lasts at least two cycles of the
-domain's clock after the release. A reset of one domain alone
-has the effects that the specification's reset table gives, and software must
-follow them:
+Each domain has its own active-low reset: ``rst_core_n`` for ``clk_core``,
+``rst_lite_n`` for ``clk_lite`` and ``rst_time_n`` for ``clk_time``. Each
+reset port drives only its domain's reset synchronizer, so it may be asserted
+and released at any time and in any order with respect to the others.
 
-* After ``rst_core_n`` the counters read 0 and the program length copy is
-  stale until the pipeline is idle. The program store keeps its contents.
-* After ``rst_lite_n`` capture is disabled and ``PROG_LEN`` is 1. The time
-  unit keeps counting with its increment.
-* After ``rst_time_n`` the counter restarts at 0 with a 4 ns increment.
-  Software writes ``TIME_INC`` and ``TIME_SET_HI`` again once ``STATUS[3]``
-  reads 0.
+Assertion is asynchronous into the synchronizer, and the domain reset follows
+two cycles later through two plain flip-flops. Release passes the two-stage
+synchronizer and then those two flip-flops, so the domain leaves reset four
+rising edges after the release. The clock must therefore run while a reset is
+applied. A pulse of any width above the synchronizer flip-flops' minimum then
+holds the domain in reset for at least two cycles.
 
-DMA engine
-----------
+The block needs no sequence between the three, but two dependencies should be
+known to the chip:
 
-Egress carries four record streams, one per ring, told apart by
-``m_axis_tdest``. The DMA engine keeps a write position for each ring and
-walks records by their length field. A beat with ``m_axis_tkeep`` all zero and
-``m_axis_tlast`` set is a reset marker: the engine must discard the bytes that
-it holds for that ring since the last beat with ``m_axis_tlast``, because a
-core reset cut the record in progress. The first beat of every ring after a
-core reset is such a marker.
+* Ingress is not ready after a core reset until the first time value has
+  crossed from the time domain, so ``clk_time`` must run and ``rst_time_n`` be
+  released before packets are accepted.
+* The program store holds no defined value after power-up. Software waits
+  until ``STATUS[2]`` and ``STATUS[3]`` (core and time domain in reset) read
+  0, loads the program and ``PROG_LEN`` while capture is disabled, writes the
+  time increment, and only then sets capture enable.
 
-``m_axis_tready`` may stay low for any time. While it is low, the payload ring
-and the metadata queue fill and ingress applies backpressure through
-``s_axis_tready``. No accepted beat is lost.
+What a reset of one domain alone does to the others, and what software must
+redo after it, is given in the specification's reset table. No port accepts a
+transfer while the logic behind it is in reset.
 
-Ingress
--------
+Power
+-----
 
-The MAC may drive ``s_axis_tvalid`` in every cycle. The block accepts one
-packet start in two cycles, so a stream of one-beat packets runs at half rate.
-Packets longer than 9,600 bytes are cut and flagged in the record header.
+The package's bumps stand on a 40 um checkerboard of VDD and VSS, as given
+under Placement, 36 of each rail on the block. M9 runs north-south over the
+whole height of the block, 1.6 um straps with VDD at x = 6 + 8k um (20 straps)
+and VSS at x = 10 + 8k um (19 straps), and these are the block's supply pins.
+M8 runs east-west below them. Each bump's 16 um square spans two straps of
+each rail and must connect only to the two of its own rail, as the sign-off's
+feed points do. M7 carries the supply down to the tiles' and the hub's M6
+straps.
 
-Pins and floorplan
-------------------
+The specification's limit is a static drop of 3% of the supply at 1.25 times
+the peak power, which is 2.4% at the power of the workload run. It is shared
+out between the levels because their drops add: 1.8% for the top, from the
+bumps to each tile's pins and to the top's own cells, and 0.6% inside a tile.
+The chip's own drop, from the package to the bumps, is outside both shares.
 
-Ingress ports lie on the south edge in its west half and egress ports in its
-east half, each in the order of the interface specification's port table with
-bit 0 westmost. The AXI4-Lite, clock, reset, time and test ports lie on the
-west edge. Signals use M1 to M7. M8 and M9 carry power from the package bumps
-at the pitch and pattern that the specification's power section gives, so the
-die must be placed with its lower-left corner on the bump grid.
+.. list-table::
+   :header-rows: 1
 
-Hardened tile
+   * - Drop
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - Top, at workload power (107.0 mW)
+     - 1.8%
+     - 1.07%
+     - 1.42%, at the program store's SRAMs
+     - ``top-08``
+   * - Tile alone, at workload power (4.23 mW)
+     - 0.6%
+     - 0.17%
+     - 0.15%
+     - ``tile-06c``
+   * - Worst tile copy at 1.25 times peak, the top's drop at its pins included
+     - 3%
+     - 0.51% (``u_tile_e0``)
+     - 0.46% (``u_tile_e0``)
+     - ``make check-ir`` at 33ed04c
+   * - Top's own cells and SRAMs at 1.25 times peak
+     - 3%
+     - 1.25% (SRAMs)
+     - 1.48% (SRAMs)
+     - ``make check-ir`` at 33ed04c
+
+Percentages are of the 0.7 V typical supply. The power of the workload run
+includes 8 mW for each payload SRAM and 1.5 mW for each program store SRAM,
+the figures that the specification states, because the SRAM models carry no
+power.
+
+Scan and test
 -------------
 
-``pcf_tile`` is delivered as GDS, LEF and Liberty for the slow, typical and
-fast corners, with its netlist and SPEF. Its ports lie on its east edge on M4
-and M6. West copies are placed R0 and east copies MY. The Liberty views are
-written from an SDC without a driving cell on the clock port, one corner a
-session, so the fast view keeps the fast clock-to-output.
+The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
+Chains 0 to 31 run through the tiles, four to a tile, and chains 32 to 39
+through the top's own flip-flops. Every chain stays in one clock domain.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-``scan_in`` and ``scan_out`` carry 40 chains. Chains 0 to 31 run through the
-tiles, four a tile in the order ``u_tile_w0``, ``u_tile_e0``, ``u_tile_w1``,
-``u_tile_e1`` and so on, and chains 32 to 39 through the top's own logic. Each
-chain stays in one clock domain. The flip-flops have only an inverted output,
-so a chain may invert the shifted data.
+   * - Chains
+     - Instance
+     - Domain
+     - Length
+     - Run
+   * - 0 to 3
+     - ``u_tile_w0``
+     - ``clk_core``
+     - 1,799, 1,799, 1,799, 1,800
+     - ``tile-06c``
+   * - 4 to 7
+     - ``u_tile_e0``
+     - ``clk_core``
+     - the same
+     - ``tile-06c``
+   * - 8 to 15
+     - ``u_tile_w1``, ``u_tile_e1``
+     - ``clk_core``
+     - the same, four to a tile
+     - ``tile-06c``
+   * - 16 to 23
+     - ``u_tile_w2``, ``u_tile_e2``
+     - ``clk_core``
+     - the same, four to a tile
+     - ``tile-06c``
+   * - 24 to 31
+     - ``u_tile_w3``, ``u_tile_e3``
+     - ``clk_core``
+     - the same, four to a tile
+     - ``tile-06c``
+   * - 32 to 37
+     - top
+     - ``clk_core``
+     - 3,304 each
+     - ``top-08``
+   * - 38
+     - top
+     - ``clk_lite``
+     - 342
+     - ``top-08``
+   * - 39
+     - top
+     - ``clk_time``
+     - 193
+     - ``top-08``
+
+The chains are stitched by location after the first global placement, so
+their order changes with every layout. The rule that holds is this: each
+domain's flip-flops are cut into that domain's chains, of equal length within
+one flip-flop; the reset synchronizers are left out, since ``test_mode``
+bypasses them; no chain ends on a synchronizer's first stage; and the port
+numbers and domains are those in the table. Test patterns must take the order
+from the delivered netlist, and the build's ``reports/scan_chains.txt`` names
+each chain's domain, length and end flip-flops. The scan flip-flops (SDFH) have
+only an inverted output, so the data may come out inverted, by the number of
+inversions along the chain.
+
+``scan_en`` high selects the scan input of every flip-flop and opens every
+clock gate. ``test_mode`` high makes each reset port drive its domain reset
+directly, past the synchronizer. In shift mode both are high and the three
+clocks run at 100 MHz. In functional operation both must be held low, since
+``test_mode`` would otherwise put the reset ports straight onto the domains.
+Only the functional and shift modes are timed. Capture with ``test_mode`` high
+and ``scan_en`` low is not timed as a mode of its own.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Checked
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - setup and hold, power and IR drop
+   * - FF
+     - 0.77 V, 0 C
+     - setup and hold
+
+Both levels are signed off in the functional and shift modes at all three
+corners, with 5% on-chip variation on cells and wires, 35 ps setup and 8 ps
+hold uncertainty, and parasitics from one extraction corner, since the kit's
+rules hold one. The thinnest margins are +119 ps of setup at SS and +1.8 ps of
+hold at FF in ``top-08``, and +86 ps of setup at SS and +5.1 ps of hold at FF
+in ``tile-06c``.
+
+Estimates
+---------
+
+The SRAM models (``fakeram_256x128`` and ``fakeram7_64x28``) hold the typical
+corner alone, at 0.7 V and 25 C. Their delays carry a 10% derate at every
+corner, and the payload SRAM's clock-to-output of 218 ps rests on them. Every
+slack on a path into or out of an SRAM is therefore an estimate. Their power is
+the stated 8 mW and 1.5 mW, not a model's figure, so the block's power and the
+IR drops above are estimates too. The kit has no layout of the SRAMs, so the
+block's GDS holds them as empty cells, which the chip must fill with the real
+memories.
+
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``, rebuilding both levels where they are not built, and writes
+``manifest.tsv`` with each file's size, sha256, level, corner or mode and the
+commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Source
+   * - tile layout and abstract
+     - ``pcf_tile.gds``, ``pcf_tile.lef``
+     - the tile's final layout (``make tile-gds``, ``make tile-views``)
+   * - tile timing
+     - ``pcf_tile_slow.lib``, ``pcf_tile_typical.lib``, ``pcf_tile_fast.lib``
+     - the final layout with its extracted wires, one corner a session
+   * - tile netlist and parasitics
+     - ``pcf_tile.v``, ``pcf_tile.spef``
+     - the final layout, extracted with the kit's rules
+   * - tile constraints
+     - ``pcf_tile.func.sdc``, ``pcf_tile.shift.sdc``
+     - each mode's constraints, written out on the extracted layout
+   * - top layout and abstract
+     - ``pcf_top.gds``, ``pcf_top.lef``
+     - the top's final layout, with the tile's GDS in its eight places
+   * - top timing
+     - ``pcf_top_slow.lib``, ``pcf_top_typical.lib``, ``pcf_top_fast.lib``
+     - the top's final layout, with the tile's view of the same corner
+   * - top netlist and parasitics
+     - ``pcf_top.v``, ``pcf_top.spef``
+     - the final layout, extracted with the kit's rules
+   * - top constraints
+     - ``pcf_top.func.sdc``, ``pcf_top.shift.sdc``
+     - each mode's constraints, written out on the extracted layout
+
+The Liberty views are written from constraints without a driving cell on the
+clock port, one corner a session, so the fast view keeps the fast
+clock-to-output. A view is timed with its level's own clock tree in it, so the
+top's Liberty arcs include the latencies given under Clocks.
