@@ -71,7 +71,7 @@ every result and may be a link to a folder elsewhere.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, testbench with coverage and mutants, the tile's flow through placement with its checks and equivalence, the tile's views, the top's synthesis and placement with its checks, early sign-off of both placed levels |
+| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the tile's equivalence, floorplan check and early sign-off. 22 minutes on 8 shared cores, about 10 expected on 15 (`runs/ci-timing.rst`) |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
 | `make tile-gds`, `make top-gds`, `make tile-views` | the GDS of each level, the tile's LEF, Liberty, netlist and SPEF |
@@ -102,6 +102,8 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   are typical only, and their power is the stated 8 and 1.5 mW.
 - The rtl check proves all but 10 of the top's 64,869 compare points; those
   (`u_ingress.meta_length`) rest on 20,000 random cycles.
-- CI passed whole in a clean clone of commit 33ed04c with an empty HOME, 12
-  steps in 33 minutes, against its 20-minute aim; the top's bench, coverage
-  and mutants take 17 of them.
+- CI passed whole in a clean clone of commit c72889d with an empty HOME, 12
+  steps in three branches in 22 minutes, against its 20-minute aim, on 8 cores
+  of a machine loaded by other work; the top's mutants set the time. The 15
+  cores that the branches are sized for were not measured, and about 10 minutes
+  is expected there.
