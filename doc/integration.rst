@@ -276,8 +276,10 @@ clock arrives with the latency above therefore sees the budgets as written.
      - released within one period of the domain's clock
      - 3,000 ps
 
-Hold is met with a minimum delay of 0 at every port. Every input is timed with
-a ``BUFx2_ASAP7_75t_R`` driver and every output with a 4 fF load.
+The minimum delay outside is 0 at every port in both modes, so the block's
+hold checks assume that the chip's data changes no earlier than the clock edge
+at the block's port registers. Every input is timed with a
+``BUFx2_ASAP7_75t_R`` driver and every output with a 4 fF load.
 
 Resets
 ------
@@ -288,7 +290,7 @@ reset port drives only its domain's reset synchronizer, so it may be asserted
 and released at any time and in any order with respect to the others.
 
 Assertion is asynchronous into the synchronizer, and the domain reset follows
-two cycles later through two plain flip-flops. Release passes the two-stage
+at the second rising edge, through two plain flip-flops. Release passes the two-stage
 synchronizer and then those two flip-flops, so the domain leaves reset four
 rising edges after the release. The clock must therefore run while a reset is
 applied. A pulse of any width above the synchronizer flip-flops' minimum then
