@@ -405,8 +405,10 @@ Power
 The package feeds VDD and VSS at bumps on a 40 um checkerboard, at
 x = 20 + 40i and y = 20 + 40j um from the die's lower-left corner, VDD where
 i + j is even. Each bump lands on M9 over a 16 um square. M9 runs north-south
-and M8 east-west, 1.6 um straps in pairs every 8 um, placed so that every
-bump's square covers two straps of its own rail and none of the other. M7
+and M8 east-west, 1.6 um straps every 4 um, VDD and VSS in turn. A bump's
+square spans two straps of each rail, and only its own rail's pair is joined
+to it (for a bump at x, VDD's at x - 6 and x + 2 um, VSS's at x - 2 and
+x + 6 um, and the same in y on M8). M7
 runs north-south over the whole cluster, a pair of 0.544 um straps every
 5.4 um, and lands on the tiles' M6 straps and on the hub's M6 straps. Inside
 the tile and the hub, M6 feeds M5 straps every 5.4 um, which feed the M1 and
