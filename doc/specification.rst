@@ -46,7 +46,7 @@ Units
    * - Metadata queue
      - top
      - core
-     - stamp, length, port, flags and verdict of each packet in flight, 76 entries
+     - stamp, length, port, flags and verdict of each packet in flight, 105 entries
    * - Compactor
      - top
      - core
@@ -551,14 +551,36 @@ aligning packets to rows. Even beats go to the SRAM pair 0 and 1, odd beats to
 and reads take odd cycles.
 
 The metadata of each admitted packet (stamp, stored length, port, cut flag,
-sequence number and, once known, its verdict) waits in a 76-entry queue. At
-line rate with egress keeping up, the packets in flight are two batches of 32
-and those being parsed, 71 in the workload and program length runs, so 76
-entries leave a margin of 5. A fuller queue only holds ingress, as when egress
-stalls, and loses no packet. Each entry costs about 150 cells, and the top's
-planned size keeps the depth near that bound. The compactor takes packets in
-arrival order. It skips a dropped packet without
-reading its beats. For a captured packet it reads the first
+sequence number and, once known, its verdict) waits in a queue until the
+compactor takes it. The queue must absorb an egress stall of 64 cycles at line
+rate with minimum-size packets (0.5 packet a cycle) without holding ingress.
+Its depth follows from that stall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - For
+   * - 71
+     - packets in flight at line rate with egress keeping up: two batches of 32 and those being parsed (the queue's peak count in the workload and program length runs)
+   * - 32
+     - packets that arrive during the 64-cycle stall
+   * - 2
+     - what the ingress stop rule keeps back: one start in the boundary registers or being opened (starts are two cycles apart, so never both), and the start that the next ready can admit
+   * - 105
+     - depth (``META_ENTRIES``)
+
+With minimum-size packets the compactor takes no more than one packet every 2
+cycles, which is the line rate, so the packets of a stall stay queued until
+ingress pauses. The stalls within one burst of line-rate traffic therefore add
+up, and 64 stall cycles in all are absorbed. A longer stall holds ingress and
+loses no packet. The payload ring is not the limit here, because 103 packets of
+two beats fill 206 of its 512 beats. Each entry costs about 150 cells, so the
+queue adds about 4,400 cells to the 48,000 that the top synthesized to with 76
+entries.
+
+The compactor takes packets in arrival order. It skips a dropped packet
+without reading its beats. For a captured packet it reads the first
 ``ceil(min(capture length, stored length) / 32)`` beats, prepends the record
 header and packs the record into its ring's accumulator at that ring's fill
 offset.

@@ -90,9 +90,13 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   reading changes no output; the command's proof did not settle it.
 - The top's hold slack at FF is +1.8 ps, at sign-off and in flat timing, the
   thinnest margin of the design.
-- The metadata queue has 76 entries against 71 packets in flight at line rate
-  (a margin of 5), set by the top's planned size. A fuller queue holds ingress
-  and loses nothing.
+- The metadata queue now has 105 entries, so that an egress stall of 64 cycles
+  at line rate with minimum-size packets does not hold ingress (71 packets in
+  flight, 32 for the stall, 2 for the boundary registers). Stalls within one
+  burst of line-rate traffic add up, because the compactor takes minimum-size
+  packets no faster than they arrive. A longer stall holds ingress and loses
+  nothing. The layouts and sign-off figures in this README were made with 76
+  entries and have not been rebuilt since.
 - Hold repair added 4,589 buffers to each tile and 21,250 to the top (tree
   stage and ECO), mostly on scan paths between neighbouring flip-flops, so the
   final layouts hold 297,022 instances against about 224,000 as placed.
