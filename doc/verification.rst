@@ -115,7 +115,8 @@ in two consecutive cycles.
 Egress DMA model
 ~~~~~~~~~~~~~~~~
 
-``m_axis_tready`` is always high, high in a percentage of cycles, or held low.
+``m_axis_tready`` is always high, high in a percentage of cycles, held low, or
+held low for a set number of cycles.
 The model walks the byte stream of each ring by record header and checks:
 
 * ``m_axis_tkeep`` contiguous from byte 0, a partial beat only with
@@ -239,8 +240,8 @@ packet after a core reset.
      - Admission and ingress flow control (cut at 9,600) and Record format
    * - ``+test=backpressure``
      - mixed, workload
-     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked, and then random egress stalls at line rate
-     - Admission and ingress flow control, and the ingress overrun row
+     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked. Then the workload's program and packets at line rate in five bursts, each with one egress stall after 300 to 324 packets and 400 packets behind it: four of 64 cycles at four phases of the pass, where ``s_axis_tready`` must never fall from the stall to the end of the burst, and one of 500 cycles, which must hold ingress, each burst followed by a checkpoint. Last, random egress stalls at line rate
+     - Admission and ingress flow control, Payload buffer and compactor (queue depth), and the ingress overrun row
    * - ``+test=reset_core``
      - mixed
      - four core resets at random points of line-rate traffic with random egress stalls, capture left enabled, the third held while core state is accessed, a counter read in the first cycle after each, and registers and program store checked afterwards
@@ -297,6 +298,40 @@ has up to five passes, and eight for the bench's own load program. Programs of
 63 and 64 words run as loaded. Over the run, each of lanes 0 to 29 executes
 about 200 to 330 programs and lanes 30 and 31 about 150 and 60, where the case
 segments alone reach lanes 0 to 19.
+
+Queue depth
+~~~~~~~~~~~
+
+The bursts of ``backpressure`` with one egress stall each check the depth that
+the specification derives for the metadata queue. The queue's count cannot be
+seen at the ports, so its peaks below were read in a separate simulation of
+the same run (seed 1) with a monitor bound to the queue, outside sign-off. The
+cycles without ready are the bench's own figures. The last column is the same
+run on the queue's former depth of 76, where the check fails as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Peak queue count
+     - Cycles without ``s_axis_tready``
+     - Same, with 76 entries
+   * - line rate, egress never stalled (``workload``)
+     - 71
+     - not counted
+     - not counted (peak count 71)
+   * - 64-cycle stall after 300, 308, 316 and 324 packets
+     - 103, 102, 103, 102
+     - none
+     - 58, 56, 58 and 56
+   * - 500-cycle stall
+     - 105 (full)
+     - 436
+     - 494
+
+After each 64-cycle stall the count stays about 32 above its line-rate level
+until the burst ends, because the compactor then takes exactly 32 packets
+every 64 cycles, as many as arrive.
 
 Interpretations
 ~~~~~~~~~~~~~~~
@@ -383,3 +418,5 @@ What is not covered
   always derives from it.
 * How recent the core's time copy is. The specification bounds its lag from
   above only, so a copy taken sooner after the counter moved passes.
+* The queue's occupancy. The bench sees only whether ingress is held, and the
+  peak counts in "Queue depth" were read in a separate simulation.

@@ -243,6 +243,7 @@ module pcf_tb;
   int mac_beat = 0;
   int mac_beats = 0;
   longint ingress_stall_run = 0;
+  longint ingress_ready_low = 0;
   bit mac_seeded = 1'b0;
   longint last_start_cycle = -10;
 
@@ -257,6 +258,7 @@ module pcf_tb;
   record beat_record [4];
   longint ring_beat_cycle [4];
   longint egress_stall_cycle = 0;
+  int dma_hold_cycles = 0;
   bit walk_broken [4];
   int marker_next = 0;
   longint egress_beats = 0;
@@ -1283,6 +1285,9 @@ module pcf_tb;
       mac_seeded = 1'b1;
     end
     moved = s_axis_tvalid && s_axis_tready;
+    if (!s_axis_tready && rst_core_n) begin
+      ingress_ready_low++;
+    end
     if (s_axis_tvalid && !s_axis_tready && rst_core_n) begin
       ingress_stall_run++;
     end else begin
@@ -1601,7 +1606,10 @@ module pcf_tb;
       egress_stall_cycle = core_cycle;
     end
     egress_held_beat = {m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast};
-    case (dma_mode)
+    if (dma_hold_cycles > 0) begin
+      m_axis_tready <= 1'b0;
+      dma_hold_cycles--;
+    end else case (dma_mode)
       DMA_READY: m_axis_tready <= 1'b1;
       DMA_RANDOM: m_axis_tready <= ($urandom_range(99) < dma_ready_percent);
       default: m_axis_tready <= 1'b0;
@@ -2666,6 +2674,37 @@ module pcf_tb;
       checkpoint(what);
     endtask
 
+    // One egress stall of a set number of cycles (m_axis_tready low) in a burst of
+    // the workload's minimum-size packets at line rate, after the given number of
+    // packets, with 400 more behind it. Ingress must stay ready from the stall to
+    // the end of the burst, or must be held at least once.
+    task automatic stall_at_line_rate(input int slot, input int cycles, input int leading, input bit held,
+                                      input string what);
+      longint low_before;
+      longint low;
+      int first_sent;
+      start_capture(1'b0);
+      first_sent = sent_count;
+      queue_cyclic(segment_first(slot, 0), segment_count(slot, 0), 0, leading + 400);
+      while (sent_count - first_sent < leading) begin
+        @(posedge clk_core);
+      end
+      low_before = ingress_ready_low;
+      @(posedge clk_core);
+      dma_hold_cycles = cycles;
+      wait_sent();
+      low = ingress_ready_low - low_before;
+      $display("%0d ps %s: ingress not ready in %0d cycles from the stall to the end of the burst", now_ps(), what, low);
+      if (!held && low != 0) begin
+        fail($sformatf("%s: ingress held for %0d cycles by a %0d-cycle egress stall at line rate", what, low, cycles));
+      end
+      if (held && low == 0) begin
+        fail($sformatf("%s: ingress never held by a %0d-cycle egress stall at line rate", what, cycles));
+      end
+      stop_capture(1'b0);
+      checkpoint(what);
+    endtask
+
     task automatic test_backpressure();
       int mixed;
       int workload;
@@ -2674,6 +2713,14 @@ module pcf_tb;
       settle_parser();
       fill_and_release(mixed, 600, "ring fill");
       fill_and_release(workload, 600, "queue fill");
+
+      // the specification's stall at four phases of the pass, then a longer one
+      load_program(workload, 0, 64);
+      for (int k = 0; k < 4; k++) begin
+        stall_at_line_rate(workload, 64, 300 + 8*k, 1'b0, $sformatf("egress stall of 64 cycles after %0d packets",
+                                                                    300 + 8*k));
+      end
+      stall_at_line_rate(workload, 500, 300, 1'b1, "egress stall of 500 cycles");
 
       // random egress stalls at line rate
       load_program(mixed, 0, segment_prog_len(mixed, 0));
