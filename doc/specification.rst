@@ -694,6 +694,16 @@ Crossings
    * - resets
      - reset synchronizers
 
+The time unit moves its toggle at every second ``clk_time`` edge and takes the
+counter's new value into the held register at the same edge. The toggle passes
+two synchronizer flip-flops in the core domain, and the core loads the held
+value in the cycle after the synchronized toggle moves. The core's copy
+therefore changes at the third rising edge of ``clk_core`` after the time edge,
+counting the first edge that follows it, and never between. A packet is
+stamped with the copy of the cycle that ends with the edge that accepts its
+first beat. That is the value held at the latest toggle edge that is followed
+by at least four core edges up to and including the accepting one.
+
 A receiver never loads a held value while the sender is in reset, as its
 synchronized reset status shows, or while it is itself in reset. In those
 cycles its last-seen flip-flop follows the synchronized toggle, so that a

@@ -160,6 +160,11 @@ is 0, and otherwise a record on ring verdict[17:16] with:
 * a stamp that the time counter held at some point from 16 ns plus two
   ``clk_core`` cycles before the packet's first beat was taken to three
   cycles after it
+* unless the first beat was taken during a time reset or within 64 ns and
+  four cycles after its release, a stamp that equals the value held at one of
+  the two latest time edges that are followed by at least four core edges up
+  to the one that took the first beat, as the specification's description of
+  the time crossing gives (see "Stamp timing")
 
 Stamps must not fall in admission order, except across a time reset or a
 counter set.
@@ -178,6 +183,19 @@ whose starting value depends on the edge. During a time reset, and for 48 ns
 after its release, the core's copy may keep a value from before the reset, so
 the window then reaches back to the assertion. ``TIME_LO`` and ``TIME_HI``
 reads are checked the same way, from the ``TIME_LO`` address to its data.
+
+Stamp timing
+~~~~~~~~~~~~
+
+``clk_core`` edges fall on whole periods from time 0 and ``clk_time`` edges on
+the run's phase plus whole periods, so the bench knows for every beat which
+time edges the core can have loaded. It cannot see which edges move the
+toggle, because that follows from the time reset's release, so it accepts the
+two latest edges that qualify, and a third where a time edge meets a core edge
+in the same picosecond. A stamp that matches also narrows the range of edges at
+which its epoch can have started, and a later stamp that the narrowed range
+does not allow fails. After a few stamps the range is a single edge, so a copy
+loaded one cycle early or late shows as a stamp from the wrong edge.
 
 Own packets and programs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +434,9 @@ What is not covered
   in.
 * Any ``clk_lite`` other than ``clk_core`` divided by two, which the bench
   always derives from it.
-* How recent the core's time copy is. The specification bounds its lag from
-  above only, so a copy taken sooner after the counter moved passes.
+* The cycle of the time copy's load for first beats taken during a time reset
+  or within 64 ns and four cycles after its release, whose stamps are held
+  only to the window. Which time edges move the toggle, which the bench cannot
+  tell apart.
 * The queue's occupancy. The bench sees only whether ingress is held, and the
   peak counts in "Queue depth" were read in a separate simulation.

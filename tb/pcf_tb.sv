@@ -131,6 +131,7 @@ module pcf_tb;
 
   // clocks
   bit clocks_running = 1'b0;
+  longint core_edge_ps = 0;
   longint core_cycle = 0;
   longint lite_cycle = 0;
 
@@ -188,6 +189,7 @@ module pcf_tb;
   int sent_epoch [SENT_MAX];
   int sent_seq [SENT_MAX];
   longint sent_start_ps [SENT_MAX];
+  longint sent_start_edge_ps [SENT_MAX];
   longint sent_start_cycle [SENT_MAX];
   longint sent_end_cycle [SENT_MAX];
   logic [63:0] sent_stamp [SENT_MAX];
@@ -336,6 +338,7 @@ module pcf_tb;
       #(real'(core_high_ps) * 1ps);
       clk_core = 1'b0;
       #(real'(core_period_ps - core_high_ps) * 1ps);
+      core_edge_ps += core_period_ps;
     end
   end
 
@@ -933,6 +936,100 @@ module pcf_tb;
     return 1'b0;
   endfunction
 
+  // The core loads the held time at its third rising edge after the time edge
+  // that moved the toggle, and a beat taken at a core edge is stamped with the
+  // copy of the cycle before it, so the stamp is the value held at the latest
+  // toggle edge whose fourth core edge is at or before the beat. Core edges lie
+  // on whole periods from time 0, and time edges on the phase plus whole periods.
+  // The simulator's time functions round to the time unit, so the core clock
+  // keeps the time of its edge in picoseconds for the stamp check.
+  function automatic longint core_edge_after(longint ps, int count);
+    return (ps / core_period_ps + longint'(count)) * core_period_ps;
+  endfunction
+
+  function automatic longint time_edge_ps(longint n);
+    return time_phase_ps + (n - 1) * TIME_PERIOD_PS;
+  endfunction
+
+  // The bench cannot see which time edges move the toggle, so it takes the two
+  // latest that qualify, and a later one whose edge meets a core edge exactly.
+  function automatic void stamp_edges(longint start_ps, output longint n_first, output longint n_last);
+    longint n;
+    int found;
+    n = edges_upto(start_ps);
+    n_first = 0;
+    n_last = 0;
+    found = 0;
+    while (n >= 1 && found < 2) begin
+      if (n_last == 0 && core_edge_after(time_edge_ps(n) - 1, 4) <= start_ps) begin
+        n_last = n;
+      end
+      if (core_edge_after(time_edge_ps(n), 4) <= start_ps) begin
+        n_first = n;
+        found++;
+      end
+      n--;
+    end
+  endfunction
+
+  // A stamp at the edges that the crossing allows also pins the edge at which an
+  // epoch with a known start value began, which the bench knows only within a
+  // range; later stamps of the epoch must agree with it.
+  function automatic bit stamp_at_edges(logic [63:0] value, longint n_first, longint n_last);
+    int covering;
+    int k;
+    logic [95:0] target;
+    logic [95:0] v0;
+    logic [95:0] inc;
+    longint j_low;
+    longint j_high;
+    longint s_low;
+    longint s_high;
+    if (n_first < 1 || n_last < n_first) begin
+      return 1'b0;
+    end
+    covering = 0;
+    k = -1;
+    for (int e = 0; e < time_epoch_count; e++) begin
+      if (te_from[e] <= n_last && te_to[e] >= n_first) begin
+        covering++;
+        k = e;
+      end
+    end
+    if (covering != 1 || te_fuzzy[k] || te_inc_low[k] == 0 || te_s_min[k] == EDGE_NEVER ||
+        te_from[k] > n_first || te_to[k] < n_last) begin
+      return time_held(value, time_edge_ps(n_first), time_edge_ps(n_last));
+    end
+    target = {8'h00, value, 24'h000000};
+    v0 = te_v0[k];
+    inc = 96'(te_inc_low[k]);
+    if (target + 96'h100_0000 <= v0) begin
+      return 1'b0;
+    end
+    j_low = (target <= v0) ? 0 : longint'((target - v0 + inc - 1) / inc);
+    j_high = longint'((target + 96'hff_ffff - v0) / inc);
+    if (j_low > j_high) begin
+      return 1'b0;
+    end
+    s_low = max_long(te_s_min[k], n_first - j_high);
+    s_high = (j_low == 0) ? te_s_max[k] : min_long(te_s_max[k], n_last - j_low);
+    if (s_low > s_high) begin
+      return 1'b0;
+    end
+    te_s_min[k] = s_low;
+    te_s_max[k] = s_high;
+    return 1'b1;
+  endfunction
+
+  function automatic bit time_frozen_near(longint start_ps);
+    for (int f = 0; f < freeze_from_ps.size(); f++) begin
+      if (freeze_from_ps[f] <= start_ps && freeze_to_ps[f] >= start_ps - TIME_LAG_PS - 4*core_period_ps) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // time reset as the time unit sees it
   function automatic void note_time_reset_assert();
     longint n;
@@ -1209,6 +1306,14 @@ module pcf_tb;
     if (!time_held(rec.stamp, start - TIME_LAG_PS - 2*core_period_ps, start + 3*core_period_ps)) begin
       fail($sformatf("ring %0d seq %0d: stamp %0d for a first beat at %0d ps is not a value the counter held", r,
                      rec.seq, rec.stamp, start));
+    end else if (!time_frozen_near(start)) begin
+      longint n_first;
+      longint n_last;
+      stamp_edges(sent_start_edge_ps[i], n_first, n_last);
+      if (!stamp_at_edges(rec.stamp, n_first, n_last)) begin
+        fail($sformatf("ring %0d seq %0d: stamp %0d for a first beat at %0d ps is not the time held at edge %0d to %0d, whose toggle the core loaded last",
+                       r, rec.seq, rec.stamp, sent_start_edge_ps[i], n_first, n_last));
+      end
     end
     rec.sent = i;
     sent_stamp[i] = rec.stamp;
@@ -1273,6 +1378,7 @@ module pcf_tb;
     last_start_cycle = core_cycle;
     sent_started[i] = 1'b1;
     sent_start_ps[i] = now_ps();
+    sent_start_edge_ps[i] = core_edge_ps;
     sent_start_cycle[i] = core_cycle;
     sent_epoch[i] = core_epoch;
     sent_lost[i] = core_reset_window;
