@@ -378,6 +378,8 @@ Coverage and mutants
 
 The sign-off command's coverage and mutant checks run the twelve runs on the
 RTL, for ``pcf_top`` and for ``pcf_tile`` where it stands as ``u_tile_w0``.
+The table gives the partial sign-off runs of lock, design, bench, coverage and
+mutants at each level with the 105-entry queue and the stamp timing check.
 
 .. list-table::
    :header-rows: 1
@@ -388,31 +390,69 @@ RTL, for ``pcf_top`` and for ``pcf_tile`` where it stands as ``u_tile_w0``.
      - Mutants over all modules
      - Mutants in control logic
    * - ``pcf_top``
-     - 1,278 of 1,278
-     - 543 of 543
-     - 29 of 30
+     - 1,384 of 1,384
+     - 611 of 611
+     - 30 of 30
      - 20 of 20, and one more proved equivalent
    * - ``pcf_tile``
-     - 1,278 of 1,278
-     - 543 of 543
+     - 1,384 of 1,384
+     - 611 of 611
      - 29 of 30
      - 20 of 20
 
-One drawn mutant survives at each level, and no input at the ports can reveal
-either of them:
+At the top, ``u_time_to_core.toggle_seen`` inverted survived until the
+stamp timing check (see "Stamp timing"). It makes the core load the held time
+in every cycle except the one after the synchronized toggle moves, so the copy
+changes one or two cycles early. The mutant check's run caught it
+(``test=reset_lite`` failed), and each of the twelve runs fails on it in a
+simulation of a scratch copy outside sign-off.
 
-* ``pcf_top``: ``u_time_to_core.toggle_seen`` inverted. The core then loads
-  the held time in every cycle except the one in which the synchronized toggle
-  moves. In a simulation without delays the held register always holds a value
-  that the counter held, and the core's copy is only more recent than the
-  design's, which the specification bounds from above. The crossing's
-  ``load_stable`` assertion, which mutants leave out, would show it.
-* ``pcf_tile``: ``u_decode.store_a`` stuck at 1 where it forms
-  ``scratch_access``. Every instruction then selects a scratch word for
-  reading, but the read data reaches A or X only for ``ld M[k]`` and
-  ``ldx M[k]``, which select that word anyway, and scratch writes are enabled
-  by ``store_a`` and ``store_x`` themselves. No output changes. The mutant
-  check's proof ended undecided at its frame bound.
+One drawn mutant survives in the tile, and no input at the ports can reveal
+it:
+
+* ``u_decode.store_a`` stuck at 1 where it forms ``scratch_access``. Every
+  instruction then selects a scratch word for reading, but the read data
+  reaches A or X only for ``ld M[k]`` and ``ldx M[k]``, which select that word
+  anyway, and scratch writes are enabled by ``store_a`` and ``store_x``
+  themselves. No output changes. The mutant check's proof ended undecided at
+  its frame bound.
+
+``scratch_access`` is a power-saving enable. It holds the scratch word select
+(``ex_scratch_select``, shared by the tile's four lanes) at zero for
+instructions that use no scratch word, so that the select register and each
+lane's 16-to-1 read multiplexer of 32 bits stay still. The power it saves is
+estimated from the power check of the tile's last whole sign-off run
+(``tile-06``), which takes the workload's activity at ``u_tile_w0`` at the
+typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - select bit toggles a 64-cycle pass, with the enable
+     - 40
+     - the workload program, 20 of whose 64 instructions use a scratch word (that run's activity gives the same, 5.6e8 a second)
+   * - the same, with the select always open
+     - 88
+     - the low four bits of k of every instruction
+   * - switching power of the select register
+     - 0.79 uW at 40 toggles a pass
+     - power check, instance table
+   * - energy of one output toggle of the tile's AND, OR, AO and OA cells
+     - 1.1 fJ
+     - power check, their power over their output toggle rate (6,722 cells)
+   * - multiplexer node toggles a select toggle
+     - about 190
+     - assumed: four lanes, half of 32 read bits changing, an AND and four OR levels each
+
+The 48 extra select toggles a pass come to 6.75e8 a second, which cost about
+1 uW in the select register and about 0.14 mW in the multiplexers, so the
+enable saves about 0.14 mW a tile, 3% of the 4.2 mW that the power check gives
+the tile, and 1.1 mW over the eight tiles. The node count is the weakest
+figure: it rests on scratch words whose bits differ at random, and was not
+measured.
 
 What is not covered
 -------------------

@@ -82,12 +82,13 @@ every result and may be a link to a folder elsewhere.
 
 Nothing is on the pending list. What is still open or thin, with its figure:
 
-- One mutant survives in each level's run. At the top, `u_time_to_core.toggle_seen`
-  inverted makes the core load the held time a cycle or two before the toggle
-  announces it, which the bench's stamp windows allow; a test that pins the
-  load to the toggle is not written. In the tile, `u_decode.store_a` stuck at 1
-  only opens the scratch word select when no instruction uses it, which by
-  reading changes no output; the command's proof did not settle it.
+- The top's mutant run catches all 30 drawn mutants, `u_time_to_core.toggle_seen`
+  inverted among them, since the testbench holds each stamp to the cycle in
+  which the specification has the core load the time. In the tile,
+  `u_decode.store_a` stuck at 1 survives. It only opens the scratch word select
+  when no instruction uses it, which by reading changes no output, and the
+  command's proof did not settle it. The enable it defeats saves an estimated
+  0.14 mW a tile (testbench document, Coverage and mutants).
 - The top's hold slack at FF is +1.8 ps, at sign-off and in flat timing, the
   thinnest margin of the design.
 - The metadata queue now has 105 entries, so that an egress stall of 64 cycles
