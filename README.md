@@ -15,7 +15,10 @@ all six SRAMs.
 Both levels are signed off. `pcf_tile` and `pcf_top` each passed a whole run of
 the sign-off command (SIGNOFF PASS), the top's with every check including drc
 and the tile's own run (levels). Excerpts of both runs are in
-`runs/pcf_tile-signoff.txt` and `runs/pcf_top-signoff.txt`.
+`runs/pcf_tile-signoff.txt` and `runs/pcf_top-signoff.txt`. Those runs had a
+metadata queue of 76 entries. It now has 105 (see Open items), and the top
+has not been synthesized or laid out again since, so its sign-off no longer
+matches the RTL.
 
 The table gives each target against the latest measured figure and the run
 that gave it. Runs are recorded in `runs/` and `runs/runs.csv`, and the sign-off
