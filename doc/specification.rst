@@ -570,9 +570,10 @@ Its depth follows from that stall:
    * - 105
      - depth (``META_ENTRIES``)
 
-With minimum-size packets the compactor takes no more than one packet every 2
-cycles, which is the line rate, so the packets of a stall stay queued until
-ingress pauses. The stalls within one burst of line-rate traffic therefore add
+With captured minimum-size packets the compactor takes no more than one packet
+every 2 cycles, which is the line rate (32 every 64 cycles after a stall in the
+backpressure run), so the packets of a stall stay queued until ingress
+pauses. The stalls within one burst of line-rate traffic therefore add
 up, and 64 stall cycles in all are absorbed. A longer stall holds ingress and
 loses no packet. The payload ring is not the limit here, because 103 packets of
 two beats fill 206 of its 512 beats. Each entry costs about 150 cells, so the
