@@ -422,7 +422,7 @@ it:
 instructions that use no scratch word, so that the select register and each
 lane's 16-to-1 read multiplexer of 32 bits stay still. The power it saves is
 estimated from the power check of the tile's last whole sign-off run
-(``tile-06``), which takes the workload's activity at ``u_tile_w0`` at the
+(``tile-06c``), which takes the workload's activity at ``u_tile_w0`` at the
 typical corner:
 
 .. list-table::
@@ -444,15 +444,14 @@ typical corner:
      - 1.1 fJ
      - power check, their power over their output toggle rate (6,722 cells)
    * - multiplexer node toggles a select toggle
-     - about 190
-     - assumed: four lanes, half of 32 read bits changing, an AND and four OR levels each
+     - about 62
+     - workload run with and without the enable, in a separate simulation with a monitor bound to each lane's scratch words: per tile 6,049 more select toggles gave 112,946 more toggles of the AND terms and 36,554 more of the read data, and the three OR levels between them are taken at the mean of the two
 
 The 48 extra select toggles a pass come to 6.75e8 a second, which cost about
-1 uW in the select register and about 0.14 mW in the multiplexers, so the
-enable saves about 0.14 mW a tile, 3% of the 4.2 mW that the power check gives
-the tile, and 1.1 mW over the eight tiles. The node count is the weakest
-figure: it rests on scratch words whose bits differ at random, and was not
-measured.
+1 uW in the select register and about 46 uW in the multiplexers, so the enable
+saves about 0.05 mW a tile, 1.1% of the 4.2 mW that the power check gives the
+tile, and 0.4 mW over the eight tiles. The OR levels are the weakest figure,
+because their toggles were not counted.
 
 What is not covered
 -------------------

@@ -62,7 +62,7 @@ and that module's assertions taken out, every one of the twelve runs fails::
 
 Partial sign-off runs (lock, design, bench, coverage and mutants, three jobs)
 on the RTL and testbench as committed with the stamp check, against the last
-whole runs (``top-08`` and ``tile-06``):
+whole runs (``top-08`` and ``tile-06c``):
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,14 @@ whole runs (``top-08`` and ``tile-06``):
    * - ``pcf_tile`` mutants in control logic
      - 20 of 20
      - 20 of 20
+
+The tile's survivor, ``u_decode.store_a`` stuck at 1 in ``scratch_access``,
+changes no output. Two more simulations of the workload run, with and
+without the mutation and a monitor on each lane's scratch words, gave the
+toggles that the enable saves: per tile 6,049 more select toggles, 112,946
+more of the read multiplexer's AND terms and 36,554 more of its output.
+With 1.1 fJ a toggle from the tile's sign-off power check, the enable saves
+about 0.05 mW a tile.
 
 Not run: synthesis, layout and every check past the function group at either
 level, so the layouts and their sign-off figures still have 76 entries.

@@ -91,7 +91,7 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   `u_decode.store_a` stuck at 1 survives. It only opens the scratch word select
   when no instruction uses it, which by reading changes no output, and the
   command's proof did not settle it. The enable it defeats saves an estimated
-  0.14 mW a tile (testbench document, Coverage and mutants).
+  0.05 mW a tile (testbench document, Coverage and mutants).
 - The top's hold slack at FF is +1.8 ps, at sign-off and in flat timing, the
   thinnest margin of the design.
 - The metadata queue now has 105 entries, so that an egress stall of 64 cycles
