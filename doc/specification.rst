@@ -46,7 +46,7 @@ Units
    * - Metadata queue
      - top
      - core
-     - stamp, length, port, flags and verdict of each packet in flight, 76 entries
+     - stamp, length, port, flags and verdict of each packet in flight, 105 entries
    * - Compactor
      - top
      - core
@@ -553,14 +553,37 @@ aligning packets to rows. Even beats go to the SRAM pair 0 and 1, odd beats to
 and reads take odd cycles.
 
 The metadata of each admitted packet (stamp, stored length, port, cut flag,
-sequence number and, once known, its verdict) waits in a 76-entry queue. At
-line rate with egress keeping up, the packets in flight are two batches of 32
-and those being parsed, 71 in the workload and program length runs, so 76
-entries leave a margin of 5. A fuller queue only holds ingress, as when egress
-stalls, and loses no packet. Each entry costs about 150 cells, and the top's
-planned size keeps the depth near that bound. The compactor takes packets in
-arrival order. It skips a dropped packet without
-reading its beats. For a captured packet it reads the first
+sequence number and, once known, its verdict) waits in a queue until the
+compactor takes it. The queue must absorb an egress stall of 64 cycles at line
+rate with minimum-size packets (0.5 packet a cycle) without holding ingress.
+Its depth follows from that stall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - For
+   * - 71
+     - packets in flight at line rate with egress keeping up: two batches of 32 and those being parsed (the queue's peak count in the workload and program length runs)
+   * - 32
+     - packets that arrive during the 64-cycle stall
+   * - 2
+     - what the ingress stop rule keeps back: one start in the boundary registers or being opened (starts are two cycles apart, so never both), and the start that the next ready can admit
+   * - 105
+     - depth (``META_ENTRIES``)
+
+With captured minimum-size packets the compactor takes no more than one packet
+every 2 cycles, which is the line rate (32 every 64 cycles after a stall in the
+backpressure run), so the packets of a stall stay queued until ingress
+pauses. The stalls within one burst of line-rate traffic therefore add
+up, and 64 stall cycles in all are absorbed. A longer stall holds ingress and
+loses no packet. The payload ring is not the limit here, because 103 packets of
+two beats fill 206 of its 512 beats. Each entry costs about 150 cells, so the
+queue adds about 4,400 cells to the 48,000 that the top synthesized to with 76
+entries.
+
+The compactor takes packets in arrival order. It skips a dropped packet
+without reading its beats. For a captured packet it reads the first
 ``ceil(min(capture length, stored length) / 32)`` beats, prepends the record
 header and packs the record into its ring's accumulator at that ring's fill
 offset.
@@ -673,6 +696,16 @@ Crossings
      - synchronizer
    * - resets
      - reset synchronizers
+
+The time unit moves its toggle at every second ``clk_time`` edge and takes the
+counter's new value into the held register at the same edge. The toggle passes
+two synchronizer flip-flops in the core domain, and the core loads the held
+value in the cycle after the synchronized toggle moves. The core's copy
+therefore changes at the third rising edge of ``clk_core`` after the time edge,
+counting the first edge that follows it, and never between. A packet is
+stamped with the copy of the cycle that ends with the edge that accepts its
+first beat. That is the value held at the latest toggle edge that is followed
+by at least four core edges up to and including the accepting one.
 
 A receiver never loads a held value while the sender is in reset, as its
 synchronized reset status shows, or while it is itself in reset. In those

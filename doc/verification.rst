@@ -115,7 +115,8 @@ in two consecutive cycles.
 Egress DMA model
 ~~~~~~~~~~~~~~~~
 
-``m_axis_tready`` is always high, high in a percentage of cycles, or held low.
+``m_axis_tready`` is always high, high in a percentage of cycles, held low, or
+held low for a set number of cycles.
 The model walks the byte stream of each ring by record header and checks:
 
 * ``m_axis_tkeep`` contiguous from byte 0, a partial beat only with
@@ -159,6 +160,11 @@ is 0, and otherwise a record on ring verdict[17:16] with:
 * a stamp that the time counter held at some point from 16 ns plus two
   ``clk_core`` cycles before the packet's first beat was taken to three
   cycles after it
+* unless the first beat was taken during a time reset or within 64 ns and
+  four cycles after its release, a stamp that equals the value held at one of
+  the two latest time edges that are followed by at least four core edges up
+  to the one that took the first beat, as the specification's description of
+  the time crossing gives (see "Stamp timing")
 
 Stamps must not fall in admission order, except across a time reset or a
 counter set.
@@ -177,6 +183,19 @@ whose starting value depends on the edge. During a time reset, and for 48 ns
 after its release, the core's copy may keep a value from before the reset, so
 the window then reaches back to the assertion. ``TIME_LO`` and ``TIME_HI``
 reads are checked the same way, from the ``TIME_LO`` address to its data.
+
+Stamp timing
+~~~~~~~~~~~~
+
+``clk_core`` edges fall on whole periods from time 0 and ``clk_time`` edges on
+the run's phase plus whole periods, so the bench knows for every beat which
+time edges the core can have loaded. It cannot see which edges move the
+toggle, because that follows from the time reset's release, so it accepts the
+two latest edges that qualify, and a third where a time edge meets a core edge
+in the same picosecond. A stamp that matches also narrows the range of edges at
+which its epoch can have started, and a later stamp that the narrowed range
+does not allow fails. After a few stamps the range is a single edge, so a copy
+loaded one cycle early or late shows as a stamp from the wrong edge.
 
 Own packets and programs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,8 +258,8 @@ packet after a core reset.
      - Admission and ingress flow control (cut at 9,600) and Record format
    * - ``+test=backpressure``
      - mixed, workload
-     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked, and then random egress stalls at line rate
-     - Admission and ingress flow control, and the ingress overrun row
+     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked. Then the workload's program and packets at line rate in five bursts, each with one egress stall after 300 to 324 packets and 400 packets behind it: four of 64 cycles at four phases of the pass, where ``s_axis_tready`` must never fall from the stall to the end of the burst, and one of 500 cycles, which must hold ingress, each burst followed by a checkpoint. Last, random egress stalls at line rate
+     - Admission and ingress flow control, Payload buffer and compactor (queue depth), and the ingress overrun row
    * - ``+test=reset_core``
      - mixed
      - four core resets at random points of line-rate traffic with random egress stalls, capture left enabled, the third held while core state is accessed, a counter read in the first cycle after each, and registers and program store checked afterwards
@@ -298,6 +317,40 @@ has up to five passes, and eight for the bench's own load program. Programs of
 about 200 to 330 programs and lanes 30 and 31 about 150 and 60, where the case
 segments alone reach lanes 0 to 19.
 
+Queue depth
+~~~~~~~~~~~
+
+The bursts of ``backpressure`` with one egress stall each check the depth that
+the specification derives for the metadata queue. The queue's count cannot be
+seen at the ports, so its peaks below were read in a separate simulation of
+the same run (seed 1) with a monitor bound to the queue, outside sign-off. The
+cycles without ready are the bench's own figures. The last column is the same
+run on the queue's former depth of 76, where the check fails as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Peak queue count
+     - Cycles without ``s_axis_tready``
+     - Same, with 76 entries
+   * - line rate, egress never stalled (``workload``)
+     - 71
+     - not counted
+     - not counted (peak count 71)
+   * - 64-cycle stall after 300, 308, 316 and 324 packets
+     - 103, 102, 103, 102
+     - none
+     - 58, 56, 58 and 56
+   * - 500-cycle stall
+     - 105 (full)
+     - 436
+     - 494
+
+After each 64-cycle stall the count stays about 32 above its line-rate level
+until the burst ends, because the compactor then takes exactly 32 packets
+every 64 cycles, as many as arrive.
+
 Interpretations
 ~~~~~~~~~~~~~~~
 
@@ -325,6 +378,8 @@ Coverage and mutants
 
 The sign-off command's coverage and mutant checks run the twelve runs on the
 RTL, for ``pcf_top`` and for ``pcf_tile`` where it stands as ``u_tile_w0``.
+The table gives the partial sign-off runs of lock, design, bench, coverage and
+mutants at each level with the 105-entry queue and the stamp timing check.
 
 .. list-table::
    :header-rows: 1
@@ -335,31 +390,68 @@ RTL, for ``pcf_top`` and for ``pcf_tile`` where it stands as ``u_tile_w0``.
      - Mutants over all modules
      - Mutants in control logic
    * - ``pcf_top``
-     - 1,278 of 1,278
-     - 543 of 543
-     - 29 of 30
+     - 1,384 of 1,384
+     - 611 of 611
+     - 30 of 30
      - 20 of 20, and one more proved equivalent
    * - ``pcf_tile``
-     - 1,278 of 1,278
-     - 543 of 543
+     - 1,384 of 1,384
+     - 611 of 611
      - 29 of 30
      - 20 of 20
 
-One drawn mutant survives at each level, and no input at the ports can reveal
-either of them:
+At the top, ``u_time_to_core.toggle_seen`` inverted survived until the
+stamp timing check (see "Stamp timing"). It makes the core load the held time
+in every cycle except the one after the synchronized toggle moves, so the copy
+changes one or two cycles early. The mutant check's run caught it
+(``test=reset_lite`` failed), and each of the twelve runs fails on it in a
+simulation of a scratch copy outside sign-off.
 
-* ``pcf_top``: ``u_time_to_core.toggle_seen`` inverted. The core then loads
-  the held time in every cycle except the one in which the synchronized toggle
-  moves. In a simulation without delays the held register always holds a value
-  that the counter held, and the core's copy is only more recent than the
-  design's, which the specification bounds from above. The crossing's
-  ``load_stable`` assertion, which mutants leave out, would show it.
-* ``pcf_tile``: ``u_decode.store_a`` stuck at 1 where it forms
-  ``scratch_access``. Every instruction then selects a scratch word for
-  reading, but the read data reaches A or X only for ``ld M[k]`` and
-  ``ldx M[k]``, which select that word anyway, and scratch writes are enabled
-  by ``store_a`` and ``store_x`` themselves. No output changes. The mutant
-  check's proof ended undecided at its frame bound.
+One drawn mutant survives in the tile, and no input at the ports can reveal
+it:
+
+* ``u_decode.store_a`` stuck at 1 where it forms ``scratch_access``. Every
+  instruction then selects a scratch word for reading, but the read data
+  reaches A or X only for ``ld M[k]`` and ``ldx M[k]``, which select that word
+  anyway, and scratch writes are enabled by ``store_a`` and ``store_x``
+  themselves. No output changes. The mutant check's proof ended undecided at
+  its frame bound.
+
+``scratch_access`` is a power-saving enable. It holds the scratch word select
+(``ex_scratch_select``, shared by the tile's four lanes) at zero for
+instructions that use no scratch word, so that the select register and each
+lane's 16-to-1 read multiplexer of 32 bits stay still. The power it saves is
+estimated from the power check of the tile's last whole sign-off run
+(``tile-06c``), which takes the workload's activity at ``u_tile_w0`` at the
+typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - select bit toggles a 64-cycle pass, with the enable
+     - 40
+     - the workload program, 20 of whose 64 instructions use a scratch word (that run's activity gives the same, 5.6e8 a second)
+   * - the same, with the select always open
+     - 88
+     - the low four bits of k of every instruction
+   * - switching power of the select register
+     - 0.79 uW at 40 toggles a pass
+     - power check, instance table
+   * - energy of one output toggle of the tile's AND, OR, AO and OA cells
+     - 1.1 fJ
+     - power check, their power over their output toggle rate (6,722 cells)
+   * - multiplexer node toggles a select toggle
+     - about 62
+     - workload run with and without the enable, in a separate simulation with a monitor bound to each lane's scratch words: per tile 6,049 more select toggles gave 112,946 more toggles of the AND terms and 36,554 more of the read data, and the three OR levels between them are taken at the mean of the two
+
+The 48 extra select toggles a pass come to 6.75e8 a second, which cost about
+1 uW in the select register and about 46 uW in the multiplexers, so the enable
+saves about 0.05 mW a tile, 1.1% of the 4.2 mW that the power check gives the
+tile, and 0.4 mW over the eight tiles. The OR levels are the weakest figure,
+because their toggles were not counted.
 
 What is not covered
 -------------------
@@ -381,5 +473,9 @@ What is not covered
   in.
 * Any ``clk_lite`` other than ``clk_core`` divided by two, which the bench
   always derives from it.
-* How recent the core's time copy is. The specification bounds its lag from
-  above only, so a copy taken sooner after the counter moved passes.
+* The cycle of the time copy's load for first beats taken during a time reset
+  or within 64 ns and four cycles after its release, whose stamps are held
+  only to the window. Which time edges move the toggle, which the bench cannot
+  tell apart.
+* The queue's occupancy. The bench sees only whether ingress is held, and the
+  peak counts in "Queue depth" were read in a separate simulation.

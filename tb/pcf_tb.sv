@@ -131,6 +131,7 @@ module pcf_tb;
 
   // clocks
   bit clocks_running = 1'b0;
+  longint core_edge_ps = 0;
   longint core_cycle = 0;
   longint lite_cycle = 0;
 
@@ -188,6 +189,7 @@ module pcf_tb;
   int sent_epoch [SENT_MAX];
   int sent_seq [SENT_MAX];
   longint sent_start_ps [SENT_MAX];
+  longint sent_start_edge_ps [SENT_MAX];
   longint sent_start_cycle [SENT_MAX];
   longint sent_end_cycle [SENT_MAX];
   logic [63:0] sent_stamp [SENT_MAX];
@@ -243,6 +245,7 @@ module pcf_tb;
   int mac_beat = 0;
   int mac_beats = 0;
   longint ingress_stall_run = 0;
+  longint ingress_ready_low = 0;
   bit mac_seeded = 1'b0;
   longint last_start_cycle = -10;
 
@@ -257,6 +260,7 @@ module pcf_tb;
   record beat_record [4];
   longint ring_beat_cycle [4];
   longint egress_stall_cycle = 0;
+  int dma_hold_cycles = 0;
   bit walk_broken [4];
   int marker_next = 0;
   longint egress_beats = 0;
@@ -334,6 +338,7 @@ module pcf_tb;
       #(real'(core_high_ps) * 1ps);
       clk_core = 1'b0;
       #(real'(core_period_ps - core_high_ps) * 1ps);
+      core_edge_ps += core_period_ps;
     end
   end
 
@@ -931,6 +936,100 @@ module pcf_tb;
     return 1'b0;
   endfunction
 
+  // The core loads the held time at its third rising edge after the time edge
+  // that moved the toggle, and a beat taken at a core edge is stamped with the
+  // copy of the cycle before it, so the stamp is the value held at the latest
+  // toggle edge whose fourth core edge is at or before the beat. Core edges lie
+  // on whole periods from time 0, and time edges on the phase plus whole periods.
+  // The simulator's time functions round to the time unit, so the core clock
+  // keeps the time of its edge in picoseconds for the stamp check.
+  function automatic longint core_edge_after(longint ps, int count);
+    return (ps / core_period_ps + longint'(count)) * core_period_ps;
+  endfunction
+
+  function automatic longint time_edge_ps(longint n);
+    return time_phase_ps + (n - 1) * TIME_PERIOD_PS;
+  endfunction
+
+  // The bench cannot see which time edges move the toggle, so it takes the two
+  // latest that qualify, and a later one whose edge meets a core edge exactly.
+  function automatic void stamp_edges(longint start_ps, output longint n_first, output longint n_last);
+    longint n;
+    int found;
+    n = edges_upto(start_ps);
+    n_first = 0;
+    n_last = 0;
+    found = 0;
+    while (n >= 1 && found < 2) begin
+      if (n_last == 0 && core_edge_after(time_edge_ps(n) - 1, 4) <= start_ps) begin
+        n_last = n;
+      end
+      if (core_edge_after(time_edge_ps(n), 4) <= start_ps) begin
+        n_first = n;
+        found++;
+      end
+      n--;
+    end
+  endfunction
+
+  // A stamp at the edges that the crossing allows also pins the edge at which an
+  // epoch with a known start value began, which the bench knows only within a
+  // range; later stamps of the epoch must agree with it.
+  function automatic bit stamp_at_edges(logic [63:0] value, longint n_first, longint n_last);
+    int covering;
+    int k;
+    logic [95:0] target;
+    logic [95:0] v0;
+    logic [95:0] inc;
+    longint j_low;
+    longint j_high;
+    longint s_low;
+    longint s_high;
+    if (n_first < 1 || n_last < n_first) begin
+      return 1'b0;
+    end
+    covering = 0;
+    k = -1;
+    for (int e = 0; e < time_epoch_count; e++) begin
+      if (te_from[e] <= n_last && te_to[e] >= n_first) begin
+        covering++;
+        k = e;
+      end
+    end
+    if (covering != 1 || te_fuzzy[k] || te_inc_low[k] == 0 || te_s_min[k] == EDGE_NEVER ||
+        te_from[k] > n_first || te_to[k] < n_last) begin
+      return time_held(value, time_edge_ps(n_first), time_edge_ps(n_last));
+    end
+    target = {8'h00, value, 24'h000000};
+    v0 = te_v0[k];
+    inc = 96'(te_inc_low[k]);
+    if (target + 96'h100_0000 <= v0) begin
+      return 1'b0;
+    end
+    j_low = (target <= v0) ? 0 : longint'((target - v0 + inc - 1) / inc);
+    j_high = longint'((target + 96'hff_ffff - v0) / inc);
+    if (j_low > j_high) begin
+      return 1'b0;
+    end
+    s_low = max_long(te_s_min[k], n_first - j_high);
+    s_high = (j_low == 0) ? te_s_max[k] : min_long(te_s_max[k], n_last - j_low);
+    if (s_low > s_high) begin
+      return 1'b0;
+    end
+    te_s_min[k] = s_low;
+    te_s_max[k] = s_high;
+    return 1'b1;
+  endfunction
+
+  function automatic bit time_frozen_near(longint start_ps);
+    for (int f = 0; f < freeze_from_ps.size(); f++) begin
+      if (freeze_from_ps[f] <= start_ps && freeze_to_ps[f] >= start_ps - TIME_LAG_PS - 4*core_period_ps) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // time reset as the time unit sees it
   function automatic void note_time_reset_assert();
     longint n;
@@ -1207,6 +1306,14 @@ module pcf_tb;
     if (!time_held(rec.stamp, start - TIME_LAG_PS - 2*core_period_ps, start + 3*core_period_ps)) begin
       fail($sformatf("ring %0d seq %0d: stamp %0d for a first beat at %0d ps is not a value the counter held", r,
                      rec.seq, rec.stamp, start));
+    end else if (!time_frozen_near(start)) begin
+      longint n_first;
+      longint n_last;
+      stamp_edges(sent_start_edge_ps[i], n_first, n_last);
+      if (!stamp_at_edges(rec.stamp, n_first, n_last)) begin
+        fail($sformatf("ring %0d seq %0d: stamp %0d for a first beat at %0d ps is not the time held at edge %0d to %0d, whose toggle the core loaded last",
+                       r, rec.seq, rec.stamp, sent_start_edge_ps[i], n_first, n_last));
+      end
     end
     rec.sent = i;
     sent_stamp[i] = rec.stamp;
@@ -1271,6 +1378,7 @@ module pcf_tb;
     last_start_cycle = core_cycle;
     sent_started[i] = 1'b1;
     sent_start_ps[i] = now_ps();
+    sent_start_edge_ps[i] = core_edge_ps;
     sent_start_cycle[i] = core_cycle;
     sent_epoch[i] = core_epoch;
     sent_lost[i] = core_reset_window;
@@ -1283,6 +1391,9 @@ module pcf_tb;
       mac_seeded = 1'b1;
     end
     moved = s_axis_tvalid && s_axis_tready;
+    if (!s_axis_tready && rst_core_n) begin
+      ingress_ready_low++;
+    end
     if (s_axis_tvalid && !s_axis_tready && rst_core_n) begin
       ingress_stall_run++;
     end else begin
@@ -1601,7 +1712,10 @@ module pcf_tb;
       egress_stall_cycle = core_cycle;
     end
     egress_held_beat = {m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast};
-    case (dma_mode)
+    if (dma_hold_cycles > 0) begin
+      m_axis_tready <= 1'b0;
+      dma_hold_cycles--;
+    end else case (dma_mode)
       DMA_READY: m_axis_tready <= 1'b1;
       DMA_RANDOM: m_axis_tready <= ($urandom_range(99) < dma_ready_percent);
       default: m_axis_tready <= 1'b0;
@@ -2666,6 +2780,37 @@ module pcf_tb;
       checkpoint(what);
     endtask
 
+    // One egress stall of a set number of cycles (m_axis_tready low) in a burst of
+    // the workload's minimum-size packets at line rate, after the given number of
+    // packets, with 400 more behind it. Ingress must stay ready from the stall to
+    // the end of the burst, or must be held at least once.
+    task automatic stall_at_line_rate(input int slot, input int cycles, input int leading, input bit held,
+                                      input string what);
+      longint low_before;
+      longint low;
+      int first_sent;
+      start_capture(1'b0);
+      first_sent = sent_count;
+      queue_cyclic(segment_first(slot, 0), segment_count(slot, 0), 0, leading + 400);
+      while (sent_count - first_sent < leading) begin
+        @(posedge clk_core);
+      end
+      low_before = ingress_ready_low;
+      @(posedge clk_core);
+      dma_hold_cycles = cycles;
+      wait_sent();
+      low = ingress_ready_low - low_before;
+      $display("%0d ps %s: ingress not ready in %0d cycles from the stall to the end of the burst", now_ps(), what, low);
+      if (!held && low != 0) begin
+        fail($sformatf("%s: ingress held for %0d cycles by a %0d-cycle egress stall at line rate", what, low, cycles));
+      end
+      if (held && low == 0) begin
+        fail($sformatf("%s: ingress never held by a %0d-cycle egress stall at line rate", what, cycles));
+      end
+      stop_capture(1'b0);
+      checkpoint(what);
+    endtask
+
     task automatic test_backpressure();
       int mixed;
       int workload;
@@ -2674,6 +2819,14 @@ module pcf_tb;
       settle_parser();
       fill_and_release(mixed, 600, "ring fill");
       fill_and_release(workload, 600, "queue fill");
+
+      // the specification's stall at four phases of the pass, then a longer one
+      load_program(workload, 0, 64);
+      for (int k = 0; k < 4; k++) begin
+        stall_at_line_rate(workload, 64, 300 + 8*k, 1'b0, $sformatf("egress stall of 64 cycles after %0d packets",
+                                                                    300 + 8*k));
+      end
+      stall_at_line_rate(workload, 500, 300, 1'b1, "egress stall of 500 cycles");
 
       // random egress stalls at line rate
       load_program(mixed, 0, segment_prog_len(mixed, 0));

@@ -15,7 +15,10 @@ all six SRAMs.
 Both levels are signed off. `pcf_tile` and `pcf_top` each passed a whole run of
 the sign-off command (SIGNOFF PASS), the top's with every check including drc
 and the tile's own run (levels). Excerpts of both runs are in
-`runs/pcf_tile-signoff.txt` and `runs/pcf_top-signoff.txt`.
+`runs/pcf_tile-signoff.txt` and `runs/pcf_top-signoff.txt`. Those runs had a
+metadata queue of 76 entries. It now has 105 (see Open items), and the top
+has not been synthesized or laid out again since, so its sign-off no longer
+matches the RTL.
 
 The table gives each target against the latest measured figure and the run
 that gave it. Runs are recorded in `runs/` and `runs/runs.csv`, and the sign-off
@@ -82,17 +85,22 @@ every result and may be a link to a folder elsewhere.
 
 Nothing is on the pending list. What is still open or thin, with its figure:
 
-- One mutant survives in each level's run. At the top, `u_time_to_core.toggle_seen`
-  inverted makes the core load the held time a cycle or two before the toggle
-  announces it, which the bench's stamp windows allow; a test that pins the
-  load to the toggle is not written. In the tile, `u_decode.store_a` stuck at 1
-  only opens the scratch word select when no instruction uses it, which by
-  reading changes no output; the command's proof did not settle it.
+- The top's mutant run catches all 30 drawn mutants, `u_time_to_core.toggle_seen`
+  inverted among them, since the testbench holds each stamp to the cycle in
+  which the specification has the core load the time. In the tile,
+  `u_decode.store_a` stuck at 1 survives. It only opens the scratch word select
+  when no instruction uses it, which by reading changes no output, and the
+  command's proof did not settle it. The enable it defeats saves an estimated
+  0.05 mW a tile (testbench document, Coverage and mutants).
 - The top's hold slack at FF is +1.8 ps, at sign-off and in flat timing, the
   thinnest margin of the design.
-- The metadata queue has 76 entries against 71 packets in flight at line rate
-  (a margin of 5), set by the top's planned size. A fuller queue holds ingress
-  and loses nothing.
+- The metadata queue now has 105 entries, so that an egress stall of 64 cycles
+  at line rate with minimum-size packets does not hold ingress (71 packets in
+  flight, 32 for the stall, 2 for the boundary registers). Stalls within one
+  burst of line-rate traffic add up, because the compactor takes minimum-size
+  packets no faster than they arrive. A longer stall holds ingress and loses
+  nothing. The layouts and sign-off figures in this README were made with 76
+  entries and have not been rebuilt since.
 - Hold repair added 4,589 buffers to each tile and 21,250 to the top (tree
   stage and ECO), mostly on scan paths between neighbouring flip-flops, so the
   final layouts hold 297,022 instances against about 224,000 as placed.
