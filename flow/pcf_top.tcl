@@ -75,10 +75,14 @@ set spine_upper_span {4.0 40.0}
 # pins
 # The MAC's stream enters on the west half of the south edge and the DMA engine's stream
 # leaves on its east half, each in its interface's order with bit 0 first from west to
-# east. Clocks, resets, the AXI4-Lite slave and the top's own scan chains lie on the west
-# edge beside the hub. The tiles' chains come out at the north end of each tile, so
-# their scan ports sit on the west edge level with that end of their row, each tile's
-# inputs beside its outputs, to keep their wires short.
+# east. The resets, clk_lite, clk_time, the AXI4-Lite slave and the top's own scan
+# chains lie on the west edge beside the hub. The tiles' chains come out at the north
+# end of each tile, so their scan ports sit on the west edge level with that end of
+# their row, each tile's inputs beside its outputs, to keep their wires short.
+# clk_core enters the west edge in the gap between rows 0 and 1, level with the root of
+# its tree, which the builder places in the spine there, about midway along the sinks'
+# north-south extent. From a pin beside the hub the trunk to that root took four
+# buffers and 160 ps.
 set pin_edges {
   south {0.0 0.5} {
     s_axis_tdata s_axis_tkeep s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready
@@ -87,13 +91,14 @@ set pin_edges {
     m_axis_tdata m_axis_tkeep m_axis_tdest m_axis_tlast m_axis_tvalid m_axis_tready
   }
   west {0.0 0.27} {
-    clk_core rst_core_n clk_lite rst_lite_n clk_time rst_time_n
+    rst_core_n clk_lite rst_lite_n clk_time rst_time_n
     s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb s_axil_wvalid
     s_axil_wready s_axil_bresp s_axil_bvalid s_axil_bready s_axil_araddr s_axil_arvalid
     s_axil_arready s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready
     scan_en test_mode scan_in[32:39] scan_out[32:39]
   }
   west {u_tile_w0 0.88 1.0} {scan_in[0:3] scan_out[0:3] scan_in[4:7] scan_out[4:7]}
+  west {u_tile_w0 1.0 1.032} {clk_core}
   west {u_tile_w1 0.88 1.0} {scan_in[8:11] scan_out[8:11] scan_in[12:15] scan_out[12:15]}
   west {u_tile_w2 0.88 1.0} {scan_in[16:19] scan_out[16:19] scan_in[20:23] scan_out[20:23]}
   west {u_tile_w3 0.88 1.0} {scan_in[24:27] scan_out[24:27] scan_in[28:31] scan_out[28:31]}
