@@ -27,3 +27,4 @@ top-07a-first-signoff,signoff,0.0,0.0,4.7,0,,15157
 top-07b-program-store-grid,final,0.0,0.0,3.7,0,0,
 tile-06c-assertions-after-reset,signoff,0.0,0.0,5.1,0,0,4561.9
 top-08-rtl-fixes-and-signoff,signoff,0.0,0.0,1.8,1,0,14750
+top-10-clock-entry,partial signoff,0.0,0.0,1.4,1,0,14121
