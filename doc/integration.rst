@@ -10,7 +10,10 @@ Clocks
 
 ``clk_lite`` must be ``clk_core`` divided by two, with the rising edges of both
 aligned at the block's ports within the skew that the chip's clock tree
-allows for synchronous clocks. The block times every path between the two
+allows for synchronous clocks. The two ports are about 330 um apart on the west
+edge. ``clk_core`` enters between tile rows 0 and 1 (y = 331.8 um), level
+with the root of the block's tree, and ``clk_lite`` lies beside the hub near
+the south-west corner. The block times every path between the two
 domains as synchronous and has no synchronizer between them. ``clk_time`` is
 asynchronous to both and needs no relation.
 

@@ -681,6 +681,66 @@ cleared toggle, because the toggle clears only after the two extra reset
 flip-flops. A value that the core loads is always one that the counter held,
 and it lags the counter by at most 16 ns.
 
+Clock tree
+~~~~~~~~~~
+
+One tree of ``clk_core`` clocks the top's registers, the clock pins of the
+eight tiles and the six SRAMs. Each tile's pin is balanced by the insertion
+delay of the tile's timing view (about 230 ps at the slow corner), so it is
+reached that much ahead of the top's registers. The SRAMs' clock pins are held
+off the net while the tree is built, and each then gets a buffer of its own on
+the net that feeds the nearest leaf of ungated registers. ``clk_lite`` has few
+registers, and a chain of buffers at its root delays it to the mean arrival of
+``clk_core`` at the slow corner.
+
+The sinks of ``clk_core`` span the die's height. Of its 19,828 register clock
+pins, 18,174 lie in the hub and the rest in the spine up to row 3, and the
+tiles' clock pins stand at the south end of each row. The tree builder places
+the root of the tree in the spine between rows 0 and 1, about midway along
+that extent. ``clk_core`` therefore enters the west edge in the 4 um gap
+between rows 0 and 1 (at y = 331.8 um), level with the root, and its wire runs
+east along the gap to the root buffer. The other clock ports stay beside the
+hub, so the chip's clock tree must align the rising edges of ``clk_core`` and
+``clk_lite`` at two pins about 330 um apart.
+
+The trunk from the pin to the root is common to every ``clk_core`` path.
+Between registers it costs no slack, because the timer removes the clock
+reconvergence pessimism of the common part. On one placement, moving the pin
+left the unshared clock path of the 1,000 worst setup ends at a median of
+241 ps (run top-10). The trunk does count in the insertion delay, and in the
+input ports, whose budgets count from a register's clock arrival with no common
+path credited, so that OCV applies to the whole insertion delay. It also adds
+to the delay that ``clk_lite`` must be given. With the pin beside the hub the
+trunk took four buffers and 161 ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pin beside the hub (run top-08)
+     - Pin between rows 0 and 1 (run top-10)
+   * - Mean register clock arrival, SS and FF (sign-off)
+     - 573 ps, 355 ps
+     - 422 ps, 252 ps
+   * - Buffers in ``clk_lite``'s delay chain
+     - 24
+     - 15
+   * - Worst setup at SS (sign-off)
+     - +119.3 ps, from ``m_axis_tready``
+     - +152.4 ps, between registers
+   * - Clock network power at TT, input activity 0.1
+     - 4.70 mW
+     - 4.43 mW
+
+A trunk up the spine with a tap for each row was not built. Fed from the hub,
+it would reach the row 3 tile pins (at y = 593 um) after about 490 um of
+trunk, about 200 ps at the 0.4 ps/um that the old trunk gave. Those pins must
+still lead the registers by the tile's 230 ps, so the registers could not be
+clocked before about 430 ps at the slow corner, even before the branches below
+the taps are counted, against 422 ps with the pin at the root's height. The
+paths on which OCV costs most lie inside the hub, whose sinks the tree parts
+below its root, and a spine trunk would leave that part of the tree as it is.
+
 Test
 ----
 
