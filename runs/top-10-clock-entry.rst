@@ -67,7 +67,7 @@ could give them back. A tree stage with the old pin at three threads gave the
 old figures exactly (596.2 ps, 24 delay buffers), so the thread count is not
 the cause.
 
-The whole flow, ``make top-final`` from the pins to the GDS, took 19 minutes at
+The whole flow, ``make top-final`` from the floorplan to the GDS, took 19 minutes at
 three threads. Its figures against ``top-08``:
 
 .. list-table::
@@ -116,7 +116,7 @@ three threads. Its figures against ``top-08``:
      - 1 track on 1 edge, 0
      - 1 track on 1 edge, 0
 
-Clock power is OpenROAD's report_power ``Clock`` group on each final database
+Clock power is the ``Clock`` group of report_power on each final database
 with its flow extraction, the TT libraries and the same default activity (0.1
 at the inputs, clocks from their periods), not the workload's activity. The
 whole ``top-08`` run gave 4.20 mW from the workload; that was not run here.
