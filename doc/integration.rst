@@ -216,8 +216,11 @@ clock pin, in ``top-08``. The chip's clock tree should treat each clock pin as
 a sink with that insertion delay. In the functional mode the skew at the top's
 port registers was at most 9 ps on ``clk_core`` at every corner.
 
-``clk_lite`` must be divided from ``clk_core`` outside the block, and both
-must reach their pins with rising edges aligned: every rising edge of
+``clk_core`` enters the west edge between tile rows 0 and 1 (y = 331.8 um),
+level with the root of the block's tree, and ``clk_lite`` lies beside the hub
+near the south-west corner, about 330 um away. ``clk_lite`` must be divided
+from ``clk_core`` outside the block, and both must reach their pins with
+rising edges aligned: every rising edge of
 ``clk_lite`` falls on a rising edge of ``clk_core``, and ``clk_lite`` is high
 for the first core period of its own. Paths between the two domains are timed
 as synchronous, with no synchronizer, and the block's constraints count no skew
