@@ -158,6 +158,75 @@ top-gds: $(TOP_GDS)
 top-final: top-gds
 top-picture: runs/pcf_top.png
 
+# the top's views, one corner a session, with the tile's view of the same corner
+TOP_VIEWS := $(BUILD)/pcf_top/views
+TOP_LEF := $(TOP_VIEWS)/pcf_top.lef
+TOP_LIBS := $(TOP_VIEWS)/pcf_top_slow.lib $(TOP_VIEWS)/pcf_top_typical.lib $(TOP_VIEWS)/pcf_top_fast.lib
+
+$(BUILD)/pcf_top/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(FLOW_COMMON) constraints/pcf_top.func.sdc \
+  $(BUILD)/pcf_top/final.odb $(TILE_LIBS) FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/pcf_top_%.lib: $(BUILD)/pcf_top/stamps/views.sum
+	$(call run_step,pcf_top,views_$*,LEVEL=pcf_top CORNER=$* $(LAYOUT) flow/views.tcl)
+
+$(TOP_LEF) $(TOP_VIEWS)/pcf_top.v: $(TOP_VIEWS)/pcf_top_slow.lib
+
+.PHONY: top-views handoff
+top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v
+
+# hand-off views of both levels in one folder, with a manifest
+# The parasitics come from OpenROAD's extraction with the kit's rules and via resistances,
+# as sign-off extracts them, because the router's own extraction reads about 10% more
+# capacitance. The kit's rules hold one process corner, so one file serves sign-off's
+# SS, TT and FF. Each mode's constraints are written out by the timing tool on the
+# extracted layout, so that they stand alone.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_OPENROAD := openroad -no_init -threads 2 -exit
+HANDOFF_RC_CORNERS := SS TT FF
+HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v
+HANDOFF_TOP_VIEWS := pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v
+HANDOFF_SDCS := pcf_tile.func.sdc pcf_tile.shift.sdc pcf_top.func.sdc pcf_top.shift.sdc
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,pcf_tile.gds $(HANDOFF_TILE_VIEWS) pcf_tile.spef \
+  pcf_top.gds $(HANDOFF_TOP_VIEWS) pcf_top.spef $(HANDOFF_SDCS))
+
+$(HANDOFF_DIR)/pcf_tile.gds: $(TILE_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/pcf_top.gds: $(TOP_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TILE_VIEWS)): $(HANDOFF_DIR)/%: $(TILE_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_VIEWS)): $(HANDOFF_DIR)/%: $(TOP_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.odb flow/handoff_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_step,$*,handoff_spef,LEVEL=$* SPEF=$@ $(HANDOFF_OPENROAD) flow/handoff_spef.tcl)
+
+$(HANDOFF_DIR)/pcf_top.spef: $(TILE_LEF)
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl
+	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*),LEVEL=$(basename $*) MODE=$(subst .,,$(suffix $*)) \
+	  SPEF=$(HANDOFF_DIR)/$(basename $*).spef SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl)
+
+$(HANDOFF_DIR)/pcf_tile.func.sdc $(HANDOFF_DIR)/pcf_tile.shift.sdc: $(HANDOFF_DIR)/pcf_tile.spef $(BUILD)/pcf_tile/final.odb
+$(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)/pcf_top.spef $(BUILD)/pcf_top/final.odb \
+  $(TILE_VIEWS)/pcf_tile_slow.lib
+
+# The manifest is written afresh on every call, so that it names the commit of the call.
+$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --out $@ --rc-corners "$(HANDOFF_RC_CORNERS)" --block pcf_tile --copies 8 \
+	  --top-gds $(HANDOFF_DIR)/pcf_top.gds $(HANDOFF_FILES)
+
+handoff: tile-views tile-gds top-views top-gds $(HANDOFF_DIR)/manifest.tsv
+
 # sign-off of the tile, one whole run at a time on this machine
 # A run empties its folder first, and the ECO's inputs name that folder's report, so the
 # tile's layout is not remade while a run is going.
