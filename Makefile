@@ -381,9 +381,9 @@ CHECK_IR_PICTURES ?= runs/ir-
 CHECK_IR_TILE_LAYOUT = $(firstword $(wildcard $(CHECK_TILE_SIGNOFF)/layout/final.def) $(CHECK_TILE_LAYOUT))
 CHECK_IR_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.def) $(CHECK_TOP_LAYOUT))
 
-.PHONY: checks check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization
+.PHONY: checks check-scan check-reset-x check-flat-timing check-tile-model check-ir check-slvt check-utilization
 
-checks: check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization
+checks: check-scan check-reset-x check-flat-timing check-tile-model check-ir check-slvt check-utilization
 
 # The tile runs alone, then the top with the tile's netlist in each of its eight copies,
 # so that its 32 tile chains are shifted through the tiles.
@@ -407,6 +407,18 @@ check-flat-timing:
 	  TILE_SPEF_DIR=$(CHECK_TILE_SIGNOFF)/parasitics TOP_SPEF_DIR=$(CHECK_TOP_SIGNOFF)/parasitics \
 	  FUNC_SDC=constraints/pcf_top.func.sdc SHIFT_SDC=constraints/pcf_top.shift.sdc \
 	  STA="$(CHECK_STA)" THREADS=$(CHECK_THREADS) scripts/flat_timing.sh $(CHECK_DIR)/flat_timing
+
+# The tile's timing view against the tile itself, on the paths through its ports: the top
+# timed with the view, as its sign-off times it, then flat with the tile's netlist and
+# parasitics in every copy. The view may read no more slack than flat timing gives, but
+# for the hold margin that the tile keeps for flat timing.
+CHECK_MODEL_TOLERANCE_PS := 5.0
+
+check-tile-model:
+	python3 scripts/check_tile_model.py --tile-views $(TILE_VIEWS) --tile-netlist $(CHECK_TILE_SIGNOFF)/layout/final.v \
+	  --top-netlist $(CHECK_TOP_SIGNOFF)/layout/final.v --tile-spef-dir $(CHECK_TILE_SIGNOFF)/parasitics \
+	  --top-spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --sdc constraints/pcf_top.func.sdc --sta "$(CHECK_STA)" \
+	  --threads $(CHECK_THREADS) --tolerance-ps $(CHECK_MODEL_TOLERANCE_PS) --out $(CHECK_DIR)/tile_model
 
 check-ir:
 	python3 scripts/ir_copies.py --top-layout $(CHECK_IR_TOP_LAYOUT) --tile-layout $(CHECK_IR_TILE_LAYOUT) \

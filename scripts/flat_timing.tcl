@@ -96,4 +96,10 @@ puts [format "FLAT %s %s setup_ps %.1f hold_ps %.1f parasitics %s tiles %d" $mod
 foreach problem $problems {
   puts "FLAT_PROBLEM $problem"
 }
+
+# paths through the tile copies' ports, for the check of the tile's timing view
+if {[info exists ::env(BOUNDARY)] && $::env(BOUNDARY)} {
+  set tile_view 0
+  source scripts/tile_boundary.tcl
+}
 exit 0
