@@ -376,6 +376,11 @@ CHECK_IR_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
 CHECK_IR_ACTIVITY := 0.1
 CHECK_IR_TABLE ?= runs/ir-copies.txt
 CHECK_IR_PICTURES ?= runs/ir-
+CHECK_IR_TILE_LIMITS ?= signoff/pcf_tile.limits.toml
+
+# the runs and commit that the pictures name; give them when the layouts come from elsewhere
+CHECK_IR_RUN ?= sign-off runs in $(BUILD)
+CHECK_IR_COMMIT ?= $(shell git describe --always --dirty)
 
 # a sign-off power table is read on the layout that its run judged
 CHECK_IR_TILE_LAYOUT = $(firstword $(wildcard $(CHECK_TILE_SIGNOFF)/layout/final.def) $(CHECK_TILE_LAYOUT))
@@ -423,11 +428,13 @@ check-tile-model:
 check-ir:
 	python3 scripts/ir_copies.py --top-layout $(CHECK_IR_TOP_LAYOUT) --tile-layout $(CHECK_IR_TILE_LAYOUT) \
 	  --tile-lef $(TILE_LEF) --macro-lefs "$(CHECK_SRAM_LEFS)" --macro-libs "$(SRAM_LIBS)" \
-	  --limits signoff/pcf_top.limits.toml --top-power $(CHECK_TOP_SIGNOFF)/power/instances.tsv \
-	  --tile-power $(CHECK_TILE_SIGNOFF)/power/instances.tsv --top-sdc constraints/pcf_top.func.sdc \
+	  --limits signoff/pcf_top.limits.toml --tile-limits $(CHECK_IR_TILE_LIMITS) \
+	  --top-power $(CHECK_TOP_SIGNOFF)/power/instances.tsv --tile-power $(CHECK_TILE_SIGNOFF)/power/instances.tsv \
+	  --top-sdc constraints/pcf_top.func.sdc \
 	  --tile-sdc constraints/pcf_tile.func.sdc --supply-liberty $(CHECK_IR_LIBERTY) --scale $(CHECK_IR_SCALE) \
 	  --limit-pct $(CHECK_IR_LIMIT_PCT) --activity $(CHECK_IR_ACTIVITY) --openroad "$(CHECK_OPENROAD)" \
-	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/ir --table $(CHECK_IR_TABLE) --pictures $(CHECK_IR_PICTURES)
+	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/ir --table $(CHECK_IR_TABLE) --pictures $(CHECK_IR_PICTURES) \
+	  --run "$(CHECK_IR_RUN)" --commit "$(CHECK_IR_COMMIT)"
 
 check-slvt:
 	python3 scripts/check_slvt.py --limit $(CHECK_SLVT_LIMIT) pcf_tile=$(CHECK_TILE_LAYOUT) pcf_top=$(CHECK_TOP_LAYOUT)

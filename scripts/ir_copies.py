@@ -6,12 +6,17 @@ import json
 import os
 import re
 import shlex
-import struct
 import subprocess
 import sys
+import textwrap
 import tomllib
-import zlib
 from pathlib import Path
+
+import matplotlib
+
+matplotlib.use("Agg")
+import matplotlib.pyplot as pyplot  # noqa: E402
+import numpy  # noqa: E402
 
 sys.path.insert(0, str(Path(__file__).parent))
 from bump_sources import FIRST, PITCH  # noqa: E402
@@ -121,50 +126,73 @@ def drop(net, voltage, supply):
     return supply - voltage if net == "VDD" else voltage
 
 
-# pictures: the drop at every instance's supply pins over the die, from blue at none to
-# red at the rail's worst drop, and white above the limit
-def colour(fraction):
-    if fraction > 1.0:
-        return (255, 255, 255)
-    stops = ((0.0, (30, 40, 160)), (0.35, (0, 170, 200)), (0.6, (60, 200, 60)), (0.8, (240, 220, 0)), (1.0, (230, 20, 20)))
-    for (low, low_colour), (high, high_colour) in zip(stops, stops[1:]):
-        if fraction <= high:
-            share = (fraction - low) / (high - low)
-            return tuple(int(a + share * (b - a)) for a, b in zip(low_colour, high_colour))
-    return stops[-1][1]
+# pictures: the worst drop at the supply pins in each square of the grid, coloured from
+# none to the limit that applies, with the scale in mV and in percent of the supply
+MAP_STEP = {"pcf_top": 1.0, "pcf_tile": 0.5}
 
 
-def write_png(path, pixels, width, height):
-    raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row * width:(row + 1) * width] for value in pixel)
-                   for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-
-
-def draw_map(path, points, die_width, die_height, limit):
-    scale = 1
-    bar = 8
-    width = int(die_width * scale) + 2 * bar
-    height = int(die_height * scale)
-    worst = {}
+def draw_map(path, points, width, height, step, supply, marks, title, caption):
+    columns = max(1, int(round(width / step)))
+    rows = max(1, int(round(height / step)))
+    grid = numpy.full((rows, columns), numpy.nan)
     for x, y, value in points:
-        column = min(int(x * scale), int(die_width * scale) - 1)
-        row = min(int((die_height - y) * scale), height - 1)
-        key = (row, column)
-        worst[key] = max(worst.get(key, 0.0), value)
-    top = min(max(worst.values()), limit)
-    pixels = [(40, 40, 40)] * (width * height)
-    for (row, column), value in worst.items():
-        pixels[row * width + column] = colour(value / top if value <= limit else 2.0)
-    for row in range(height):
-        for column in range(width - bar, width):
-            pixels[row * width + column] = colour(1.0 - row / (height - 1))
-    write_png(path, pixels, width, height)
-    return top
+        column = min(max(int(x / step), 0), columns - 1)
+        row = min(max(int(y / step), 0), rows - 1)
+        if numpy.isnan(grid[row, column]) or value > grid[row, column]:
+            grid[row, column] = value
+    top_mv = max(1e3 * value for value, _ in marks)
+    figure_height = 8.0
+    figure_width = max(4.4, min(7.0, 0.8 * figure_height * width / height + 2.2))
+    figure, axes = pyplot.subplots(figsize=(figure_width, figure_height), dpi=80, layout="constrained")
+    colours = matplotlib.colormaps["viridis"].copy()
+    colours.set_bad("#d0d0d0")
+    colours.set_over("magenta")
+    image = axes.imshow(1e3 * grid, origin="lower", extent=(0, width, 0, height), cmap=colours, vmin=0.0,
+                        vmax=top_mv, interpolation="nearest")
+    axes.set_xlabel("x (um)", fontsize=8)
+    axes.set_ylabel("y (um)", fontsize=8)
+    axes.tick_params(labelsize=7)
+    worst = numpy.nanmax(grid)
+    lines = [caption, f"worst {1e3 * worst:.2f} mV ({100 * worst / supply:.2f}%); magenta: above the scale; red: "
+             + ", ".join(f"{label} ({1e3 * value:.1f} mV)" for value, label in marks)]
+    wrapped = [piece for line in lines for piece in textwrap.wrap(line, int(15 * figure_width))]
+    figure.suptitle("\n".join([title] + wrapped), x=0.02, ha="left", fontsize=7)
+    bar = figure.colorbar(image, ax=axes, fraction=0.08, pad=0.02, extend="max")
+    bar.set_label("drop (mV)", fontsize=8)
+    bar.ax.tick_params(labelsize=7)
+    percent = bar.ax.secondary_yaxis("left", functions=(lambda mv: mv / (10 * supply), lambda pct: pct * 10 * supply))
+    percent.set_ylabel(f"% of {supply} V", fontsize=8)
+    percent.tick_params(labelsize=7)
+    for value, _ in marks:
+        bar.ax.axhline(1e3 * value, color="red", linewidth=1.5)
+    figure.savefig(path, dpi=80)
+    pyplot.close(figure)
+    return worst
+
+
+def draw_copies(path, copies, order, supply, limit_pct, title, caption):
+    figure, axes = pyplot.subplots(figsize=(7.0, 3.6), dpi=80, layout="constrained")
+    positions = numpy.arange(len(order))
+    for offset, net, shades in ((-0.2, "VDD", ("#1f4e79", "#7fb2e5")), (0.2, "VSS", ("#7a3b00", "#f0a860"))):
+        pins = numpy.array([1e3 * copies[name][net][0] for name in order])
+        own = numpy.array([1e3 * copies[name][net][1] for name in order])
+        axes.bar(positions + offset, pins, 0.38, color=shades[0], label=f"{net}: top's drop at the pins")
+        axes.bar(positions + offset, own, 0.38, bottom=pins, color=shades[1], label=f"{net}: tile's own drop")
+    limit_mv = limit_pct * 10 * supply
+    axes.axhline(limit_mv, color="red", linewidth=1.2)
+    axes.text(len(order) - 0.5, limit_mv, f"limit {limit_pct:g}% ({limit_mv:.1f} mV)", color="red", fontsize=7,
+              ha="right", va="bottom")
+    axes.set_xticks(positions, order, fontsize=7)
+    axes.set_ylabel("drop (mV)", fontsize=8)
+    axes.set_ylim(0, 1.12 * limit_mv)
+    axes.tick_params(labelsize=7)
+    percent = axes.secondary_yaxis("right", functions=(lambda mv: mv / (10 * supply), lambda pct: pct * 10 * supply))
+    percent.set_ylabel(f"% of {supply} V", fontsize=8)
+    percent.tick_params(labelsize=7)
+    axes.legend(fontsize=6, loc="upper left", ncols=2)
+    axes.set_title(f"{title}\n{caption}", fontsize=7, loc="left")
+    figure.savefig(path, dpi=80)
+    pyplot.close(figure)
 
 
 def main():
@@ -175,6 +203,7 @@ def main():
     parser.add_argument("--macro-lefs", required=True)
     parser.add_argument("--macro-libs", required=True)
     parser.add_argument("--limits", required=True, type=Path, help="the top's limits, with the SRAMs' stated power")
+    parser.add_argument("--tile-limits", required=True, type=Path, help="the tile's limits, with its share of the drop")
     parser.add_argument("--top-power", required=True, type=Path, help="sign-off power table of the top")
     parser.add_argument("--tile-power", required=True, type=Path, help="sign-off power table of the tile")
     parser.add_argument("--top-sdc", required=True)
@@ -188,6 +217,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--table", required=True, type=Path)
     parser.add_argument("--pictures", required=True, help="path prefix of the pictures")
+    parser.add_argument("--run", required=True, help="the sign-off runs that the power tables come from")
+    parser.add_argument("--commit", required=True, help="the commit of those runs' layouts")
     arguments = parser.parse_args()
     out = arguments.out
     out.mkdir(parents=True, exist_ok=True)
@@ -238,6 +269,14 @@ def main():
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         raise CheckError(f"no SRAM power in {arguments.limits}: {error}")
     macro_watts = " ".join(f"{name} {float(mw) / 1e3}" for name, mw in stated.items())
+
+    # each level's share of the drop, stated at workload power
+    shares = {}
+    for level, path in (("pcf_top", arguments.limits), ("pcf_tile", arguments.tile_limits)):
+        try:
+            shares[level] = float(tomllib.loads(path.read_text())["limits"]["ir_drop_pct"])
+        except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+            raise CheckError(f"no drop limit in {path}: {error}")
 
     # the top from the bumps, then each tile copy from where the top feeds it
     die_width, die_height = die_size(layouts["pcf_top"])
@@ -294,6 +333,7 @@ def main():
             tile = [(x, y, drop(net, voltage, supply)) for _, x, y, voltage in read_voltages(out / f"tile_{name}_{net}.csv")]
             own = max(value for _, _, value in tile)
             copy[net] = (at_pins[name], own)
+            copy.setdefault("own_points", {})[net] = tile
             x0, y0 = copy["origin"]
             width = copy["size"][0]
             for x, y, value in tile:
@@ -330,6 +370,7 @@ def main():
     widths = [max(len(titles[column]), *(len(row[column]) for row in rows)) for column in range(len(titles))]
     lines = [
         "# written by scripts/ir_copies.py (make check-ir); do not edit",
+        f"# power of the sign-off runs {arguments.run}, layouts of {arguments.commit}",
         f"# static drop at {arguments.scale} times {source}, against {arguments.limit_pct}% of {supply} V per rail",
         f"# top {arguments.top_layout} ({1e3 * top_watts:.2f} mW analysed, bumps on a {PITCH:.0f} um checkerboard)",
         f"# tile {arguments.tile_layout} ({1e3 * arguments.scale * tile_watts:.2f} mW analysed per copy)",
@@ -344,14 +385,39 @@ def main():
     arguments.table.parent.mkdir(parents=True, exist_ok=True)
     arguments.table.write_text("\n".join(lines) + "\n")
     print("\n".join(f"ir: {line}" for line in lines[lines.index("") + 1:]))
-    scales = []
+
+    # The shares are stated at workload power, and the drop is linear in the load.
+    top_share = shares["pcf_top"] * arguments.scale
+    tile_share = shares["pcf_tile"] * arguments.scale
+    label = f"power of {arguments.run}, layouts of {arguments.commit}; drawn by scripts/ir_copies.py (make check-ir)"
+    pictures = []
     for net in NETS:
-        top = draw_map(Path(f"{arguments.pictures}{net}.png"), points[net], die_width, die_height, limit)
-        scales.append(f"{arguments.pictures}{net}.png to {1e3 * top:.2f} mV")
+        path = Path(f"{arguments.pictures}{net}.png")
+        worst = draw_map(path, points[net], die_width, die_height, MAP_STEP["pcf_top"], supply,
+                         [(limit, f"limit {arguments.limit_pct:g}%"),
+                          (top_share / 100 * supply, f"top's share {top_share:g}%")],
+                         f"pcf_top {net}: static drop at {arguments.scale:g} x peak power",
+                         f"{label}; tile copies: top's drop at their pins plus their own; grey: no cell")
+        pictures.append(f"{path} (top, worst {1e3 * worst:.2f} mV)")
+
+        name = max(copies, key=lambda name: copies[name][net][1])
+        path = Path(f"{arguments.pictures}tile-{net}.png")
+        worst = draw_map(path, copies[name]["own_points"][net], *copies[name]["size"], MAP_STEP["pcf_tile"], supply,
+                         [(tile_share / 100 * supply, f"tile's share {tile_share:g}%")],
+                         f"pcf_tile {net}: own drop at {arguments.scale:g} x peak, {name}",
+                         f"{label}; fed where the top's M7 straps land on {name} ({copies[name]['orient']}), "
+                         f"in the tile's own coordinates; grey: no cell")
+        pictures.append(f"{path} (tile's own drop in {name}, worst {1e3 * worst:.2f} mV)")
+
+    order = sorted(copies, key=lambda name: (copies[name]["origin"][0], copies[name]["origin"][1]))
+    path = Path(f"{arguments.pictures}copies.png")
+    draw_copies(path, copies, order, supply, arguments.limit_pct,
+                f"Tile copies: static drop at {arguments.scale:g} x peak power", label)
+    pictures.append(f"{path} (each copy's drop, from the table)")
     with arguments.table.open("a") as table:
-        table.write(f"\n# pictures, from blue at no drop to red at the rail's worst and white above the limit: "
-                    f"{', '.join(scales)}\n")
-    print(f"ir: table {arguments.table}, pictures {', '.join(scales)}")
+        table.write("\n# pictures, coloured from no drop to the limit that applies, with the shares at "
+                    f"{arguments.scale:g} times workload power marked:\n" + "".join(f"#   {line}\n" for line in pictures))
+    print(f"ir: table {arguments.table}, pictures " + ", ".join(pictures))
 
     if failures:
         raise CheckError(f"above {arguments.limit_pct}%: {', '.join(failures)}")
