@@ -212,12 +212,22 @@ $(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_DIR)/%.spef:
 
 $(HANDOFF_DIR)/pcf_top.spef: $(TILE_LEF)
 
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl
-	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*),LEVEL=$(basename $*) MODE=$(subst .,,$(suffix $*)) \
-	  SPEF=$(HANDOFF_DIR)/$(basename $*).spef SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl)
+# Each SDC is written, then read back alone in a new session, which must give the same
+# worst setup and hold slack.
+HANDOFF_STA := sta -no_init -no_splash -exit
+HANDOFF_SDC_RUN = LEVEL=$(basename $*) MODE=$(subst .,,$(suffix $*)) NETLIST=$(HANDOFF_DIR)/$(basename $*).v \
+  SPEF=$(HANDOFF_DIR)/$(basename $*).spef SDC=$@ THREADS=2
 
-$(HANDOFF_DIR)/pcf_tile.func.sdc $(HANDOFF_DIR)/pcf_tile.shift.sdc: $(HANDOFF_DIR)/pcf_tile.spef $(BUILD)/pcf_tile/final.odb
-$(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)/pcf_top.spef $(BUILD)/pcf_top/final.odb \
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl
+	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*),STEP=write $(HANDOFF_SDC_RUN) $(HANDOFF_STA) flow/handoff_sdc.tcl)
+	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*)_check,STEP=check $(HANDOFF_SDC_RUN) $(HANDOFF_STA) flow/handoff_sdc.tcl)
+	@log=$(BUILD)/$(basename $*)/logs/handoff_sdc_$(subst .,_,$*); \
+	  written=$$(grep '^SDC_SLACK write' $$log.log | cut -d' ' -f3-); read=$$(grep '^SDC_SLACK check' $${log}_check.log | cut -d' ' -f3-); \
+	  if [[ -z $$written || $$written != "$$read" ]]; then \
+	    echo "handoff: $@ read back gives '$$read' against '$$written'"; rm -f $@; exit 1; fi
+
+$(HANDOFF_DIR)/pcf_tile.func.sdc $(HANDOFF_DIR)/pcf_tile.shift.sdc: $(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_tile.v
+$(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)/pcf_top.spef $(HANDOFF_DIR)/pcf_top.v \
   $(TILE_VIEWS)/pcf_tile_slow.lib
 
 # The manifest is written afresh on every call, so that it names the commit of the call.
