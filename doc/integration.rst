@@ -78,6 +78,54 @@ and M6. West copies are placed R0 and east copies MY. The Liberty views are
 written from an SDC without a driving cell on the clock port, one corner a
 session, so the fast view keeps the fast clock-to-output.
 
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from the checkout and gathers their views
+in ``build/handoff``. ``manifest.tsv`` there lists each file with its size,
+sha256, level, corner or mode, and the commit that it was built from, marked
+``+dirty`` where the tree held changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``pcf_tile``
+     - ``pcf_top``
+   * - GDS
+     - ``pcf_tile.gds``
+     - ``pcf_top.gds``, with the tile's layout in its eight places and the
+       SRAMs as empty cells
+   * - LEF
+     - ``pcf_tile.lef``
+     - ``pcf_top.lef``
+   * - Liberty
+     - ``pcf_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``pcf_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Netlist
+     - ``pcf_tile.v``
+     - ``pcf_top.v``, with the tiles and SRAMs as cells
+   * - SPEF
+     - ``pcf_tile.spef``
+     - ``pcf_top.spef``, the top's own nets
+   * - SDC
+     - ``pcf_tile.func.sdc``, ``pcf_tile.shift.sdc``
+     - ``pcf_top.func.sdc``, ``pcf_top.shift.sdc``
+
+The SPEF comes from the extraction that sign-off runs, with the kit's rules
+and via resistances. The kit's rules hold one process corner, so one file
+serves the SS, TT and FF corners. Each SDC is the mode's constraints as
+OpenSTA wrote them after reading them on the extracted layout at the slow
+corner, so it sources no other file and names the register at the mean clock
+arrival for each port budget. Read alone, each gives the same worst slack as
+the project's constraints. Times are in ps and capacitances in fF.
+
+The top's Liberty models its ports as write_timing_model gives them, with the
+tile's view and the SRAMs' typical views inside. The tool leaves out every
+path exception given with ``-to`` or ``-through``. In the top's constraints
+those are the crossings between the core, lite and time domains, which start
+at the top's own registers; their effect on the port arcs has not been checked.
+
 Scan
 ----
 

@@ -29,7 +29,7 @@ command's main figures in `runs/signoff.csv`.
 | Timing across both levels | the same | setup +86.0 ps (SS), hold +1.8 ps (FF); shift hold +7.1 ps (FF) | `make check-flat-timing` on tile-06c and top-08 |
 | SLVT share | at most 35% of instances at each level | 1.0% tile, 2.0% top (final layouts) | `make check-slvt`, 33ed04c |
 | Tile starting utilization | 52% | 54.3% at placement with taps; 60.8% after clock tree and hold repair | `make check-utilization`, tile-02 and tile-06c |
-| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.51% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.18% and SRAMs 1.48% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt), 33ed04c |
+| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.51% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.18% and SRAMs 1.48% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt, maps in runs/ir-*.png), 33ed04c |
 | Static IR drop, top | the specification's share is 1.8% at workload power | 1.07% VDD, 1.42% VSS, worst at the program store's SRAMs | top-08, 33ed04c |
 | Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.17% VDD, 0.15% VSS | tile-06c, 1825dd8 |
 | Size | about 224,000 placed instances | 8 x 19,345 + 55,055 = 209,815 at detailed placement; 8 x 24,893 + 97,878 = 297,022 after the clock trees and hold repair | tile-02, top-08 |
@@ -64,19 +64,20 @@ failing test, and is recorded with it.
 ## Building
 
 The build needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
-OpenROAD, OpenSTA, Yosys, Verilator, KLayout, Python 3 with pytest, the tools
-named in `tools/README.rst`, and the sign-off command `signoff`, which is the
-project's sign-off: only its SIGNOFF PASS signs a level off. `build/` holds
-every result and may be a link to a folder elsewhere.
+OpenROAD, OpenSTA, Yosys, Verilator, KLayout, Python 3 with pytest and
+matplotlib, the tools named in `tools/README.rst`, and the sign-off command
+`signoff`, which is the project's sign-off: only its SIGNOFF PASS signs a level
+off. `build/` holds every result and may be a link to a folder elsewhere.
 
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model tests, testbench with coverage and mutants, the tile's flow through placement with its checks and equivalence, the tile's views, the top's synthesis and placement with its checks, early sign-off of both placed levels |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
-| `make tile-gds`, `make top-gds`, `make tile-views` | the GDS of each level, the tile's LEF, Liberty, netlist and SPEF |
+| `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty and netlist, the tile's SPEF |
+| `make handoff` | every hand-off view of both levels from the checkout in `build/handoff`, with a manifest (`doc/integration.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, IR of every tile copy, SLVT share, tile utilization |
+| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, the tile's timing view against flat timing, IR of every tile copy with its maps, SLVT share, tile utilization |
 
 ## Open items
 
