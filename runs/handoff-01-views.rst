@@ -76,11 +76,9 @@ write_timing_model served the top at each corner (about 23 s a corner), with the
 tile's view of the same corner and the SRAMs' typical views loaded, from its
 constraints without ``set_driving_cell``. The slow view has 410 data inputs, 381
 outputs, 396 setup and 393 hold arcs (the three reset ports have no hold relation)
-and 748 clock-to-output arcs. The tool warned once a corner::
-
-  [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
-
-In the top's constraints these are the crossings between the core, lite and time
+and 748 clock-to-output arcs. At each corner the router warned that the model leaves
+out the path exceptions given with ``-through`` or ``-to``, and may be too tight. In
+the top's constraints these are the crossings between the core, lite and time
 domains. The top's view was not timed against the top; no level above it exists here.
 
 Constraints
