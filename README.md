@@ -91,6 +91,10 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   reading changes no output; the command's proof did not settle it.
 - The top's hold slack at FF is +1.8 ps, at sign-off and in flat timing, the
   thinnest margin of the design.
+- The tile's Liberty views are written on the router's own extraction, which
+  reads about 10% more capacitance than sign-off's. Against flat timing on the
+  paths through the tile's ports the views read from 4.0 ps less to 0.9 ps more
+  slack (`runs/tile-model-check.rst`); the hand-off SPEF is sign-off's own.
 - The metadata queue has 76 entries against 71 packets in flight at line rate
   (a margin of 5), set by the top's planned size. A fuller queue holds ingress
   and loses nothing.
