@@ -161,6 +161,85 @@ top-gds: $(TOP_GDS)
 top-final: top-gds
 top-picture: runs/pcf_top.png
 
+# the top's views, one corner a session, with the tile's view of the same corner
+TOP_VIEWS := $(BUILD)/pcf_top/views
+TOP_LEF := $(TOP_VIEWS)/pcf_top.lef
+TOP_LIBS := $(TOP_VIEWS)/pcf_top_slow.lib $(TOP_VIEWS)/pcf_top_typical.lib $(TOP_VIEWS)/pcf_top_fast.lib
+
+$(BUILD)/pcf_top/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(FLOW_COMMON) constraints/pcf_top.func.sdc \
+  $(BUILD)/pcf_top/final.odb $(TILE_LIBS) FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/pcf_top_%.lib: $(BUILD)/pcf_top/stamps/views.sum
+	$(call run_step,pcf_top,views_$*,LEVEL=pcf_top CORNER=$* $(LAYOUT) flow/views.tcl)
+
+$(TOP_LEF) $(TOP_VIEWS)/pcf_top.v: $(TOP_VIEWS)/pcf_top_slow.lib
+
+.PHONY: top-views handoff
+top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v
+
+# hand-off views of both levels in one folder, with a manifest
+# The parasitics come from OpenROAD's extraction with the kit's rules and via resistances,
+# as sign-off extracts them, because the router's own extraction reads about 10% more
+# capacitance. The kit's rules hold one process corner, so one file serves sign-off's
+# SS, TT and FF. Each mode's constraints are written out by the timing tool on the
+# extracted layout, so that they stand alone.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_OPENROAD := openroad -no_init -threads 2 -exit
+HANDOFF_RC_CORNERS := SS TT FF
+HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v
+HANDOFF_TOP_VIEWS := pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v
+HANDOFF_SDCS := pcf_tile.func.sdc pcf_tile.shift.sdc pcf_top.func.sdc pcf_top.shift.sdc
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,pcf_tile.gds $(HANDOFF_TILE_VIEWS) pcf_tile.spef \
+  pcf_top.gds $(HANDOFF_TOP_VIEWS) pcf_top.spef $(HANDOFF_SDCS))
+
+$(HANDOFF_DIR)/pcf_tile.gds: $(TILE_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/pcf_top.gds: $(TOP_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TILE_VIEWS)): $(HANDOFF_DIR)/%: $(TILE_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_VIEWS)): $(HANDOFF_DIR)/%: $(TOP_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.odb flow/handoff_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_step,$*,handoff_spef,LEVEL=$* SPEF=$@ $(HANDOFF_OPENROAD) flow/handoff_spef.tcl)
+
+$(HANDOFF_DIR)/pcf_top.spef: $(TILE_LEF)
+
+# Each SDC is written, then read back alone in a new session, which must give the same
+# worst setup and hold slack.
+HANDOFF_STA := sta -no_init -no_splash -exit
+HANDOFF_SDC_RUN = LEVEL=$(basename $*) MODE=$(subst .,,$(suffix $*)) NETLIST=$(HANDOFF_DIR)/$(basename $*).v \
+  SPEF=$(HANDOFF_DIR)/$(basename $*).spef SDC=$@ THREADS=2
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl
+	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*),STEP=write $(HANDOFF_SDC_RUN) $(HANDOFF_STA) flow/handoff_sdc.tcl)
+	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*)_check,STEP=check $(HANDOFF_SDC_RUN) $(HANDOFF_STA) flow/handoff_sdc.tcl)
+	@log=$(BUILD)/$(basename $*)/logs/handoff_sdc_$(subst .,_,$*); \
+	  written=$$(grep '^SDC_SLACK write' $$log.log | cut -d' ' -f3-); read=$$(grep '^SDC_SLACK check' $${log}_check.log | cut -d' ' -f3-); \
+	  if [[ -z $$written || $$written != "$$read" ]]; then \
+	    echo "handoff: $@ read back gives '$$read' against '$$written'"; rm -f $@; exit 1; fi
+
+$(HANDOFF_DIR)/pcf_tile.func.sdc $(HANDOFF_DIR)/pcf_tile.shift.sdc: $(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_tile.v
+$(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)/pcf_top.spef $(HANDOFF_DIR)/pcf_top.v \
+  $(TILE_VIEWS)/pcf_tile_slow.lib
+
+# The manifest is written afresh on every call, so that it names the commit of the call.
+$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --out $@ --rc-corners "$(HANDOFF_RC_CORNERS)" --block pcf_tile --copies 8 \
+	  --top-gds $(HANDOFF_DIR)/pcf_top.gds $(HANDOFF_FILES)
+
+handoff: tile-views tile-gds top-views top-gds $(HANDOFF_DIR)/manifest.tsv
+
 # sign-off of the tile, one whole run at a time on this machine
 # A run empties its folder first, and the ECO's inputs name that folder's report, so the
 # tile's layout is not remade while a run is going.
@@ -304,14 +383,21 @@ CHECK_IR_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
 CHECK_IR_ACTIVITY := 0.1
 CHECK_IR_TABLE ?= runs/ir-copies.txt
 CHECK_IR_PICTURES ?= runs/ir-
+CHECK_IR_TILE_LIMITS ?= signoff/pcf_tile.limits.toml
+
+# the runs and commit that the pictures name; give them when the layouts come from elsewhere
+CHECK_IR_RUN ?= sign-off runs in $(BUILD)
+CHECK_IR_COMMIT ?= $(shell git describe --always --dirty)
 
 # a sign-off power table is read on the layout that its run judged
 CHECK_IR_TILE_LAYOUT = $(firstword $(wildcard $(CHECK_TILE_SIGNOFF)/layout/final.def) $(CHECK_TILE_LAYOUT))
 CHECK_IR_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.def) $(CHECK_TOP_LAYOUT))
 
-.PHONY: checks check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization check-equivalence
+.PHONY: checks check-scan check-reset-x check-flat-timing check-tile-model check-ir check-slvt check-utilization \
+  check-equivalence
 
-checks: check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization check-equivalence
+checks: check-scan check-reset-x check-flat-timing check-tile-model check-ir check-slvt check-utilization \
+  check-equivalence
 
 # The tile runs alone, then the top with the tile's netlist in each of its eight copies,
 # so that its 32 tile chains are shifted through the tiles.
@@ -336,14 +422,28 @@ check-flat-timing:
 	  FUNC_SDC=constraints/pcf_top.func.sdc SHIFT_SDC=constraints/pcf_top.shift.sdc \
 	  STA="$(CHECK_STA)" THREADS=$(CHECK_THREADS) scripts/flat_timing.sh $(CHECK_DIR)/flat_timing
 
+# The tile's timing view against the tile itself, on the paths through its ports: the top
+# timed with the view, as its sign-off times it, then flat with the tile's netlist and
+# parasitics in every copy. The view may read no more slack than flat timing gives, but
+# for the hold margin that the tile keeps for flat timing.
+CHECK_MODEL_TOLERANCE_PS := 5.0
+
+check-tile-model:
+	python3 scripts/check_tile_model.py --tile-views $(TILE_VIEWS) --tile-netlist $(CHECK_TILE_SIGNOFF)/layout/final.v \
+	  --top-netlist $(CHECK_TOP_SIGNOFF)/layout/final.v --tile-spef-dir $(CHECK_TILE_SIGNOFF)/parasitics \
+	  --top-spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --sdc constraints/pcf_top.func.sdc --sta "$(CHECK_STA)" \
+	  --threads $(CHECK_THREADS) --tolerance-ps $(CHECK_MODEL_TOLERANCE_PS) --out $(CHECK_DIR)/tile_model
+
 check-ir:
 	python3 scripts/ir_copies.py --top-layout $(CHECK_IR_TOP_LAYOUT) --tile-layout $(CHECK_IR_TILE_LAYOUT) \
 	  --tile-lef $(TILE_LEF) --macro-lefs "$(CHECK_SRAM_LEFS)" --macro-libs "$(SRAM_LIBS)" \
-	  --limits signoff/pcf_top.limits.toml --top-power $(CHECK_TOP_SIGNOFF)/power/instances.tsv \
-	  --tile-power $(CHECK_TILE_SIGNOFF)/power/instances.tsv --top-sdc constraints/pcf_top.func.sdc \
+	  --limits signoff/pcf_top.limits.toml --tile-limits $(CHECK_IR_TILE_LIMITS) \
+	  --top-power $(CHECK_TOP_SIGNOFF)/power/instances.tsv --tile-power $(CHECK_TILE_SIGNOFF)/power/instances.tsv \
+	  --top-sdc constraints/pcf_top.func.sdc \
 	  --tile-sdc constraints/pcf_tile.func.sdc --supply-liberty $(CHECK_IR_LIBERTY) --scale $(CHECK_IR_SCALE) \
 	  --limit-pct $(CHECK_IR_LIMIT_PCT) --activity $(CHECK_IR_ACTIVITY) --openroad "$(CHECK_OPENROAD)" \
-	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/ir --table $(CHECK_IR_TABLE) --pictures $(CHECK_IR_PICTURES)
+	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/ir --table $(CHECK_IR_TABLE) --pictures $(CHECK_IR_PICTURES) \
+	  --run "$(CHECK_IR_RUN)" --commit "$(CHECK_IR_COMMIT)"
 
 # each level's final netlist against the RTL, the top with the tile and the SRAMs
 # compared at their pins

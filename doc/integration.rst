@@ -522,3 +522,14 @@ The Liberty views are written from constraints without a driving cell on the
 clock port, one corner a session, so the fast view keeps the fast
 clock-to-output. A view is timed with its level's own clock tree in it, so the
 top's Liberty arcs include the latencies given under Clocks.
+
+The SPEF comes from the extraction that sign-off runs, with the kit's rules
+and via resistances. The kit's rules hold one process corner, so one file
+serves the SS, TT and FF corners. Each SDC is the mode's constraints as
+OpenSTA wrote them after reading them on the extracted layout at the slow
+corner, so it sources no other file. Read alone, each gives the same worst
+functional slack as the project's constraints. Times are in ps and
+capacitances in fF. The top's Liberty leaves out every path exception given
+with ``-to`` or ``-through``, which in the top's constraints are the crossings
+between the core, lite and time domains; their effect on the port arcs has not
+been checked.
