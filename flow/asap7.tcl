@@ -57,6 +57,10 @@ set scan_equivalent {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
+# lockup latch where a chain changes clock gate; the chains shift on the rising edge, so
+# the latch is open while the clock is low
+set scan_lockup DLLx1_ASAP7_75t_L
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}

@@ -45,7 +45,8 @@ set macro_row_halo 2.0
 
 # scan
 # The tile has one clock and no synchronizer, so all its flip-flops form its four
-# chains; a chain would never end on a synchronizer's first stage.
+# chains; a chain would never end on a synchronizer's first stage. Each chain takes the
+# flip-flops of one clock gate in a row, and a lockup latch where it changes gate.
 set scan_exclude {}
 set scan_not_last {*stage1*}
 set scan_chains {clk_core 4}
@@ -53,6 +54,7 @@ set scan_chain_count 4
 set scan_ports {scan_in scan_out}
 set scan_first_port 0
 set scan_band 2.7
+set scan_gate_band 10.0
 
 # placement
 set place_density 0.62

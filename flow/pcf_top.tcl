@@ -113,7 +113,8 @@ set tap_distance 25
 # The top's own flip-flops form eight chains, each in one clock domain, on scan ports
 # 32 to 39 in the order listed: six on clk_core, one on clk_lite, one on clk_time, as the
 # constraints time them. The tiles' chains reach ports 0 to 31 through the RTL. Reset
-# synchronizers stay out of the chains.
+# synchronizers stay out of the chains. Each chain takes the flip-flops of one clock gate
+# in a row, and a lockup latch where it changes gate.
 set scan_exclude {u_core_reset.* u_lite_reset.* u_time_reset.*}
 set scan_not_last {*stage1*}
 set scan_chains {clk_core 6 clk_lite 1 clk_time 1}
@@ -121,6 +122,7 @@ set scan_chain_count 8
 set scan_ports {scan_in scan_out}
 set scan_first_port 32
 set scan_band 2.7
+set scan_gate_band 20.0
 
 # placement
 set place_density 0.70

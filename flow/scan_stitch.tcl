@@ -1,19 +1,21 @@
 source flow/open.tcl
 open_stage scan_stitch
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_equivalent]
 
-# clock domain of a flip-flop: its clock net traced back through clock gates and
-# buffers to a port
-proc clock_port {inst} {
+# clock domain and clock gate of a flip-flop: its clock net traced back through buffers
+# to the first clock gate, and on through gates and buffers to a port
+proc clock_source {inst} {
+  set gate ""
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq "NULL"} {
-      return ""
+      return {}
     }
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -22,39 +24,41 @@ proc clock_port {inst} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      return {}
+    }
+    if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
     }
     set input [$driver findITerm CLK]
     if {$input eq "NULL"} {
       set input [$driver findITerm A]
     }
     if {$input eq "NULL"} {
-      return ""
+      return {}
     }
     set net [$input getNet]
   }
-  return ""
+  return {}
 }
 
-# flip-flops by domain, with their places
+# flip-flops by domain and clock gate, with their places
 set flops {}
+set gate_of {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
-  set domain [clock_port $inst]
-  if {![dict exists $scan_chains $domain]} {
+  lassign [clock_source $inst] domain gate
+  if {$domain eq "" || ![dict exists $scan_chains $domain]} {
     error "scan: [$inst getName] is clocked from '$domain', which has no chains"
   }
   lassign [$inst getLocation] x y
-  dict lappend flops $domain [list $x $y $inst]
+  dict lappend flops [list $domain $gate] [list $x $y $inst]
+  dict set gate_of $inst $gate
 }
 
-# chain membership
 # Flip-flops are taken in bands of a few rows from south to north, west to east in one
-# band and back in the next, and each domain's order is cut into its chains.
+# band and back in the next.
 set dbu [$block getDbUnitsPerMicron]
-set band [expr {round($scan_band * $dbu)}]
-proc serpentine {entries} {
-  global band
+proc serpentine {entries band} {
   set keyed {}
   foreach entry $entries {
     lassign $entry x y
@@ -64,11 +68,19 @@ proc serpentine {entries} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# chain order
-# Each chain leaves its ports, runs out along the longer side of its flip-flops' area in
+proc centre {entries} {
+  set x 0
+  set y 0
+  foreach entry $entries {
+    incr x [lindex $entry 0]
+    incr y [lindex $entry 1]
+  }
+  list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
+}
+
+# Each chain leaves its ports, runs out along the longer side of its entries' area in
 # one half and comes back in the other, so that both ends lie near the scan ports.
-proc out_and_back {entries port_x port_y} {
-  global band
+proc out_and_back {entries port_x port_y band} {
   set xs [lsort -integer [lmap entry $entries { lindex $entry 0 }]]
   set ys [lsort -integer [lmap entry $entries { lindex $entry 1 }]]
   if {[lindex $ys end] - [lindex $ys 0] >= [lindex $xs end] - [lindex $xs 0]} {
@@ -99,6 +111,68 @@ proc out_and_back {entries port_x port_y} {
   lmap item [concat $out $back] { lindex $item 2 }
 }
 
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# The flip-flops of one gate are spread among those of other gates, so their bands are
+# widened to sqrt(3 A / n) for n flip-flops over an area A, which gives the shortest
+# serpentine through points spread evenly.
+proc gate_band {entries} {
+  global scan_band dbu
+  set xs [lsort -integer [lmap entry $entries { lindex $entry 0 }]]
+  set ys [lsort -integer [lmap entry $entries { lindex $entry 1 }]]
+  set area [expr {double([lindex $xs end] - [lindex $xs 0]) * ([lindex $ys end] - [lindex $ys 0])}]
+  expr {max(round($scan_band * $dbu), round(sqrt(3.0 * $area / [llength $entries])))}
+}
+
+# chain order
+# The flip-flops behind one clock gate stay together, so that a chain crosses from one
+# branch of the clock tree to another only where it changes gate. A domain's gates are
+# taken in bands by the centre of their flip-flops, and the domain is then cut into
+# chains of equal length.
+proc domain_order {domain} {
+  global flops scan_band scan_gate_band dbu
+  set gates {}
+  dict for {key entries} $flops {
+    if {[lindex $key 0] eq $domain} {
+      lappend gates [list {*}[centre $entries] $key]
+    }
+  }
+  set order {}
+  foreach gate [serpentine $gates [expr {round($scan_gate_band * $dbu)}]] {
+    set entries [dict get $flops [lindex $gate 2]]
+    set order [concat $order [serpentine $entries [gate_band $entries]]]
+  }
+  return $order
+}
+
+# Inside a chain, the runs of one gate are ordered out and back from the ports, and
+# each run enters at its end nearer the run before.
+proc chain_members {entries port_box} {
+  global gate_of scan_gate_band dbu
+  set runs {}
+  set run {}
+  foreach entry $entries {
+    if {[llength $run] && [dict get $gate_of [lindex $entry 2]] ne [dict get $gate_of [lindex $run end 2]]} {
+      lappend runs [list {*}[centre $run] $run]
+      set run {}
+    }
+    lappend run $entry
+  }
+  lappend runs [list {*}[centre $run] $run]
+  set members {}
+  set previous ""
+  foreach run [out_and_back $runs [$port_box xMin] [$port_box yMin] [expr {round($scan_gate_band * $dbu)}]] {
+    if {$previous ne "" && [distance $previous [lindex $run end]] < [distance $previous [lindex $run 0]]} {
+      set run [lreverse $run]
+    }
+    set members [concat $members $run]
+    set previous [lindex $run end]
+  }
+  lmap entry $members { lindex $entry 2 }
+}
+
 proc output_net {inst} {
   global block
   set qn [$inst findITerm QN]
@@ -108,6 +182,24 @@ proc output_net {inst} {
     $qn connect $net
   }
   return $net
+}
+
+# A lockup latch between two clock gates is open while the clock is low and takes the
+# clock of the flip-flop before it, so the bit reaches the next branch half a cycle after
+# its launch, whatever the skew between the branches.
+set lockups 0
+proc lockup_latch {launch net} {
+  global block db scan_lockup lockups
+  set name scan_lockup_[incr lockups]
+  set latch [odb::dbInst_create $block [$db findMaster $scan_lockup] $name]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set out [odb::dbNet_create $block $name]
+  [$latch findITerm Q] connect $out
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $out
 }
 
 # a port that the RTL tied low takes the chain's end, and the tie logic goes
@@ -158,13 +250,13 @@ lassign $scan_ports scan_in scan_out
 set port $scan_first_port
 set report {}
 foreach {domain count} $scan_chains {
-  set order [serpentine [dict get $flops $domain]]
+  set order [domain_order $domain]
   set total [llength $order]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set port_box [[$block findBTerm "$scan_out\[$port\]"] getBBox]
-    set members [out_and_back [lrange $order $first $last] [$port_box xMin] [$port_box yMin]]
+    set members [chain_members [lrange $order $first $last] $port_box]
 
     # the chain ends at its nearer end to the output port, whose path has the tighter budget
     if {[distance_to [lindex $members 0] $port_box] < [distance_to [lindex $members end] $port_box]} {
@@ -179,16 +271,23 @@ foreach {domain count} $scan_chains {
     set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
     set net [[$block findBTerm "$scan_in\[$port\]"] getNet]
+    set first_lockup [expr {$lockups + 1}]
+    set previous ""
     foreach inst $members {
+      if {$previous ne "" && [dict get $gate_of $inst] ne [dict get $gate_of $previous]} {
+        set net [lockup_latch $previous $net]
+      }
       [$inst findITerm SI] connect $net
       set net [output_net $inst]
+      set previous $inst
     }
     take_output_port "$scan_out\[$port\]" $net
-    lappend report [format "chain %d: %s, %d flip-flops, %s to %s" $port $domain [llength $members] \
-      [[lindex $members 0] getName] [[lindex $members end] getName]]
+    lappend report [format "chain %d: %s, %d flip-flops, %d lockup latches, %s to %s" $port $domain \
+      [llength $members] [expr {$lockups + 1 - $first_lockup}] [[lindex $members 0] getName] [[lindex $members end] getName]]
     incr port
   }
 }
+global_connect
 puts "scan: [join $report "\nscan: "]"
 
 set file [open $report_dir/scan_chains.txt w]

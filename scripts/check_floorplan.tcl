@@ -198,7 +198,8 @@ foreach macro [$block getInsts] {
   }
 }
 
-# scan chains: from each scan input through SI and QN, past buffers, delay cells and inverters, to its scan output
+# scan chains: from each scan input through SI and QN, past buffers, delay cells, inverters and lockup
+# latches, to its scan output
 set scan_masters [dict values $scan_equivalent]
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -245,6 +246,11 @@ proc scan_loads {net} {
         lappend found [list flop $inst]
       } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
         set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend open $out
+        }
+      } elseif {[[$inst getMaster] getName] eq $::scan_lockup && $pin eq "D"} {
+        set out [[$inst findITerm Q] getNet]
         if {$out ne "NULL"} {
           lappend open $out
         }
