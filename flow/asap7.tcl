@@ -57,6 +57,9 @@ set scan_equivalent {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
+# delay cell for hold repair
+set hold_cell HB4xp67_ASAP7_75t_L
+
 # lockup latch where a chain changes clock gate; the chains shift on the rising edge, so
 # the latch is open while the clock is low
 set scan_lockup DLLx1_ASAP7_75t_L

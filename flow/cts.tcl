@@ -254,7 +254,7 @@ if {[info exists clock_latency_target]} {
 # setup and hold at both corners and in both modes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -124,6 +124,19 @@ proc hold_repair_options {} {
   return {}
 }
 
+# Hold repair inserts the kit's delay cell alone: HB4xp67 gives about 28 ps at the fast
+# corner in a BUFx4's area, against 11 ps for the BUFx2 that the repair takes otherwise,
+# so a long miss needs about a third of the cells. The buffers and the don't-use list
+# are restored afterwards, so that no other step uses the delay cell.
+proc repair_hold {margin} {
+  global dont_use_cells hold_cell
+  set_dont_use {BUF*}
+  unset_dont_use $hold_cell
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+  unset_dont_use {BUF*}
+  set_dont_use $dont_use_cells
+}
+
 # worst slack of one scene, max or min, in the session's time unit
 proc scene_slack {scene side} {
   with_output_to_variable text {report_checks -path_delay $side -scenes $scene -group_path_count 1 -format slack_only}

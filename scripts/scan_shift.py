@@ -83,10 +83,17 @@ def read_chains(path):
 # The kit's behavioural models, renamed for each threshold flavour that the netlists use.
 # Their timing checks drive the flip-flops through delayed copies of the pins, so the
 # specify blocks go and each copy is tied to its pin, which any simulator takes.
+# Flip-flops and latches hand their state on 10 ps after it changes, so that a bit that
+# one clock edge launches never reaches a lockup latch or a flip-flop on the same edge,
+# however deep the clock tree before each. Clock gates keep no delay.
+SEQUENTIAL_OUTPUT = re.compile(r"^(\s*buf)\s*(\(\s*\w+\s*,\s*int_fwire_IQN?\s*\);)", re.M)
+
+
 def plain_model(text):
     header = re.match(r"^module\s+\w+\s*\(([^)]*)\)", text)
     pins = header[1].replace(" ", "").split(",") if header else []
     text = re.sub(r"^\s*specify\b.*?^\s*endspecify\b[^\n]*\n", "", text, flags=re.S | re.M)
+    text = SEQUENTIAL_OUTPUT.sub(r"\1 #0.010 \2", text)
     copies = [name for name in re.findall(r"\bdelayed_(\w+)", text) if name in pins]
     ties = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in dict.fromkeys(copies))
     return re.sub(r"^endmodule", ties + "endmodule", text, flags=re.M)
