@@ -38,6 +38,11 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location during layout"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, added with the chains during layout, where a scan chain passes from one clock gate's flip-flops to the next"
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer, so test mode has nothing to bypass inside it; the port keeps the tile's ports equal to every level's test ports"

@@ -44,6 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location during layout"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, added with the chains during layout, where a scan chain passes from one clock gate's flip-flops to the next"
+
 # crossings
 [[crossing]]
 scheme = "reset"
