@@ -312,7 +312,7 @@ CHECK_IR_PICTURES ?= runs/ir-
 CHECK_IR_TILE_LAYOUT = $(firstword $(wildcard $(CHECK_TILE_SIGNOFF)/layout/final.def) $(CHECK_TILE_LAYOUT))
 CHECK_IR_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.def) $(CHECK_TOP_LAYOUT))
 
-.PHONY: checks check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization
+.PHONY: checks check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization hold-buffers
 
 checks: check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization
 
@@ -328,6 +328,14 @@ check-scan:
 	  --macro-lefs "$(CHECK_SRAM_LEFS)" --macro-models "$(CHECK_SRAM_MODELS)" \
 	  --kit-models $(CHECK_KIT_DIR)/verilog/stdcell --openroad "$(CHECK_OPENROAD)" \
 	  --simulate "$(CHECK_SIMULATE)" --out $(CHECK_DIR)/scan_top
+
+# hold buffers of each level's layout, by the pins that they delay
+CHECK_CELL_LEFS := $(CHECK_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+hold-buffers:
+	python3 scripts/hold_buffers.py --layout $(CHECK_TILE_LAYOUT) --lefs $(CHECK_CELL_LEFS)
+	python3 scripts/hold_buffers.py --layout $(CHECK_TOP_LAYOUT) --lefs $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) \
+	  $(TILE_LEF) --blocks pcf_tile
 
 check-reset-x:
 	SIMULATE="$(CHECK_SIMULATE)" scripts/check_reset_x.sh $(CHECK_DIR)/reset_x $(TOP_RTL) $(CHECK_SRAM_MODELS) \
