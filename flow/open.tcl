@@ -124,10 +124,12 @@ proc hold_repair_options {} {
   return {}
 }
 
-# Hold repair inserts the kit's delay cell alone: HB4xp67 gives about 28 ps at the fast
-# corner in a BUFx4's area, against 11 ps for the BUFx2 that the repair takes otherwise,
-# so a long miss needs about a third of the cells. The buffers and the don't-use list
-# are restored afterwards, so that no other step uses the delay cell.
+# Hold repair first inserts the kit's delay cell alone: HB4xp67 gives about 28 ps at the
+# fast corner in a BUFx4's area, against 11 ps for the BUFx2 that the repair takes
+# otherwise, so a long miss needs about a third of the cells. Where a delay cell would
+# cost setup, as at the payload SRAMs' write data, a second pass with the buffers pads
+# the ends still short of the margin in finer steps. The don't-use list is restored
+# between the passes, so that no other step uses the delay cell.
 proc repair_hold {margin} {
   global dont_use_cells hold_cell
   set_dont_use {BUF*}
@@ -135,6 +137,7 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
   unset_dont_use {BUF*}
   set_dont_use $dont_use_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only {*}[hold_repair_options]
 }
 
 # worst slack of one scene, max or min, in the session's time unit
