@@ -194,7 +194,7 @@ proc lockup_latch {launch net} {
   set latch [odb::dbInst_create $block [$db findMaster $scan_lockup] $name]
   [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
   [$latch findITerm D] connect $net
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $out
   lassign [$launch getLocation] x y
   $latch setLocation $x $y
