@@ -375,9 +375,9 @@ cells, with flip-flops counted as the scan cells that replace them, at the
 starting utilization of 52%. The first synthesis gave 17,859 cells, and the
 core came to 61.452 by 123.120 um inside a 1.08 um margin, for a die of
 63.612 by 125.280 um. With taps and placement repair the placed tile holds
-54.3% of its core, and 60.8% after the clock tree and hold repair. Ports lie
-on M4 and M6, alternating, in the order of the interface specification from
-south to north. Signals use M1 to M6.
+54.3% of its core, and 56.4% after the clock tree and hold repair (run
+``tile-07``). Ports lie on M4 and M6, alternating, in the order of the
+interface specification from south to north. Signals use M1 to M6.
 
 The top's die is a whole number of 40 um bump pitches each way, so that every
 bump lands inside it: 160 by 720 um, four pitches by eighteen. Two columns of
@@ -692,6 +692,44 @@ top's scan ports carry the tiles' chains directly: ``scan_in[4t+3:4t]`` and
 own chains. Every clock gate is an ICG cell behind a wrapper, with SE driven by
 ``scan_en``. Synchronizer first stages never end a chain. Reset synchronizers
 are outside the chains and are bypassed by ``test_mode``.
+
+The chains are stitched after the first global placement. In each chain the
+flip-flops behind one clock gate follow each other, and the flip-flops that
+the domain's root clocks directly count as one more group. A domain's groups
+are taken in the order of their place, by the centre of their flip-flops, and
+the domain is then cut into chains that differ in length by one flip-flop at
+most. Inside a group the order runs in bands across the area that its
+flip-flops cover.
+
+A link between two groups crosses from one branch of the clock tree to
+another. The two clock paths then share only the upper tree, and the skew and
+the 5% derate on the unshared parts bring the hold need at the fast corner
+close to the flip-flop's clock-to-output (26 against 30 ps in the tile). Each
+such link therefore passes through a lockup latch (``DLLx1``), which is open
+while the clock is low and takes the clock of the launching flip-flop. It
+hands the bit on at the falling edge, half a shift cycle ahead of the next
+rising edge, and adds no cycle. The latch does not invert, so the inversion of
+a chain still follows its number of flip-flops. The tile holds 80 lockup
+latches and the top 213 (runs ``tile-07`` and ``top-09``).
+
+Hold that is still short after the tree is padded with the kit's ``HB4xp67``
+delay cell, and with buffers where the delay cell leaves an end short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flip-flops a chain
+     - Lockup latches
+   * - ``pcf_tile``
+     - 4 on ``clk_core``
+     - 1,799 or 1,800
+     - 80
+   * - ``pcf_top``, own chains
+     - 6 on ``clk_core``, 1 on ``clk_lite``, 1 on ``clk_time``
+     - 3,304 on ``clk_core``, 342 on ``clk_lite``, 193 on ``clk_time``
+     - 213
 
 Timing budget
 -------------
