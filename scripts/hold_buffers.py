@@ -89,10 +89,11 @@ def read_layout(path):
 
 
 class Layout:
-    def __init__(self, masters, nets, directions, blocks):
+    def __init__(self, masters, nets, directions, blocks, output_ports):
         self.masters = masters
         self.directions = directions
         self.blocks = blocks
+        self.output_ports = output_ports
         self.net_of = {}
         self.drivers = {}
         self.loads = {}
@@ -105,7 +106,7 @@ class Layout:
                 else:
                     self.loads.setdefault(net, []).append((inst, pin))
 
-    # a top port is an output of the net it drives into; PIN input ports drive
+    # the level's input ports drive their nets, and its output ports load them
     def direction(self, inst, pin):
         if inst == "PIN":
             return "INPUT" if pin not in self.output_ports else "OUTPUT_PORT"
@@ -164,8 +165,8 @@ class Layout:
 
 # Each hold buffer is judged by the pins that its chain of repeaters ends on, and by the
 # pin that feeds it. A hold buffer on a net into or out of a hardened block's pin is a
-# port buffer, one whose loads are all scan inputs a scan buffer, and one whose loads hold
-# no scan input a functional buffer. One that delays a scan input and functional loads
+# port buffer, one whose loads are all scan inputs (SI, a lockup latch's D or a scan
+# output port) a scan buffer, and one whose loads hold none a functional buffer. One that delays a scan input and functional loads
 # together, where the repair buffered a whole net, is shared.
 def classify(layout, inst):
     sinks = layout.sinks(inst)
@@ -182,38 +183,7 @@ def classify(layout, inst):
     return "shared"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True, type=Path, help="a level's DEF")
-    parser.add_argument("--lefs", required=True, nargs="+", type=Path, help="technology, cell, macro and block LEFs")
-    parser.add_argument("--blocks", nargs="*", default=[], help="masters of hardened blocks")
-    arguments = parser.parse_args()
-
-    directions = read_directions(arguments.lefs)
-    masters, nets = read_layout(arguments.layout)
-    for block in arguments.blocks:
-        if block not in masters.values():
-            raise CheckError(f"no instance of the block {block} in {arguments.layout}")
-    Layout.output_ports = set(read_output_ports(arguments.layout))
-    layout = Layout(masters, nets, directions, set(arguments.blocks))
-
-    counts = Counter()
-    cells = Counter()
-    for inst, master in masters.items():
-        if not HOLD_BUFFER.match(inst):
-            continue
-        if not REPEATER.match(master):
-            raise CheckError(f"{inst} is a {master}, not a buffer or delay cell")
-        counts[classify(layout, inst)] += 1
-        cells[master] += 1
-    instances = sum(1 for master in masters.values() if not re.match(r"^(TAPCELL|FILLER|DECAP)", master))
-    print(f"hold: {arguments.layout}: {sum(counts.values())} hold buffers of {instances} instances")
-    for kind in CLASSES:
-        print(f"hold: {kind:10} {counts[kind]:7}")
-    for master, count in sorted(cells.items()):
-        print(f"hold: cell {master} {count}")
-
-
+# the level's output ports, from the DEF's PINS section
 def read_output_ports(path):
     ports = []
     section = False
@@ -233,6 +203,37 @@ def read_output_ports(path):
                 if words[words.index("DIRECTION") + 1] == "OUTPUT":
                     ports.append(name)
     return ports
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True, type=Path, help="a level's DEF")
+    parser.add_argument("--lefs", required=True, nargs="+", type=Path, help="technology, cell, macro and block LEFs")
+    parser.add_argument("--blocks", nargs="*", default=[], help="masters of hardened blocks")
+    arguments = parser.parse_args()
+
+    directions = read_directions(arguments.lefs)
+    masters, nets = read_layout(arguments.layout)
+    for block in arguments.blocks:
+        if block not in masters.values():
+            raise CheckError(f"no instance of the block {block} in {arguments.layout}")
+    layout = Layout(masters, nets, directions, set(arguments.blocks), set(read_output_ports(arguments.layout)))
+
+    counts = Counter()
+    cells = Counter()
+    for inst, master in masters.items():
+        if not HOLD_BUFFER.match(inst):
+            continue
+        if not REPEATER.match(master):
+            raise CheckError(f"{inst} is a {master}, not a buffer or delay cell")
+        counts[classify(layout, inst)] += 1
+        cells[master] += 1
+    instances = sum(1 for master in masters.values() if not re.match(r"^(TAPCELL|FILLER|DECAP)", master))
+    print(f"hold: {arguments.layout}: {sum(counts.values())} hold buffers of {instances} instances")
+    for kind in CLASSES:
+        print(f"hold: {kind:10} {counts[kind]:7}")
+    for master, count in sorted(cells.items()):
+        print(f"hold: cell {master} {count}")
 
 
 if __name__ == "__main__":
