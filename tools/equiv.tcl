@@ -24,6 +24,22 @@ if {![regsub {,\s*scan_out\)\;} $text {);} text] && ![regsub {scan_out,\s*} $tex
 if {![regsub -line {^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out;} $text {\1wire\2 scan_out;} text]} {
   error "equivalence: no scan_out declaration in $netlist"
 }
+
+# Lockup latches stand only between one flip-flop's QN and the next one's SI, which
+# scan_en at 0 leaves unread. eqcheck finds no partner for them and then no relation
+# between the registers at all (no proof on the tile), so each becomes a wire from D
+# to Q.
+set start 0
+while {[regexp -indices -start $start "$scan_lockup\\s+\\S+\\s*\\((\[^;\]*)\\);" $text whole pins]} {
+  set connections [string range $text {*}$pins]
+  if {![regexp {\.D\(([^)]*)\)} $connections -> data] || ![regexp {\.Q\(([^)]*)\)} $connections -> out]} {
+    error "equivalence: a lockup latch in $netlist lacks D or Q"
+  }
+  set wire "assign $out = $data ;"
+  set text [string replace $text {*}$whole $wire]
+  set start [expr {[lindex $whole 0] + [string length $wire]}]
+}
+
 set channel [open $work/in/netlist.v w]
 puts -nonewline $channel $text
 close $channel
