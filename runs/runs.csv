@@ -27,3 +27,9 @@ top-07a-first-signoff,signoff,0.0,0.0,4.7,0,,15157
 top-07b-program-store-grid,final,0.0,0.0,3.7,0,0,
 tile-06c-assertions-after-reset,signoff,0.0,0.0,5.1,0,0,4561.9
 top-08-rtl-fixes-and-signoff,signoff,0.0,0.0,1.8,1,0,14750
+tile-07a-scan-order-buffers,final,0.0,0.0,8.8,0,0,4311.7
+tile-07b-scan-order-delay-cells,final,0.0,0.0,8.5,0,0,4267.9
+tile-07-scan-order,partial sign-off,0.0,0.0,8.2,0,,4267.9
+top-09a-delay-cells-alone,clock tree,0.0,0.0,-40.3,,,
+top-09b-scan-order,placement,0.0,0.0,22.9,0,,
+top-09c-scan-order,final,0.0,0.0,7.5,3,0,12723
