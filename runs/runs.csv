@@ -33,3 +33,4 @@ tile-07-scan-order,partial sign-off,0.0,0.0,8.2,0,,4267.9
 top-09a-delay-cells-alone,clock tree,0.0,0.0,-40.3,,,
 top-09b-scan-order,placement,0.0,0.0,22.9,0,,
 top-09c-scan-order,final,0.0,0.0,7.5,3,0,12723
+top-09-scan-order,partial sign-off,0.0,0.0,7.3,3,,12723
