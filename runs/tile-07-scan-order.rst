@@ -181,8 +181,18 @@ latches listed under ``[[allow]]``::
   PASS  equiv        5 of 5 items passed, 82 s
   PASS  rtl          5 of 5 items passed, 91 s
 
-Not checked: the rest of the whole sign-off (gatesim, crossings, IR, DRC, LVS, clocks,
-levels), CI's early sign-off of the placed tile, and flat timing across both levels.
+Partial runs of crossings and clocks (clock skew 15.2 ps, port skew 5.8 ps, slew 28.9
+ps at TT) and CI's early sign-off of the placed tile passed as well::
+
+  PASS  crossings    2 of 2 items passed, 178 s
+  PASS  clocks       10 of 10 items passed, 1020 s
+  PASS  exceptions   3 of 3 items passed, 435 s
+  PASS  constrained  19 of 19 items passed, 435 s
+  PASS  sdc          20 of 20 items passed, 436 s
+  figures: timed_endpoints=29268 exceptions=4 excepted_endpoints=0
+
+Not checked: the rest of the whole sign-off (bench, coverage, mutants, gatesim, size,
+IR, DRC, LVS, levels), and flat timing across both levels.
 ``runs/signoff.csv`` still holds ``tile-06c``'s figures, so the record check of the next
 whole run will flag the new slack, power and cell count until it is brought up to date
 from that run.

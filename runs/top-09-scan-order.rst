@@ -119,9 +119,9 @@ that the delay cell leaves short with buffers in a second pass.
    * - Scan links, sum of the distances between linked cells
      - 31,300 um
      - 65,088 um
-   * - Workload power
-     - 107.0 mW
-     - not measured
+   * - Workload power, without the tiles
+     - 73.1 mW (107.0 with them)
+     - 71.4 mW, partial run
 
 At placement the top held 58,239 instances against 55,055, 213 more of them latches
 (the rest of the rise was not sorted), and 27.6% of its free core
@@ -166,6 +166,19 @@ before the change no link was longer than 100 um. A latch leaves such a link hal
 cycle, so these two are the first place to look if setup tightens. The chain order
 that cuts a domain by the gates' bands does not yet keep a chain's groups close.
 
+A partial run of power alone (``--only power``, 14 minutes) counted no power for the
+tiles::
+
+  PASS  power        5 of 5 items passed, 832 s
+          note: the power of fakeram_256x128, fakeram7_64x28, pcf_tile is only what Liberty
+          and power.macro_mw state, if anything, so power and IR drop are estimates
+  figures: power_mw=71.356
+
+Its macro share, 50.6 mW, is the SRAMs' alone, and ``top-08``'s 84.4 mW was those and
+eight times the tile's 4.23 mW. Without the tiles the top drew 73.1 mW before and 71.4
+mW after, its own cells 22.6 and 20.8 mW. With eight tiles at ``tile-07``'s 4.20 mW the
+whole would be about 105 mW, an estimate that no run made.
+
 ``make check-scan`` shifted patterns through all 40 chains, the tile's four alone and
 the top's 40 with the tile's netlist in its eight copies, and passed::
 
@@ -176,8 +189,15 @@ the top's 40 with the tile's netlist in its eight copies, and passed::
 The first layouts named each latch's output net like the latch (see ``tile-07``). The
 top rebuilt with the new names gave the same figures and counts as before the rename.
 
-Not checked: the whole sign-off at either level (equivalence, structure with the
-latches, gatesim, crossings, power, IR, DRC, LVS, levels), the workload's power, flat
-timing across both levels, and the CI flow's early sign-off and floorplan check of the
-new placement. ``runs/signoff.csv`` still holds ``top-08``'s figures, so the record
+A partial run of structure and crossings passed, with the 213 latches listed; no
+synchronizer's first stage feeds a lockup latch::
+
+  PASS  structure    7 of 7 items passed, 55 s
+          note: latches that are listed: 213
+  PASS  crossings    11 of 11 items passed, 139 s
+
+Not checked at the top: the rest of the whole sign-off (equivalence, rtl, gatesim,
+clocks, IR, DRC, LVS, levels), the power with the tiles',
+flat timing across both levels, and CI's early sign-off of the new placement; its
+floorplan check passed. ``runs/signoff.csv`` still holds ``top-08``'s figures, so the record
 check of the next whole run will flag the new figures until it is brought up to date.
