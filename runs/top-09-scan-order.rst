@@ -197,7 +197,7 @@ synchronizer's first stage feeds a lockup latch::
   PASS  crossings    11 of 11 items passed, 139 s
 
 Not checked at the top: the rest of the whole sign-off (equivalence, rtl, gatesim,
-clocks, IR, DRC, LVS, levels), the power with the tiles',
-flat timing across both levels, and CI's early sign-off of the new placement; its
-floorplan check passed. ``runs/signoff.csv`` still holds ``top-08``'s figures, so the record
-check of the next whole run will flag the new figures until it is brought up to date.
+clocks, IR, DRC, LVS, levels), the power with the tiles', flat timing across both
+levels, and CI's early sign-off of the new placement; its floorplan check passed.
+``runs/signoff.csv`` still holds ``top-08``'s figures, so the record check of the next
+whole run will flag the new figures until it is brought up to date.
