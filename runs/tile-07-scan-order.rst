@@ -45,9 +45,9 @@ uncertainty, the skew between the two branches below their last common buffer, a
      - 29.9 ps
 
 A link across gates has 40 to 105 ps of unshared clock path, through the tree's upper
-levels, the gate and its own subtree, so the derate alone costs 4 to 9 ps. With the
-tree stage's hold margin of 5 ps, most such links fell 1 to 5 ps short and took one
-buffer (about 13 ps at FF). The worst link as signed off, still unbuffered::
+levels, the gate and its own subtree, so the derate alone costs 4 to 9 ps. Against the
+tree stage's hold margin of 5 ps, 1,494 of the 3,000 fell short and took a buffer,
+13.1 ps at FF on average. The worst link as signed off, still unbuffered::
 
   g_lane[1].u_lane.u_scratch.g_word[8].word[20] -> g_word[9].word[20]/SI   shift FF
   launch clock 126.86, capture clock 150.76, uncertainty 8.00, CRPR -14.87,
