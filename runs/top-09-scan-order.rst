@@ -196,8 +196,15 @@ synchronizer's first stage feeds a lockup latch::
           note: latches that are listed: 213
   PASS  crossings    11 of 11 items passed, 139 s
 
+CI's early sign-off of the placed top passed too::
+
+  PASS  placement    2 of 2 items passed, 14 s
+  PASS  constrained  19 of 19 items passed, 327 s
+  PASS  exceptions   3 of 3 items passed, 327 s
+  PASS  sdc          22 of 22 items passed, 328 s
+
 Not checked at the top: the rest of the whole sign-off (equivalence, rtl, gatesim,
-clocks, IR, DRC, LVS, levels), the power with the tiles', flat timing across both
-levels, and CI's early sign-off of the new placement; its floorplan check passed.
+clocks, IR, DRC, LVS, levels), the power with the tiles' and flat timing across both
+levels.
 ``runs/signoff.csv`` still holds ``top-08``'s figures, so the record check of the next
 whole run will flag the new figures until it is brought up to date.
