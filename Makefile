@@ -71,17 +71,19 @@ top-synth: $(BUILD)/pcf_top/synth.v
 synth: tile-synth top-synth
 
 # layout stages: LEVEL, SHORT NAME, STAGE, INPUT CHECKPOINT, EXTRA INPUTS
-# From the clock tree on, a stage also times the shift mode, and the ECO reads the
-# parasitics of a whole sign-off run of the layout where there is one.
+# From the clock tree on, a stage also times the shift mode. With ECO_SIGNOFF=1 the ECO
+# reads the parasitics of a sign-off run of the same layout where there is one.
+ECO_SIGNOFF ?=
+ECO_ENV := $(if $(ECO_SIGNOFF),ECO_SIGNOFF=1)
 define layout_stage
 $(BUILD)/$(1)/stamps/$(3).sum: flow/$(3).tcl flow/$(1).tcl $(FLOW_COMMON) constraints/$(1).func.sdc $(4) $(5) \
   $(if $(filter power,$(3)),flow/grid_$(2).tcl) \
   $(if $(filter $(ROUTE_STAGES),$(3)),constraints/$(1).shift.sdc) \
-  $(if $(filter eco,$(3)),$(wildcard $(BUILD)/$(1)/signoff/report.json)) FORCE
+  $(if $(and $(ECO_SIGNOFF),$(filter eco,$(3))),$(wildcard $(BUILD)/$(1)/signoff/report.json)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(3).sum
-	$$(call run_step,$(1),$(3),LEVEL=$(1) $$(LAYOUT) flow/$(3).tcl)
+	$$(call run_step,$(1),$(3),LEVEL=$(1) $(ECO_ENV) $$(LAYOUT) flow/$(3).tcl)
 
 .PHONY: $(2)-$(subst _,-,$(3))
 $(2)-$(subst _,-,$(3)): $(BUILD)/$(1)/$(3).odb
@@ -243,12 +245,25 @@ handoff: tile-views tile-gds top-views top-gds $(HANDOFF_DIR)/manifest.tsv
 # sign-off of the tile, one whole run at a time on this machine
 # A run empties its folder first, and the ECO's inputs name that folder's report, so the
 # tile's layout is not remade while a run is going.
+SIGNOFF_JOBS ?= 4
+
 tile-signoff: tile-final
-	signoff run signoff/pcf_tile.toml -j 4 --out $(BUILD)/pcf_tile/signoff
+	signoff run signoff/pcf_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/pcf_tile/signoff
 
 # the top reads the tile's signed-off views and report
 top-signoff: top-final
-	signoff run signoff/pcf_top.toml -j 4 --out $(BUILD)/pcf_top/signoff
+	signoff run signoff/pcf_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/pcf_top/signoff
+
+# release runs: every check and the release bars, with the figures compared against
+# runs/signoff.csv, which a sign-off run writes with --record
+.PHONY: release tile-release top-release
+tile-release: tile-final
+	signoff run signoff/pcf_tile.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_tile/signoff
+
+top-release: top-final
+	signoff run signoff/pcf_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_top/signoff
+
+release: tile-release top-release
 
 # early sign-off of the placed layouts
 tile-early: $(BUILD)/pcf_tile/reports/place_summary.txt

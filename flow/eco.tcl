@@ -3,16 +3,17 @@ set ::clock_tree_built 1
 open_stage eco $timing_corners
 
 # parasitics
-# Sign-off's own extraction is used where a sign-off run read this very layout, which
-# its report names by the hash of the DEF. Otherwise the layout is extracted here with
-# the kit's rules.
+# With ECO_SIGNOFF set, sign-off's own extraction is used where a sign-off run read
+# this very layout, which its report names by the hash of the DEF. Otherwise the
+# layout is extracted here with the kit's rules, so that a build from a clean checkout
+# does not depend on an earlier sign-off run.
 proc file_hash {path} {
   lindex [exec sha256sum $path] 0
 }
 
 set parasitics extracted
 set signoff_report $eco_signoff_dir/report.json
-if {[file exists $signoff_report]} {
+if {[info exists ::env(ECO_SIGNOFF)] && [file exists $signoff_report]} {
   set channel [open $signoff_report]
   set report_text [read $channel]
   close $channel
