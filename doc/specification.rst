@@ -62,6 +62,42 @@ where the lane count is set. Eight tiles of four lanes give 32 windows a pass,
 the least that meets the rate, and an elaboration check requires
 ``8 * TILE_LANES >= 32``.
 
+Sizes
+~~~~~
+
+The planned size of each level is twice its own cell count at the first
+synthesis, so that the metadata queue is sized by the traffic it must absorb
+and not by a cell count. Synthesis may give up to 1.5 times the planned size.
+About 224,000 instances are placed in all, eight tiles and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Placed instances
+     - Routed instances
+   * - ``pcf_tile``
+     - 36,000
+     - 17,871
+     - 19,358
+     - 20,702
+   * - ``pcf_top``
+     - 100,000
+     - 51,449
+     - 60,493
+     - 79,273
+   * - Total, eight tiles and the top
+     -
+     -
+     - 215,357
+     - 244,889
+
+The routed counts include the clock trees, the scan lockup latches and the
+hold delay cells. The figures come from the layouts of runs ``tile-08`` and
+``top-12``.
+
 Filter instruction set
 ----------------------
 
