@@ -9,10 +9,10 @@ to M7. The ports, registers and their outcomes are in the Derwent-PCF
 interface specification, and the floorplan, clocking and power are derived in
 the Derwent-PCF specification.
 
-Figures below name the run that gave them: ``tile-06c`` is the tile's sign-off
-at commit 1825dd8 and ``top-08`` the top's at commit 33ed04c. Pin positions
-are read from the ``top-08`` layout and follow the pin plan of the top's flow
-settings.
+Figures below name the run that gave them: ``tile-08`` is the tile's release
+run at commit dafbd86 and ``top-12`` the top's at commit 1e48c44, both on
+layouts built from commit 9f78458. Pin positions are read from the ``top-12``
+layout and follow the pin plan of the top's flow settings.
 
 Placement
 ---------
@@ -93,9 +93,10 @@ west to east:
 The 292 ingress pins stand about 0.274 um apart and the 293 egress pins about
 0.273 um apart.
 
-The clocks, resets, AXI4-Lite slave, test controls and the top's own scan
-chains lie on the west edge beside the hub, from south to north, about 1.50 um
-apart on M4 and M6:
+The resets, ``clk_lite``, ``clk_time``, the AXI4-Lite slave, the test
+controls and the top's own scan chains lie on the west edge beside the hub,
+from south to north, about 1.50 um apart on M4 and M6. ``clk_core`` enters the
+same edge on its own, between tile rows 0 and 1:
 
 .. list-table::
    :header-rows: 1
@@ -104,49 +105,53 @@ apart on M4 and M6:
      - Direction
      - From (um)
      - To (um)
-   * - ``clk_core``, ``rst_core_n``, ``clk_lite``, ``rst_lite_n``, ``clk_time``, ``rst_time_n``
+   * - ``rst_core_n``, ``clk_lite``, ``rst_lite_n``, ``clk_time``, ``rst_time_n``
      - in
      - 0.732
-     - 8.208
+     - 6.780
    * - ``s_axil_awaddr[0:11]``, ``s_axil_awvalid``
      - in
-     - 9.708
-     - 27.660
+     - 8.272
+     - 26.384
    * - ``s_axil_awready``
      - out
-     - 29.136
-     - 29.136
+     - 27.900
+     - 27.900
    * - ``s_axil_wdata[0:31]``, ``s_axil_wstrb[0:3]``, ``s_axil_wvalid``
      - in
-     - 30.636
-     - 84.492
+     - 29.392
+     - 83.664
    * - ``s_axil_wready``, ``s_axil_bresp[0:1]``, ``s_axil_bvalid``
      - out
-     - 85.968
-     - 90.492
+     - 85.164
+     - 89.680
    * - ``s_axil_bready``, ``s_axil_araddr[0:11]``, ``s_axil_arvalid``
      - in
-     - 91.984
-     - 111.420
+     - 91.164
+     - 110.736
    * - ``s_axil_arready``, ``s_axil_rdata[0:31]``, ``s_axil_rresp[0:1]``, ``s_axil_rvalid``
      - out
-     - 112.912
-     - 165.228
+     - 112.284
+     - 165.008
    * - ``s_axil_rready``, ``scan_en``, ``test_mode``
      - in
-     - 166.736
-     - 169.744
+     - 166.524
+     - 169.548
    * - ``scan_in[32:39]``
      - in
-     - 171.228
-     - 181.712
+     - 171.024
+     - 181.596
    * - ``scan_out[32:39]``
      - out
-     - 183.180
-     - 193.680
+     - 183.120
+     - 193.644
+   * - ``clk_core``
+     - in
+     - 331.788
+     - 331.788
 
-``clk_core`` is on M4 and ``rst_core_n`` on M6, and the layers alternate from
-there. The time inputs are ``clk_time`` and ``rst_time_n``.
+``rst_core_n`` is on M4 and ``clk_lite`` on M6, and the layers alternate from
+there. ``clk_core`` is on M4.
 
 The tiles' scan chains come out at the north end of each tile row, so their
 ports sit on the west edge level with that end, each tile's inputs beside its
@@ -192,29 +197,29 @@ Clocks
    * - ``clk_core``
      - 1.111 ns
      - 10 ns
-     - 573 ps
-     - 434 ps
-     - 355 ps
+     - 453 ps
+     - 333 ps
+     - 266 ps
      - reference
    * - ``clk_lite``
      - 2.222 ns
      - 10 ns
-     - 585 ps
-     - 429 ps
-     - 338 ps
+     - 463 ps
+     - 342 ps
+     - 271 ps
      - ``clk_core`` divided by 2, synchronous
    * - ``clk_time``
      - 4.000 ns
      - 10 ns
-     - 163 ps
-     - 122 ps
-     - 99 ps
+     - 167 ps
+     - 125 ps
+     - 101 ps
      - asynchronous to both
 
 The latency is the mean clock arrival at the top's own registers, from the
-clock pin, in ``top-08``. The chip's clock tree should treat each clock pin as
+clock pin, in ``top-12``. The chip's clock tree should treat each clock pin as
 a sink with that insertion delay. In the functional mode the skew at the top's
-port registers was at most 9 ps on ``clk_core`` at every corner.
+port registers was at most 7.2 ps on ``clk_core`` at every corner.
 
 ``clk_core`` enters the west edge between tile rows 0 and 1 (y = 331.8 um),
 level with the root of the block's tree, and ``clk_lite`` lies beside the hub
@@ -226,13 +231,13 @@ for the first core period of its own. Paths between the two domains are timed
 as synchronous, with no synchronizer, and the block's constraints count no skew
 between the two pins beyond the 35 ps setup and 8 ps hold uncertainty. The top
 delays the root of its ``clk_lite`` tree to the core tree's mean arrival, so
-the two latencies above differ by 12 ps at SS. Any skew that the chip leaves
+the two latencies above differ by 10 ps at SS. Any skew that the chip leaves
 between the two pins comes out of the margins of the paths that cross between
 the domains. ``clk_time`` needs no relation to the other two.
 
 Each tile has its own clock tree behind its ``clk_core`` pin. Its insertion
-delay target is 250 ps with a tolerance of 40 ps at SS, and ``tile-06c``
-measured 226 ps at SS, 168 ps at TT and 136 ps at FF. The top's tree balances
+delay target is 250 ps with a tolerance of 40 ps at SS, and ``tile-08``
+measured 214 ps at SS, 159 ps at TT and 128 ps at FF. The top's tree balances
 the tiles' clock pins against its own registers by that delay, which the chip
 need not see.
 
@@ -340,16 +345,16 @@ The chip's own drop, from the package to the bumps, is outside both shares.
      - VDD
      - VSS
      - Run
-   * - Top, at workload power (107.0 mW)
+   * - Top, at workload power (105.3 mW)
      - 1.8%
-     - 1.07%
-     - 1.42%, at the program store's SRAMs
-     - ``top-08``
-   * - Tile alone, at workload power (4.23 mW)
+     - 1.06%
+     - 1.40%, at the program store's SRAMs
+     - ``top-12``
+   * - Tile alone, at workload power (4.20 mW)
      - 0.6%
-     - 0.17%
-     - 0.15%
-     - ``tile-06c``
+     - 0.16%
+     - 0.16%
+     - ``tile-08``
    * - Worst tile copy at 1.25 times peak, the top's drop at its pins included
      - 3%
      - 0.51% (``u_tile_e0``)
@@ -385,47 +390,50 @@ through the top's own flip-flops. Every chain stays in one clock domain.
      - ``u_tile_w0``
      - ``clk_core``
      - 1,799, 1,799, 1,799, 1,800
-     - ``tile-06c``
+     - ``tile-08``
    * - 4 to 7
      - ``u_tile_e0``
      - ``clk_core``
      - the same
-     - ``tile-06c``
+     - ``tile-08``
    * - 8 to 15
      - ``u_tile_w1``, ``u_tile_e1``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-06c``
+     - ``tile-08``
    * - 16 to 23
      - ``u_tile_w2``, ``u_tile_e2``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-06c``
+     - ``tile-08``
    * - 24 to 31
      - ``u_tile_w3``, ``u_tile_e3``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-06c``
+     - ``tile-08``
    * - 32 to 37
      - top
      - ``clk_core``
-     - 3,304 each
-     - ``top-08``
+     - 3,772 or 3,773
+     - ``top-12``
    * - 38
      - top
      - ``clk_lite``
      - 342
-     - ``top-08``
+     - ``top-12``
    * - 39
      - top
      - ``clk_time``
      - 193
-     - ``top-08``
+     - ``top-12``
 
-The chains are stitched by location after the first global placement, so
-their order changes with every layout. The rule that holds is this: each
-domain's flip-flops are cut into that domain's chains, of equal length within
-one flip-flop; the reset synchronizers are left out, since ``test_mode``
+The chains are stitched after the first global placement, so their order
+changes with every layout. The rule that holds is this: the flip-flops behind
+one clock gate are consecutive, the gate groups follow one another in order of
+place, and each domain is cut into that domain's chains, of equal length within
+one flip-flop; where a chain passes from one gate group to the next, a ``DLLx1``
+lockup latch, clocked with the launching flip-flop and open while its clock is
+low, hands the bit on (80 in each tile, 271 in the top); the reset synchronizers are left out, since ``test_mode``
 bypasses them; no chain ends on a synchronizer's first stage; and the port
 numbers and domains are those in the table. Test patterns must take the order
 from the delivered netlist, and the build's ``reports/scan_chains.txt`` names
@@ -463,9 +471,9 @@ Corners
 Both levels are signed off in the functional and shift modes at all three
 corners, with 5% on-chip variation on cells and wires, 35 ps setup and 8 ps
 hold uncertainty, and parasitics from one extraction corner, since the kit's
-rules hold one. The thinnest margins are +119 ps of setup at SS and +1.8 ps of
-hold at FF in ``top-08``, and +86 ps of setup at SS and +5.1 ps of hold at FF
-in ``tile-06c``.
+rules hold one. The thinnest margins are +61.2 ps of setup at SS and +7.4 ps
+of hold at FF in ``top-12``, and +53.9 ps of setup at SS and +8.2 ps of hold at
+FF in ``tile-08``.
 
 Estimates
 ---------

@@ -614,9 +614,9 @@ backpressure run), so the packets of a stall stay queued until ingress
 pauses. The stalls within one burst of line-rate traffic therefore add
 up, and 64 stall cycles in all are absorbed. A longer stall holds ingress and
 loses no packet. The payload ring is not the limit here, because 103 packets of
-two beats fill 206 of its 512 beats. Each entry costs about 150 cells, so the
-queue adds about 4,400 cells to the 48,000 that the top synthesized to with 76
-entries.
+two beats fill 206 of its 512 beats. Each entry costs about 150 cells. The top
+synthesized to 47,862 cells with 76 entries and to 51,449 with 105 (run
+``top-12``), about 124 cells an entry.
 
 The compactor takes packets in arrival order. It skips a dropped packet
 without reading its beats. For a captured packet it reads the first
@@ -841,7 +841,7 @@ while the clock is low and takes the clock of the launching flip-flop. It
 hands the bit on at the falling edge, half a shift cycle ahead of the next
 rising edge, and adds no cycle. The latch does not invert, so the inversion of
 a chain still follows its number of flip-flops. The tile holds 80 lockup
-latches and the top 213 (runs ``tile-07`` and ``top-11``).
+latches and the top 271 (runs ``tile-08`` and ``top-12``).
 
 Hold that is still short after the tree is padded with the kit's ``HB4xp67``
 delay cell, and with buffers where the delay cell leaves an end short.
@@ -859,8 +859,8 @@ delay cell, and with buffers where the delay cell leaves an end short.
      - 80
    * - ``pcf_top``, own chains
      - 6 on ``clk_core``, 1 on ``clk_lite``, 1 on ``clk_time``
-     - 3,304 on ``clk_core``, 342 on ``clk_lite``, 193 on ``clk_time``
-     - 213
+     - 3,772 or 3,773 on ``clk_core``, 342 on ``clk_lite``, 193 on ``clk_time``
+     - 271
 
 Timing budget
 -------------
