@@ -20,7 +20,15 @@ and the release run then judged the same layout with every check::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS pcf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The whole output is in ``runs/pcf_tile-signoff.txt``. It took 31 minutes.
+It took 31 minutes at commit dafbd86.
+
+For the release the tile was built again from synthesis at commit d0ba208, in an
+empty build folder (``make tile-final``, 4 minutes at 8 threads), and the same
+release run passed on it in 32 minutes with the same 28 checks and the same figures
+to the last digit that the report gives: setup +53.9 ps, hold +8.2 ps, 4.1954 mW,
+17,871 synthesized cells, 4,267.9 um2 of cells and 178,154 um of wire. The routed
+layout's picture came out byte for byte the same as before. The whole output of the
+run at d0ba208 is in ``runs/pcf_tile-signoff.txt``.
 
 .. list-table::
    :header-rows: 1
