@@ -35,3 +35,5 @@ top-11a-delay-cells-alone,clock tree,0.0,0.0,-40.3,,,
 top-11b-scan-order,placement,0.0,0.0,22.9,0,,
 top-11c-scan-order,final,0.0,0.0,7.5,3,0,12723
 top-11-scan-order,partial sign-off,0.0,0.0,7.3,3,,12723
+tile-08-release,signoff,0.0,0.0,8.2,0,0,4267.9
+top-12-release,signoff,0.0,0.0,7.4,18,0,14309
