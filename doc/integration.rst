@@ -9,9 +9,9 @@ to M7. The ports, registers and their outcomes are in the Derwent-PCF
 interface specification, and the floorplan, clocking and power are derived in
 the Derwent-PCF specification.
 
-Figures below name the run that gave them: ``tile-08`` is the tile's release
-run at commit dafbd86 and ``top-12`` the top's at commit 1e48c44, both on
-layouts built from commit 9f78458. Pin positions are read from the ``top-12``
+Figures below name the run that gave them: ``tile-08`` and ``top-12`` are the
+release runs of the tile and the top at commit d0ba208, on layouts built from
+that commit. Pin positions are read from the ``top-12``
 layout and follow the pin plan of the top's flow settings.
 
 Placement
@@ -357,14 +357,14 @@ The chip's own drop, from the package to the bumps, is outside both shares.
      - ``tile-08``
    * - Worst tile copy at 1.25 times peak, the top's drop at its pins included
      - 3%
-     - 0.51% (``u_tile_e0``)
+     - 0.50% (``u_tile_e0``)
      - 0.46% (``u_tile_e0``)
-     - ``make check-ir`` at 33ed04c
+     - ``make check-ir`` on ``tile-08`` and ``top-12``
    * - Top's own cells and SRAMs at 1.25 times peak
      - 3%
-     - 1.25% (SRAMs)
-     - 1.48% (SRAMs)
-     - ``make check-ir`` at 33ed04c
+     - 1.24% (SRAMs), own cells 1.03%
+     - 1.46% (SRAMs), own cells 1.00%
+     - ``make check-ir`` on ``tile-08`` and ``top-12``
 
 Percentages are of the 0.7 V typical supply. The power of the workload run
 includes 8 mW for each payload SRAM and 1.5 mW for each program store SRAM,
