@@ -128,6 +128,47 @@ The functional files agree with sign-off to 0.1 ps. In the shift mode setup diff
 up to 4 ps, and sign-off's shift hold equals its functional hold at every corner of
 both levels, which the files do not give; the cause was not found.
 
+Release 1.0 build
+-----------------
+
+For release 1.0, ``make handoff`` was run at commit d0ba208 on the layouts built
+from that commit in an empty build folder, those of the release runs ``tile-08``
+and ``top-12``, while the tile's release run went on. It took 801 s on a clean
+tree and wrote the 18 views and the manifest, each file with the full commit
+d0ba2083424a. Its steps: tile SPEF 23 s, tile SDC 141 s for both modes with
+their read-back, top views 49 s for three corners, top SPEF 96 s, top SDC 461 s.
+The GDS files are the flow's ``final.gds``, which the sign-off runs' DRC and LVS
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written, setup / hold (ps)
+     - Read back alone (ps)
+     - Sign-off at SS (ps)
+   * - ``pcf_tile.func.sdc``
+     - 53.92 / 25.12
+     - 53.92 / 25.12
+     - 53.92 / 25.12
+   * - ``pcf_tile.shift.sdc``
+     - 2,704.11 / 32.11
+     - 2,704.11 / 32.11
+     - 2,701.05 / 25.12
+   * - ``pcf_top.func.sdc``
+     - 61.20 / 25.67
+     - 61.20 / 25.67
+     - 61.20 / 25.67
+   * - ``pcf_top.shift.sdc``
+     - 4,825.42 / 28.88
+     - 4,825.42 / 28.88
+     - 4,505.94 / 25.67
+
+The functional files agree with sign-off to 0.01 ps. In the shift mode the top's
+file reads 319 ps more setup slack than sign-off and both levels' files 3 to 7 ps
+more hold at SS; sign-off's shift hold again equals its functional hold. The
+cause was not found, as before, and the shift files are the less certain view.
+
 Checks seen to fail
 -------------------
 

@@ -72,3 +72,66 @@ inputs``) and on a views folder without the fast Liberty.
 Not checked: the shift mode, the typical corner, setup at the fast corner and hold at
 the slow one, and the spine's window, instruction and verdict ports apart from the
 scan ports.
+
+Release build: the check fails
+------------------------------
+
+``make check-tile-model`` was run again on the release runs ``tile-08`` and
+``top-12`` (commit d0ba208), with the tile's views from that build and both
+levels' netlists and parasitics from their release runs. It took 1,417 s at 4
+threads and failed::
+
+  paths                check  corner  view ps  flat ps  view - flat ps
+  top to tile inputs   setup  slow    252.5    247.3    +5.2
+  top to tile inputs   hold   fast    34.0     34.1     -0.1
+  tile outputs to top  setup  slow    266.8    269.9    -3.1
+  tile outputs to top  hold   fast    33.0     31.7     +1.3
+
+  tile-model: FAIL: the view is optimistic by more than 5.0 ps: top to tile inputs setup
+    at slow: the view reads 5.2 ps above flat timing
+
+The worst path into the tiles is again one of the top's scan input ports,
+``scan_in[19]``, straight to ``u_tile_w2/scan_in[3]`` (flat: on to
+``g_lane[3].u_lane.u_scratch.g_word[4].word[27]``, SI), which the functional mode
+times. Both sessions were repeated at the slow corner with the whole path and its
+clocks reported (``report_checks -format full_clock_expanded``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - View (ps)
+     - Flat (ps)
+     - Effect on flat slack
+   * - Clock arrival at the port budget's reference register
+     - 486.3, ``u_ingress.u_window_queue.g_entry[0].stored_head[340]``
+     - 492.2, ``u_tile_w0/...g_half[0].half_data[87]``
+     - -5.9
+   * - Port to the tile's ``scan_in[3]``, after the 445 ps budget
+     - 131.2
+     - 131.2
+     - 0
+   * - Capture clock at the tile's ``clk_core`` pin
+     - 348.9 (after the period)
+     - 349.1
+     - +0.2
+   * - Inside the tile: capture clock to the flip-flop less data and setup,
+       from the pin
+     - +1.2 (the view's setup arc)
+     - +1.5 (189.7 clock, 171.3 data, 16.9 setup)
+     - +0.3
+
+The port budgets count from the register whose clock arrival is nearest the mean
+of all registers of the clock (``at_mean_arrival`` of the sign-off's SDC helper).
+With the tiles as views that mean is the top's registers' alone; flat, the eight
+tiles' 57,576 registers (8 x 7,197) join it, and the reference moves to a tile register
+5.9 ps later. The view itself agrees with the tile to 0.5 ps on this path: the
+data to the pin is the same, and its setup arc stands for the tile's internal
+clock, data and setup within 0.3 ps. The check therefore compares port budgets
+of two different references on every path that starts at a top port, and its
+5 ps bar takes that shift as the view's error. This is a fault of the check's
+method. The check stays as it is and fails; it is listed among the open items.
+
+The other three figures are within the bar: the view reads 0.1 and 3.1 ps less
+slack than flat timing into the tiles at hold and out of them at setup, and 1.3
+ps more out of them at hold (a verdict output into the spine's row 0 chain).
