@@ -411,8 +411,10 @@ CHECK_IR_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.d
 .PHONY: checks check-scan check-reset-x check-flat-timing check-tile-model check-ir check-slvt check-utilization \
   check-equivalence hold-buffers
 
-checks: check-scan check-reset-x check-flat-timing check-tile-model check-ir check-slvt check-utilization \
-  check-equivalence
+# The view check runs last, so that its miss on one port path leaves the results of the
+# other checks.
+checks: check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization check-equivalence \
+  check-tile-model
 
 # The tile runs alone, then the top with the tile's netlist in each of its eight copies,
 # so that its 32 tile chains are shifted through the tiles.
