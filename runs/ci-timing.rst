@@ -67,3 +67,33 @@ CI no longer judges the top's taps, its placed utilization against the lower
 bound, or its stitched chains. The floorplan check on the taps stage names the
 last two as left to the placed check, which ``make top-check`` runs on the
 placed top, and the whole sign-off judges the taps.
+
+Clean clone on 15 cores
+-----------------------
+
+Commit 060d23e, which holds the release's sources, was cloned on a fresh
+machine, ``build`` linked to an empty folder under ``/var/cache``, and
+``.ci/run`` started under ``env -i`` with an empty ``HOME``, only ``PATH``,
+``FLOW_HOME`` and ``PDK_ROOT`` set, and the default thread counts (8, 4 and 2).
+It installed pytest itself. Nothing else ran on the machine. All 12 steps passed
+in 814 s (13.6 minutes)::
+
+    top-function       passed     809 s  bench
+    tile-flow          passed      41 s  flow
+    tile-views         passed     187 s  flow
+    top-synthesis      passed      53 s  flow
+    top-floorplan      passed      10 s  flow
+    top-check          passed       5 s  flow
+    top-early          passed     217 s  flow
+    model              passed       8 s  checks
+    tile-function      passed      10 s  checks
+    tile-equivalence   passed      15 s  checks
+    tile-check         passed       1 s  checks
+    tile-early         passed     313 s  checks
+    total                         809 s
+    12 passed, 0 failed
+
+CI is within its 20-minute aim. The top's bench with coverage and mutants sets
+the time; the flow branch took 513 s and the checks branch 347 s. The estimate
+of about 10 minutes above was short by 3.5 minutes, all of it in the bench
+branch.
