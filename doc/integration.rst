@@ -529,7 +529,14 @@ commit.
 The Liberty views are written from constraints without a driving cell on the
 clock port, one corner a session, so the fast view keeps the fast
 clock-to-output. A view is timed with its level's own clock tree in it, so the
-top's Liberty arcs include the latencies given under Clocks.
+top's Liberty arcs include the latencies given under Clocks. Against flat
+timing with the tile's netlist and parasitics in every copy, on the paths
+through the tile's ports, the tile's views read from 3.1 ps less to 5.2 ps
+more slack at the slow and fast corners. The 5.2 ps, on a path from a top scan
+input into a tile, is almost all a shift of the port budget's reference
+register between the two timings; on that path the view agrees with the tile
+to 0.5 ps (the run record "Tile timing view against flat timing", section
+"Release build: the check fails").
 
 The SPEF comes from the extraction that sign-off runs, with the kit's rules
 and via resistances. The kit's rules hold one process corner, so one file

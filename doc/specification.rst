@@ -85,7 +85,7 @@ About 224,000 instances are placed in all, eight tiles and the top.
      - 20,702
    * - ``pcf_top``
      - 100,000
-     - 51,449
+     - 52,322
      - 60,493
      - 79,273
    * - Total, eight tiles and the top
@@ -615,8 +615,8 @@ pauses. The stalls within one burst of line-rate traffic therefore add
 up, and 64 stall cycles in all are absorbed. A longer stall holds ingress and
 loses no packet. The payload ring is not the limit here, because 103 packets of
 two beats fill 206 of its 512 beats. Each entry costs about 150 cells. The top
-synthesized to 47,862 cells with 76 entries and to 51,449 with 105 (run
-``top-12``), about 124 cells an entry.
+synthesized to 47,862 cells with 76 entries and to 52,322 with 105 (run
+``top-12``), about 154 cells an entry.
 
 The compactor takes packets in arrival order. It skips a dropped packet
 without reading its beats. For a captured packet it reads the first

@@ -71,7 +71,7 @@ placed top, and the whole sign-off judges the taps.
 Clean clone on 15 cores
 -----------------------
 
-Commit 060d23e, which holds the release's sources, was cloned on a fresh
+Commit 060d23e, which holds the release's sources, was cloned on the
 machine, ``build`` linked to an empty folder under ``/var/cache``, and
 ``.ci/run`` started under ``env -i`` with an empty ``HOME``, only ``PATH``,
 ``FLOW_HOME`` and ``PDK_ROOT`` set, and the default thread counts (8, 4 and 2).
