@@ -126,7 +126,6 @@ cell, ``_4049_``, made an OR2x2, and the equivalence script ran on it as
   EQUIV_MACRO_LIBS="... pcf_tile_slow.lib" EQUIV_BLACKBOXES=pcf_tile \
     tclsh tools/equiv.tcl pcf_top "clk_core clk_lite clk_time" build/eqbad/final_bad.v ...
 
-  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
   equivalence: build/eqbad/final_bad.v against the RTL of pcf_top ends with exit code 1, no proof
 
 The unchanged netlists of both levels were proved equal in 9.5 minutes.
