@@ -58,9 +58,8 @@ since their inputs arrive at the tree's mean with a hold budget of 0::
   Corner: fast
   -26.95   slack (VIOLATED)       before the hold repair
 
-The tree builder reported::
-
-  [INFO CTS-0901]  Latency 241.2 - 255.4 ps, skew 14.2 ps, largest slew at a register 39.5 ps
+The tree builder gave a latency of 241.2 to 255.4 ps, 14.2 ps of skew and a
+largest slew of 39.5 ps at a register.
 
 The ECO timed the routed and filled tile on its own extraction (no sign-off run had yet
 read this layout), found no setup, slew or capacitance miss, padded hold to a margin of
