@@ -6,6 +6,9 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD := build
+empty :=
+space := $(empty) $(empty)
+comma := ,
 
 TILE_RTL := rtl/pcf_pkg.sv rtl/pcf_clock_gate.sv $(sort $(wildcard rtl/pcf_lane*.sv)) rtl/pcf_tile.sv
 TOP_RTL := rtl/pcf_pkg.sv $(sort $(filter-out rtl/pcf_pkg.sv,$(wildcard rtl/*.sv)))
@@ -121,17 +124,32 @@ $(TILE_GDS): $(BUILD)/pcf_tile/stamps/gds.sum
 	  -rd lefs="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
 	  -rd layouts="$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)")
 
-# the tile's views for the top from its final layout, one corner a session; the slow
-# session also writes the abstract, the netlist and the parasitics
-$(BUILD)/pcf_tile/stamps/views.sum: flow/views.tcl flow/pcf_tile.tcl $(FLOW_COMMON) constraints/pcf_tile.func.sdc $(BUILD)/pcf_tile/final.odb FORCE
+# a level's final layout extracted as sign-off extracts it, with OpenROAD's extraction,
+# the kit's rules and the via resistances of the kit's wire values: the router's own
+# extraction (final.spef) reads 10 to 20% more capacitance. The level's timing views and
+# the hand-off SPEF read this one.
+EXTRACT_OPENROAD := openroad -no_init -threads 2 -exit
+
+$(BUILD)/%/stamps/extract.sum: flow/extract.tcl flow/%.tcl $(FLOW_COMMON) $(BUILD)/%/final.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/extracted.spef: $(BUILD)/%/stamps/extract.sum
+	$(call run_step,$*,extract,LEVEL=$* SPEF=$@ $(EXTRACT_OPENROAD) flow/extract.tcl)
+
+$(BUILD)/pcf_top/stamps/extract.sum: $(TILE_LEF)
+
+# the tile's views for the top from its final layout and its extraction, one corner a
+# session; the slow session also writes the abstract and the netlist
+$(BUILD)/pcf_tile/stamps/views.sum: flow/views.tcl flow/pcf_tile.tcl $(FLOW_COMMON) constraints/pcf_tile.func.sdc \
+  $(BUILD)/pcf_tile/final.odb $(BUILD)/pcf_tile/extracted.spef FORCE
 	$(stamp)
 
 $(TILE_VIEWS)/pcf_tile_%.lib: $(BUILD)/pcf_tile/stamps/views.sum
 	$(call run_step,pcf_tile,views_$*,LEVEL=pcf_tile CORNER=$* $(LAYOUT) flow/views.tcl)
 
-$(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v $(TILE_VIEWS)/pcf_tile.spef: $(TILE_VIEWS)/pcf_tile_slow.lib
+$(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
 
-tile-views: $(TILE_LEF) $(TILE_LIBS) $(TILE_VIEWS)/pcf_tile.v $(TILE_VIEWS)/pcf_tile.spef
+tile-views: $(TILE_LEF) $(TILE_LIBS) $(TILE_VIEWS)/pcf_tile.v
 tile-gds: $(TILE_GDS)
 tile-final: tile-gds tile-views
 
@@ -169,7 +187,7 @@ TOP_LEF := $(TOP_VIEWS)/pcf_top.lef
 TOP_LIBS := $(TOP_VIEWS)/pcf_top_slow.lib $(TOP_VIEWS)/pcf_top_typical.lib $(TOP_VIEWS)/pcf_top_fast.lib
 
 $(BUILD)/pcf_top/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(FLOW_COMMON) constraints/pcf_top.func.sdc \
-  $(BUILD)/pcf_top/final.odb $(TILE_LIBS) FORCE
+  $(BUILD)/pcf_top/final.odb $(BUILD)/pcf_top/extracted.spef $(TILE_LIBS) FORCE
 	$(stamp)
 
 $(TOP_VIEWS)/pcf_top_%.lib: $(BUILD)/pcf_top/stamps/views.sum
@@ -181,13 +199,11 @@ $(TOP_LEF) $(TOP_VIEWS)/pcf_top.v: $(TOP_VIEWS)/pcf_top_slow.lib
 top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v
 
 # hand-off views of both levels in one folder, with a manifest
-# The parasitics come from OpenROAD's extraction with the kit's rules and via resistances,
-# as sign-off extracts them, because the router's own extraction reads about 10% more
-# capacitance. The kit's rules hold one process corner, so one file serves sign-off's
+# The parasitics are each level's extraction as sign-off extracts it, which the timing
+# views also read. The kit's rules hold one process corner, so one file serves sign-off's
 # SS, TT and FF. Each mode's constraints are written out by the timing tool on the
 # extracted layout, so that they stand alone.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_OPENROAD := openroad -no_init -threads 2 -exit
 HANDOFF_RC_CORNERS := SS TT FF
 HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v
 HANDOFF_TOP_VIEWS := pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v
@@ -211,48 +227,72 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_VIEWS)): $(HANDOFF_DIR)/%: $(TOP_VIEWS
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.odb flow/handoff_spef.tcl
+$(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_DIR)/%.spef: $(BUILD)/%/extracted.spef
 	@mkdir -p $(dir $@)
-	$(call run_step,$*,handoff_spef,LEVEL=$* SPEF=$@ $(HANDOFF_OPENROAD) flow/handoff_spef.tcl)
+	cp $< $@
 
-$(HANDOFF_DIR)/pcf_top.spef: $(TILE_LEF)
+# the kit's sequential Liberty with the clock gates passing the clock unconditionally, for
+# the timing sessions of the checks and the hand-off (scripts/clock_gate_liberty.py)
+CLOCK_GATE_LIB_DIR := $(BUILD)/liberty
+CLOCK_GATE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS TT FF,\
+  $(CLOCK_GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-# Each SDC is written, then read back alone in a new session, which must give the same
-# worst setup and hold slack.
+$(CLOCK_GATE_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/clock_gate_liberty.py
+	python3 scripts/clock_gate_liberty.py $< $@
+
+.PHONY: clock-gate-liberty
+clock-gate-liberty: $(CLOCK_GATE_LIBS)
+
+# Each SDC is written by OpenSTA from the project's constraints at the slow and the fast
+# corner together, then read alone at each corner, where it must give the worst setup
+# and hold slack of the project's constraints at that corner within 1 ps, or make
+# deletes the file and stops (scripts/handoff_sdc.py).
 HANDOFF_STA := sta -no_init -no_splash -exit
-HANDOFF_SDC_RUN = LEVEL=$(basename $*) MODE=$(subst .,,$(suffix $*)) NETLIST=$(HANDOFF_DIR)/$(basename $*).v \
-  SPEF=$(HANDOFF_DIR)/$(basename $*).spef SDC=$@ THREADS=2
+HANDOFF_SDC_TOLERANCE_PS := 1.0
 
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl
-	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*),STEP=write $(HANDOFF_SDC_RUN) $(HANDOFF_STA) flow/handoff_sdc.tcl)
-	$(call run_step,$(basename $*),handoff_sdc_$(subst .,_,$*)_check,STEP=check $(HANDOFF_SDC_RUN) $(HANDOFF_STA) flow/handoff_sdc.tcl)
-	@log=$(BUILD)/$(basename $*)/logs/handoff_sdc_$(subst .,_,$*); \
-	  written=$$(grep '^SDC_SLACK write' $$log.log | cut -d' ' -f3-); read=$$(grep '^SDC_SLACK check' $${log}_check.log | cut -d' ' -f3-); \
-	  if [[ -z $$written || $$written != "$$read" ]]; then \
-	    echo "handoff: $@ read back gives '$$read' against '$$written'"; rm -f $@; exit 1; fi
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl \
+  scripts/handoff_sdc.py scripts/timing_libs.tcl $(CLOCK_GATE_LIBS)
+	@echo "$(basename $*) handoff_sdc_$(subst .,,$(suffix $*))"
+	python3 scripts/handoff_sdc.py --level $(basename $*) --mode $(subst .,,$(suffix $*)) \
+	  --netlist $(HANDOFF_DIR)/$(basename $*).v --spef $(HANDOFF_DIR)/$(basename $*).spef --tile-views $(TILE_VIEWS) \
+	  --clock-gate-liberty-dir $(CLOCK_GATE_LIB_DIR) --sta "$(HANDOFF_STA)" --threads 2 \
+	  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --log-dir $(BUILD)/$(basename $*)/logs --out $@
 
 $(HANDOFF_DIR)/pcf_tile.func.sdc $(HANDOFF_DIR)/pcf_tile.shift.sdc: $(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_tile.v
 $(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)/pcf_top.spef $(HANDOFF_DIR)/pcf_top.v \
-  $(TILE_VIEWS)/pcf_tile_slow.lib
+  $(TILE_LIBS)
 
 # The manifest is written afresh on every call, so that it names the commit of the call.
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --out $@ --rc-corners "$(HANDOFF_RC_CORNERS)" --block pcf_tile --copies 8 \
 	  --top-gds $(HANDOFF_DIR)/pcf_top.gds $(HANDOFF_FILES)
 
-handoff: tile-views tile-gds top-views top-gds $(HANDOFF_DIR)/manifest.tsv
+handoff: python-packages
+	$(MAKE) --no-print-directory tile-views tile-gds top-views top-gds $(HANDOFF_DIR)/manifest.tsv
+
+# Python packages that the build and the checks import, from the committed list; pip
+# leaves those that are installed at the listed versions alone.
+.PHONY: python-packages
+python-packages: $(BUILD)/stamps/python-packages.sum
+
+$(BUILD)/stamps/python-packages.sum: requirements.txt
+	python3 -m pip install --quiet --disable-pip-version-check -r requirements.txt
+	@mkdir -p $(dir $@)
+	sha256sum $< > $@
 
 # sign-off of the tile, one whole run at a time on this machine
 # A run empties its folder first, and the ECO's inputs name that folder's report, so the
 # tile's layout is not remade while a run is going.
+# SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 tile-signoff: tile-final
-	signoff run signoff/pcf_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/pcf_tile/signoff
+	signoff run signoff/pcf_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_tile/signoff
 
 # the top reads the tile's signed-off views and report
 top-signoff: top-final
-	signoff run signoff/pcf_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/pcf_top/signoff
+	signoff run signoff/pcf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_top/signoff
 
 # release runs: every check and the release bars, with the figures compared against
 # runs/signoff.csv, which a sign-off run writes with --record
@@ -396,13 +436,22 @@ CHECK_UTILIZATION_RANGE := 0.50 0.60
 # table gets a stand-in with every input toggling at this rate, and the check then fails.
 CHECK_IR_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
 CHECK_IR_ACTIVITY := 0.1
-CHECK_IR_TABLE ?= runs/ir-copies.txt
-CHECK_IR_PICTURES ?= runs/ir-
+CHECK_IR_TABLE ?= $(CHECK_DIR)/ir/ir-copies.txt
+CHECK_IR_PICTURES ?= $(CHECK_DIR)/ir/ir-
 CHECK_IR_TILE_LIMITS ?= signoff/pcf_tile.limits.toml
 
 # the runs and commit that the pictures name; give them when the layouts come from elsewhere
 CHECK_IR_RUN ?= sign-off runs in $(BUILD)
 CHECK_IR_COMMIT ?= $(shell git describe --always --dirty)
+
+# make ir-record renews the committed table and pictures in runs/ from the sign-off runs
+# in the build folder, which RECORD_RUN names, and from the commit RECORD_COMMIT.
+.PHONY: ir-record
+ir-record:
+	@if [[ -z "$(RECORD_RUN)" || -z "$(RECORD_COMMIT)" ]]; then \
+	  echo "ir-record: FAIL: give RECORD_RUN (the sign-off runs' names) and RECORD_COMMIT (their commit)"; exit 1; fi
+	$(MAKE) --no-print-directory check-ir CHECK_IR_TABLE=runs/ir-copies.txt CHECK_IR_PICTURES=runs/ir- \
+	  CHECK_IR_RUN="$(RECORD_RUN)" CHECK_IR_COMMIT="$(RECORD_COMMIT)"
 
 # a sign-off power table is read on the layout that its run judged
 CHECK_IR_TILE_LAYOUT = $(firstword $(wildcard $(CHECK_TILE_SIGNOFF)/layout/final.def) $(CHECK_TILE_LAYOUT))
@@ -411,10 +460,15 @@ CHECK_IR_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.d
 .PHONY: checks check-scan check-reset-x check-flat-timing check-tile-model check-ir check-slvt check-utilization \
   check-equivalence hold-buffers
 
-# The view check runs last, so that its miss on one port path leaves the results of the
-# other checks.
-checks: check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization check-equivalence \
+# Every check runs, CHECK_JOBS at a time, each into build/checks/logs; the target names
+# each check that failed and then fails.
+CHECKS := check-scan check-reset-x check-flat-timing check-ir check-slvt check-utilization check-equivalence \
   check-tile-model
+CHECK_JOBS ?= 3
+RUN_TARGETS = python3 scripts/run_targets.py --make "$(MAKE)"
+
+checks: python-packages
+	$(RUN_TARGETS) --log-dir $(CHECK_DIR)/logs --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS))
 
 # The tile runs alone, then the top with the tile's netlist in each of its eight copies,
 # so that its 32 tile chains are shifted through the tiles.
@@ -441,23 +495,41 @@ check-reset-x:
 	SIMULATE="$(CHECK_SIMULATE)" scripts/check_reset_x.sh $(CHECK_DIR)/reset_x $(TOP_RTL) $(CHECK_SRAM_MODELS) \
 	  $(wildcard model/cells/*.v) tests/pcf_reset_x_tb.sv
 
-check-flat-timing:
-	TILE_NETLIST=$(CHECK_TILE_SIGNOFF)/layout/final.v TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v \
+check-flat-timing: $(CLOCK_GATE_LIBS)
+	CLOCK_GATE_LIBERTY_DIR=$(CLOCK_GATE_LIB_DIR) TILE_NETLIST=$(CHECK_TILE_SIGNOFF)/layout/final.v TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v \
 	  TILE_SPEF_DIR=$(CHECK_TILE_SIGNOFF)/parasitics TOP_SPEF_DIR=$(CHECK_TOP_SIGNOFF)/parasitics \
 	  FUNC_SDC=constraints/pcf_top.func.sdc SHIFT_SDC=constraints/pcf_top.shift.sdc \
 	  STA="$(CHECK_STA)" THREADS=$(CHECK_THREADS) scripts/flat_timing.sh $(CHECK_DIR)/flat_timing
 
-# The tile's timing view against the tile itself, on the paths through its ports: the top
-# timed with the view, as its sign-off times it, then flat with the tile's netlist and
-# parasitics in every copy. The view may read no more slack than flat timing gives, but
-# for the hold margin that the tile keeps for flat timing.
+# The tile's timing view against the tile itself, on the paths through each group of its
+# ports, each way, at setup and hold, at the slow and fast corners, in both modes: the
+# top timed with the view, as its sign-off times it, then flat with the tile's netlist and
+# parasitics in every copy, against the same port budget reference
+# (scripts/check_tile_model.py). The view may read no more slack than flat timing gives,
+# but for the hold margin that the tile keeps for flat timing. CHECK_MODEL_VIEWS names
+# another folder of views, to try the check.
 CHECK_MODEL_TOLERANCE_PS := 5.0
+CHECK_MODEL_VIEWS ?= $(TILE_VIEWS)
+CHECK_MODEL_OUT ?= $(CHECK_DIR)/tile_model
 
-check-tile-model:
-	python3 scripts/check_tile_model.py --tile-views $(TILE_VIEWS) --tile-netlist $(CHECK_TILE_SIGNOFF)/layout/final.v \
+check-tile-model: $(CLOCK_GATE_LIBS)
+	python3 scripts/check_tile_model.py --tile-views $(CHECK_MODEL_VIEWS) --tile-netlist $(CHECK_TILE_SIGNOFF)/layout/final.v \
 	  --top-netlist $(CHECK_TOP_SIGNOFF)/layout/final.v --tile-spef-dir $(CHECK_TILE_SIGNOFF)/parasitics \
-	  --top-spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --sdc constraints/pcf_top.func.sdc --sta "$(CHECK_STA)" \
-	  --threads $(CHECK_THREADS) --tolerance-ps $(CHECK_MODEL_TOLERANCE_PS) --out $(CHECK_DIR)/tile_model
+	  --top-spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --func-sdc constraints/pcf_top.func.sdc \
+	  --shift-sdc constraints/pcf_top.shift.sdc --clock-gate-liberty-dir $(CLOCK_GATE_LIB_DIR) --sta "$(CHECK_STA)" \
+	  --threads 2 --parallel 2 --tolerance-ps $(CHECK_MODEL_TOLERANCE_PS) --out $(CHECK_MODEL_OUT)
+
+# the check tried on views whose setup and hold constraints and clock-to-output delays
+# are each made 6 ps smaller (tests/optimistic_view.py); it must fail
+.PHONY: try-tile-model-optimistic
+try-tile-model-optimistic:
+	mkdir -p $(CHECK_DIR)/optimistic_views
+	for corner in slow fast; do python3 tests/optimistic_view.py --ps 6 $(TILE_VIEWS)/pcf_tile_$$corner.lib \
+	  $(CHECK_DIR)/optimistic_views/pcf_tile_$$corner.lib || exit 1; done
+	if $(MAKE) --no-print-directory check-tile-model CHECK_MODEL_VIEWS=$(CHECK_DIR)/optimistic_views \
+	  CHECK_MODEL_OUT=$(CHECK_DIR)/tile_model_optimistic; then \
+	  echo "try-tile-model-optimistic: FAIL: the check passed optimistic views"; exit 1; fi
+	@echo "try-tile-model-optimistic: PASS: the check failed on the optimistic views"
 
 check-ir:
 	python3 scripts/ir_copies.py --top-layout $(CHECK_IR_TOP_LAYOUT) --tile-layout $(CHECK_IR_TILE_LAYOUT) \
@@ -489,6 +561,8 @@ check-utilization:
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl
 
 # every level from its sources to GDS, the sign-off command on each in turn, then the
-# project's own checks
+# project's own checks; the target names each step that failed and then fails
 .PHONY: signoff
-signoff: tile-signoff top-signoff checks
+signoff: python-packages
+	$(RUN_TARGETS) --log-dir $(BUILD)/logs/signoff --phase 1:tile-signoff,top-signoff \
+	  --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS))

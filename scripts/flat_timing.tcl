@@ -1,4 +1,5 @@
 source flow/asap7.tcl
+source scripts/timing_libs.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)

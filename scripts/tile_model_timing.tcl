@@ -1,4 +1,5 @@
 source flow/asap7.tcl
+source scripts/timing_libs.tcl
 
 set corner $::env(CORNER)
 sta::set_thread_count $::env(THREADS)
@@ -11,9 +12,14 @@ read_verilog $::env(TOP_NETLIST)
 link_design pcf_top
 read_spef $::env(TOP_SPEF)
 
+# The port budgets name the top register nearest the mean clock arrival, as at the top's
+# sign-off. The constraints are written out as read, so that the flat session times the
+# top's ports against the same register.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(WRITTEN_SDC)
+puts "VIEW_SDC_WRITTEN $::env(WRITTEN_SDC)"
 
 set tile_view 1
 source scripts/tile_boundary.tcl

@@ -1,3 +1,6 @@
+# A level's final layout extracted as sign-off extracts it: OpenROAD's extraction with the
+# kit's rules and the via resistances of the kit's wire values. The level's timing views
+# and the hand-off SPEF read it.
 source flow/asap7.tcl
 set level $::env(LEVEL)
 set build_dir build/$level
@@ -23,7 +26,7 @@ foreach {line via kilo_ohms} [regexp -all -inline -line {^set_layer_rc -via (\S+
   incr cuts
 }
 if {$cuts == 0} {
-  error "handoff: no via resistance in $kit_rc_script"
+  error "extract: no via resistance in $kit_rc_script"
 }
 
 # The kit's rules hold one process corner, which stands for every timing corner.
