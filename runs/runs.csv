@@ -37,3 +37,4 @@ top-11c-scan-order,final,0.0,0.0,7.5,3,0,12723
 top-11-scan-order,partial sign-off,0.0,0.0,7.3,3,,12723
 tile-08-release,signoff,0.0,0.0,8.2,0,0,4267.9
 top-12-release,signoff,0.0,0.0,7.4,18,0,14309
+top-13-record,partial sign-off,0.0,0.0,7.6,38,0,14258

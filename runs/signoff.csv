@@ -17,16 +17,16 @@ pcf_tile,wire_length_um,178154
 pcf_top,bench_packets_per_kcycle,500
 pcf_top,bench_steady_from_ns,3792
 pcf_top,bench_steady_to_ns,8236
-pcf_top,cell_area_um2,14309
+pcf_top,cell_area_um2,14258
 pcf_top,core_area_um2,113238
 pcf_top,die_area_um2,115200
 pcf_top,excepted_endpoints,1048
 pcf_top,exceptions,44
-pcf_top,hold_slack_ns,0.007406
+pcf_top,hold_slack_ns,0.007635
 pcf_top,max_delays_ns,17.333
 pcf_top,period_ns,1.111
-pcf_top,power_mw,105.285
-pcf_top,setup_slack_ns,0.061204
-pcf_top,synth_cells,52322
+pcf_top,power_mw,105.141
+pcf_top,setup_slack_ns,0.058738
+pcf_top,synth_cells,52165
 pcf_top,timed_endpoints,101340
-pcf_top,wire_length_um,795220
+pcf_top,wire_length_um,795848

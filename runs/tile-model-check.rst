@@ -135,3 +135,80 @@ method. The check stays as it is and fails; it is listed among the open items.
 The other three figures are within the bar: the view reads 0.1 and 3.1 ps less
 slack than flat timing into the tiles at hold and out of them at setup, and 1.3
 ps more out of them at hold (a verdict output into the spine's row 0 chain).
+
+Release 1.0.1: one reference, every group of ports
+--------------------------------------------------
+
+The release build's miss above was the check's: its two sessions timed the
+top's ports against different reference registers. The check
+(``scripts/check_tile_model.py``) now lets the view session read the project's
+constraints, which name the top register nearest the mean clock arrival as at
+the top's sign-off, and write them out as read (``write_sdc``); the flat session
+reads that file, so both time every port against the same register and each
+difference is the view's. It also covers what was not checked before: both
+modes, setup and hold at both the slow and the fast corner, and the worst path
+of each group of the tile's ports each way (window ``win_*``, instruction
+``insn_*``, control ``rst_n``, ``scan_en`` and ``test_mode``, scan ``scan_in*``
+into the tile; verdict ``vrd_*`` and scan ``scan_out*`` out of it), 48 rows. A
+port that is in no group stops the check. The sessions read the kit's
+sequential Liberty with the clock gates' clock arc unconditioned
+(``handoff-02-shift-constraints``), so that the shift mode times every
+register in both.
+
+Run on the top built on the views from sign-off's extraction
+(``views-01-signoff-extraction``): the tile's views, netlist and parasitics of
+``tile-08`` (the tile's layout is unchanged), the top's netlist and SS and FF
+parasitics of run ``top-13``, commit 653adec. It took about 26 minutes, two
+modes and corners at a time at 2 threads each, and passed::
+
+  tile-model: PASS: 48 rows, the view within 5.0 ps of flat timing or below it
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, way
+     - Func setup slow / fast (ps, view - flat)
+     - Func hold slow / fast
+     - Shift setup slow / fast
+     - Shift hold slow / fast
+   * - window, into the tile
+     - +0.0 / +0.0
+     - -0.1 / +0.0
+     - +0.0 / +0.0
+     - -0.1 / +0.0
+   * - instruction, into the tile
+     - +0.1 / +0.0
+     - -0.1 / +0.0
+     - +0.1 / +0.0
+     - -0.1 / +0.0
+   * - control, into the tile
+     - +0.0 / +0.0
+     - -0.1 / -0.1
+     - +0.0 / +0.0
+     - -0.1 / -0.1
+   * - scan, into the tile
+     - +0.2 / +0.1
+     - -0.1 / +0.0
+     - +0.1 / +0.1
+     - -0.2 / +0.0
+   * - verdict, out of the tile
+     - -0.4 / -0.2
+     - +0.0 / +0.1
+     - -0.4 / -0.2
+     - +0.0 / +0.1
+   * - scan, out of the tile
+     - -0.1 / -0.2
+     - +0.0 / +0.0
+     - -0.1 / -0.2
+     - +0.0 / +0.1
+
+The view reads at most 0.2 ps more slack than flat timing (scan into the tile,
+setup at the slow corner: ``scan_in[3]`` to ``u_tile_w0/scan_in[3]``, flat on
+to ``g_lane[3].u_lane.u_scratch.g_word[4].word[27]``/SI, 254.1 against 253.9
+ps), and at most 0.4 ps less (a lane's verdict register into the spine's row 3
+chain). The whole table with each row's paths is ``build/checks/tile_model/table.txt``;
+the worst slacks there are those of the figures in each mode (flat, both
+levels: func setup +53.9 ps at SS and hold +7.6 ps at FF; shift setup +4,503.2
+ps and hold +19.0 ps at SS, +7.6 ps at FF). In the shift mode the window,
+instruction, control and verdict rows are the functional paths at the shift
+period; the scan rows are the chains' hops across the tile's edge.
