@@ -79,7 +79,7 @@ less of each reset port than the top does, by that arrival: it was looser.
 latest early clock arrival at the registers whose asynchronous pins the port
 reaches, and adds it to every value of the port's setup arc in the view of that
 corner. The session writes the view without driving cells, as before, and the
-arrival is taken in it. On the top built at commit 653adec:
+arrival is taken in it. On the top built at commit 7b3ec54:
 
 .. list-table::
    :header-rows: 1

@@ -158,7 +158,7 @@ register in both.
 Run on the top built on the views from sign-off's extraction
 (``views-01-signoff-extraction``): the tile's views, netlist and parasitics of
 ``tile-08`` (the tile's layout is unchanged), the top's netlist and SS and FF
-parasitics of run ``top-13``, commit 653adec. It took about 26 minutes, two
+parasitics of run ``top-13``, commit 7b3ec54. It took about 26 minutes, two
 modes and corners at a time at 2 threads each, and passed::
 
   tile-model: PASS: 48 rows, the view within 5.0 ps of flat timing or below it

@@ -18,7 +18,7 @@ via resistances of the kit's wire values. make runs it once a level into
 ``build/LEVEL/extracted.spef``; ``flow/views.tcl`` reads that file in place of
 ``final.spef`` for every corner's view, and the hand-off SPEF is a copy of it. The
 tile's own layout and sign-off are unchanged. The top was then built again from
-synthesis on the new views (commit 653adec; synthesis 46 s and the layout stages
+synthesis on the new views (commit 7b3ec54; synthesis 46 s and the layout stages
 505 s at 8 threads).
 
 The tile's views, old against new (middle point of each table)
@@ -49,7 +49,7 @@ The top before and after
 Before: release 1.0, run ``top-12`` (commit d0ba208). After: the top rebuilt on the
 new views, run ``top-13``, a run of the sign-off command with ``--only
 slack,electrical,placement,routing,size,power,constrained,exceptions --record`` at
-8 cores on the layout of commit 653adec, which wrote its figures to
+8 cores on the layout of commit 7b3ec54, which wrote its figures to
 ``runs/signoff.csv``.
 
 .. list-table::
