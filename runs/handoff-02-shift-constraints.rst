@@ -49,9 +49,12 @@ Top, shift mode, setup at SS:
      - -35.00, +9.24, -12.32
      - -35.00, +26.42, -15.90
 
-The release file does not time sign-off's path: read alone, it gives the
-endpoint no capture clock (CHECK_ARRIVAL below). The falling edge does pass a gate, as
-the release file's own launch through ``u_choice_gate`` shows.
+The release file does not time sign-off's path. Read alone with the kit's
+Liberty, ``report_checks -to`` the endpoint's SI finds no path, and with
+``-unconstrained`` it gives the same launch and data (arrival 5,872.96 ps) into a
+"rising edge-triggered flip-flop" that no clock reaches: ``(Path is
+unconstrained)``. The falling edge does pass a gate, as the release file's own
+launch through ``u_choice_gate`` shows; the rising edge does not.
 
 Top, shift mode, hold at SS: sign-off's worst path (25.67 ps) is a chain hop from
 ``u_meta_queue.g_entry[57].packet_entry[37]`` to ``packet_entry[21]``, both

@@ -28,7 +28,7 @@ release run passed on it in 32 minutes with the same 28 checks and the same figu
 to the last digit that the report gives: setup +53.9 ps, hold +8.2 ps, 4.1954 mW,
 17,871 synthesized cells, 4,267.9 um2 of cells and 178,154 um of wire. The routed
 layout's picture came out byte for byte the same as before. The whole output of the
-run at d0ba208 is in ``runs/pcf_tile-signoff.txt``.
+run at d0ba208 is in ``runs/pcf_tile-signoff-1.0.txt``.
 
 .. list-table::
    :header-rows: 1

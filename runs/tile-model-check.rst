@@ -212,3 +212,14 @@ levels: func setup +53.9 ps at SS and hold +7.6 ps at FF; shift setup +4,503.2
 ps and hold +19.0 ps at SS, +7.6 ps at FF). In the shift mode the window,
 instruction, control and verdict rows are the functional paths at the shift
 period; the scan rows are the chains' hops across the tile's edge.
+
+The check was tried on optimistic views (``make try-tile-model-optimistic``):
+``tests/optimistic_view.py`` made every setup and hold constraint and every
+clock-to-output delay of the slow and fast views 6 ps smaller (692 setup, 692
+hold and 320 clock-to-output tables each). The check failed on 40 of the 48 rows,
+every row into the tile and every setup row out of it reading 5.8 to 6.2 ps
+above flat timing; the eight hold rows out of the tile read 5.6 to 5.7 ps
+below it, as a shorter clock-to-output gives::
+
+  tile-model: FAIL: 40 of 48 rows: func window into the tile, setup at slow: the view reads 6.0 ps above flat timing; ...
+  try-tile-model-optimistic: PASS: the check failed on the optimistic views
