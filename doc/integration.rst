@@ -9,9 +9,9 @@ to M7. The ports, registers and their outcomes are in the Derwent-PCF
 interface specification, and the floorplan, clocking and power are derived in
 the Derwent-PCF specification.
 
-Figures below name the run that gave them: ``tile-08`` and ``top-12`` are the
-release runs of the tile and the top at commit d0ba208, on layouts built from
-that commit. Pin positions are read from the ``top-12``
+Figures below name the run that gave them: ``tile-09`` and ``top-14`` are the
+release runs of the tile and the top at commit a0018bb (release 1.0.1), on
+layouts built from that commit. Pin positions are read from the ``top-14``
 layout and follow the pin plan of the top's flow settings.
 
 Placement
@@ -197,29 +197,29 @@ Clocks
    * - ``clk_core``
      - 1.111 ns
      - 10 ns
-     - 453 ps
-     - 333 ps
-     - 266 ps
+     - 432 ps
+     - 320 ps
+     - 257 ps
      - reference
    * - ``clk_lite``
      - 2.222 ns
      - 10 ns
-     - 463 ps
-     - 342 ps
-     - 271 ps
+     - 449 ps
+     - 332 ps
+     - 264 ps
      - ``clk_core`` divided by 2, synchronous
    * - ``clk_time``
      - 4.000 ns
      - 10 ns
-     - 167 ps
-     - 125 ps
-     - 101 ps
+     - 190 ps
+     - 142 ps
+     - 116 ps
      - asynchronous to both
 
 The latency is the mean clock arrival at the top's own registers, from the
-clock pin, in ``top-12``. The chip's clock tree should treat each clock pin as
+clock pin, in ``top-14``. The chip's clock tree should treat each clock pin as
 a sink with that insertion delay. In the functional mode the skew at the top's
-port registers was at most 7.2 ps on ``clk_core`` at every corner.
+port registers was at most 8.6 ps on ``clk_core`` at every corner.
 
 ``clk_core`` enters the west edge between tile rows 0 and 1 (y = 331.8 um),
 level with the root of the block's tree, and ``clk_lite`` lies beside the hub
@@ -231,12 +231,12 @@ for the first core period of its own. Paths between the two domains are timed
 as synchronous, with no synchronizer, and the block's constraints count no skew
 between the two pins beyond the 35 ps setup and 8 ps hold uncertainty. The top
 delays the root of its ``clk_lite`` tree to the core tree's mean arrival, so
-the two latencies above differ by 10 ps at SS. Any skew that the chip leaves
+the two latencies above differ by 16 ps at SS. Any skew that the chip leaves
 between the two pins comes out of the margins of the paths that cross between
 the domains. ``clk_time`` needs no relation to the other two.
 
 Each tile has its own clock tree behind its ``clk_core`` pin. Its insertion
-delay target is 250 ps with a tolerance of 40 ps at SS, and ``tile-08``
+delay target is 250 ps with a tolerance of 40 ps at SS, and ``tile-09``
 measured 214 ps at SS, 159 ps at TT and 128 ps at FF. The top's tree balances
 the tiles' clock pins against its own registers by that delay, which the chip
 need not see.
@@ -345,26 +345,26 @@ The chip's own drop, from the package to the bumps, is outside both shares.
      - VDD
      - VSS
      - Run
-   * - Top, at workload power (105.3 mW)
+   * - Top, at workload power (105.1 mW)
      - 1.8%
      - 1.06%
      - 1.40%, at the program store's SRAMs
-     - ``top-12``
+     - ``top-14``
    * - Tile alone, at workload power (4.20 mW)
      - 0.6%
      - 0.16%
      - 0.16%
-     - ``tile-08``
+     - ``tile-09``
    * - Worst tile copy at 1.25 times peak, the top's drop at its pins included
      - 3%
      - 0.50% (``u_tile_e0``)
      - 0.46% (``u_tile_e0``)
-     - ``make check-ir`` on ``tile-08`` and ``top-12``
+     - ``make check-ir`` on ``tile-09`` and ``top-14``
    * - Top's own cells and SRAMs at 1.25 times peak
      - 3%
-     - 1.24% (SRAMs), own cells 1.03%
-     - 1.46% (SRAMs), own cells 1.00%
-     - ``make check-ir`` on ``tile-08`` and ``top-12``
+     - 1.24% (SRAMs), own cells 1.02%
+     - 1.46% (SRAMs), own cells 1.07%
+     - ``make check-ir`` on ``tile-09`` and ``top-14``
 
 Percentages are of the 0.7 V typical supply. The power of the workload run
 includes 8 mW for each payload SRAM and 1.5 mW for each program store SRAM,
@@ -390,42 +390,42 @@ through the top's own flip-flops. Every chain stays in one clock domain.
      - ``u_tile_w0``
      - ``clk_core``
      - 1,799, 1,799, 1,799, 1,800
-     - ``tile-08``
+     - ``tile-09``
    * - 4 to 7
      - ``u_tile_e0``
      - ``clk_core``
      - the same
-     - ``tile-08``
+     - ``tile-09``
    * - 8 to 15
      - ``u_tile_w1``, ``u_tile_e1``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-08``
+     - ``tile-09``
    * - 16 to 23
      - ``u_tile_w2``, ``u_tile_e2``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-08``
+     - ``tile-09``
    * - 24 to 31
      - ``u_tile_w3``, ``u_tile_e3``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-08``
+     - ``tile-09``
    * - 32 to 37
      - top
      - ``clk_core``
      - 3,772 or 3,773
-     - ``top-12``
+     - ``top-14``
    * - 38
      - top
      - ``clk_lite``
      - 342
-     - ``top-12``
+     - ``top-14``
    * - 39
      - top
      - ``clk_time``
      - 193
-     - ``top-12``
+     - ``top-14``
 
 The chains are stitched after the first global placement, so their order
 changes with every layout. The rule that holds is this: the flip-flops behind
@@ -471,9 +471,9 @@ Corners
 Both levels are signed off in the functional and shift modes at all three
 corners, with 5% on-chip variation on cells and wires, 35 ps setup and 8 ps
 hold uncertainty, and parasitics from one extraction corner, since the kit's
-rules hold one. The thinnest margins are +61.2 ps of setup at SS and +7.4 ps
-of hold at FF in ``top-12``, and +53.9 ps of setup at SS and +8.2 ps of hold at
-FF in ``tile-08``.
+rules hold one. The thinnest margins are +58.7 ps of setup at SS and +7.6 ps
+of hold at FF in ``top-14``, and +53.9 ps of setup at SS and +8.2 ps of hold at
+FF in ``tile-09``.
 
 Estimates
 ---------
@@ -506,7 +506,7 @@ commit.
      - the tile's final layout (``make tile-gds``, ``make tile-views``)
    * - tile timing
      - ``pcf_tile_slow.lib``, ``pcf_tile_typical.lib``, ``pcf_tile_fast.lib``
-     - the final layout with its extracted wires, one corner a session
+     - the final layout as sign-off extracts it, one corner a session
    * - tile netlist and parasitics
      - ``pcf_tile.v``, ``pcf_tile.spef``
      - the final layout, extracted with the kit's rules
@@ -518,7 +518,8 @@ commit.
      - the top's final layout, with the tile's GDS in its eight places
    * - top timing
      - ``pcf_top_slow.lib``, ``pcf_top_typical.lib``, ``pcf_top_fast.lib``
-     - the top's final layout, with the tile's view of the same corner
+     - the top's final layout as sign-off extracts it, with the tile's view of the
+       same corner
    * - top netlist and parasitics
      - ``pcf_top.v``, ``pcf_top.spef``
      - the final layout, extracted with the kit's rules
@@ -526,25 +527,53 @@ commit.
      - ``pcf_top.func.sdc``, ``pcf_top.shift.sdc``
      - each mode's constraints, written out on the extracted layout
 
-The Liberty views are written from constraints without a driving cell on the
-clock port, one corner a session, so the fast view keeps the fast
-clock-to-output. A view is timed with its level's own clock tree in it, so the
-top's Liberty arcs include the latencies given under Clocks. Against flat
-timing with the tile's netlist and parasitics in every copy, on the paths
-through the tile's ports, the tile's views read from 3.1 ps less to 5.2 ps
-more slack at the slow and fast corners. The 5.2 ps, on a path from a top scan
-input into a tile, is almost all a shift of the port budget's reference
-register between the two timings; on that path the view agrees with the tile
-to 0.5 ps (the run record "Tile timing view against flat timing", section
-"Release build: the check fails").
+Each level's Liberty views are written on the level's final layout as sign-off
+extracts it (the same extraction as the hand-off SPEF), from constraints without
+a driving cell on the clock port, one corner a session, so the fast view keeps the
+fast clock-to-output. A view is timed with its level's own clock tree in it, so the
+top's Liberty arcs include the latencies given under Clocks. The views cover the
+functional mode only: ``scan_en`` and ``test_mode`` are held at 0 and have no
+arcs, and the chip times either level's shift mode with its netlist, SPEF and
+shift SDC.
+
+Against flat timing with the tile's netlist and parasitics in every copy, both
+timed against the same port budget reference, the tile's views read from 0.4 ps
+less to 0.2 ps more slack than the tile on the worst path of every group of its
+ports, each way, at setup and hold at the slow and fast corners, in both modes
+(``make check-tile-model``; the run record "Tile timing view against flat
+timing", section "Release 1.0.1").
+
+The top's Liberty leaves out the path exceptions given with ``-to`` or
+``-through``, as the timing tool warns: in the functional constraints these are
+the 18 bounds and hold false paths of the crossings between the core, lite and
+time domains. None of them covers a path from or to a port, so the view does
+not need them; left out, they make the model tighter inside the block only. Of
+the exceptions that touch a port, the case analysis on ``scan_en`` and
+``test_mode`` is what makes the view functional, and the reset ports' hold false
+paths leave those ports without a hold arc, as in the top. The reset ports'
+bounds (``set_max_delay`` of one period of the port's clock,
+``-ignore_clock_latency``) the model cannot hold: it gave each port a setup arc
+that counts the capture registers' clock arrival, which asked that much less of
+the port than the top does. Each such arc is raised by that arrival, at slow,
+typical and fast: ``rst_core_n`` by 353.6, 269.9 and 222.5 ps, ``rst_lite_n`` by
+407.6, 303.0 and 242.4 ps, ``rst_time_n`` by 165.6, 125.9 and 103.3 ps. The arc
+then asks what the bound asks: data and recovery within the period. Where the
+chip drives a reset port from a register on the same clock, the view is
+tighter than flat timing by the same amounts, since flat timing would credit
+the capture register's clock (the run record "The top's Liberty view and the
+top's exceptions").
 
 The SPEF comes from the extraction that sign-off runs, with the kit's rules
 and via resistances. The kit's rules hold one process corner, so one file
 serves the SS, TT and FF corners. Each SDC is the mode's constraints as
-OpenSTA wrote them after reading them on the extracted layout at the slow
-corner, so it sources no other file. Read alone, each gives the same worst
-functional slack as the project's constraints. Times are in ps and
-capacitances in fF. The top's Liberty leaves out every path exception given
-with ``-to`` or ``-through``, which in the top's constraints are the crossings
-between the core, lite and time domains; their effect on the port arcs has not
-been checked.
+OpenSTA wrote them after reading them on the extracted layout with the slow and
+the fast corner loaded, so that each port budget names the register nearest the
+mean clock arrival at both; it sources no other file. Read alone at SS and at
+FF, each file gives the worst setup and hold slack of the project's constraints
+at that corner within 1 ps, or ``make handoff`` stops. The shift files need a
+timer that passes the clock through a clock gate whose SE is held at 1: the
+kit's Liberty conditions the gates' clock arc on ``ENA + !ENA * SE``, and with
+that condition OpenSTA passes no rising edge through a gate in the shift mode,
+leaving every register behind a gate untimed. The hand-off's own timing reads
+the kit's sequential Liberty with that condition removed
+(``scripts/clock_gate_liberty.py``). Times are in ps and capacitances in fF.

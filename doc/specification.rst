@@ -85,18 +85,18 @@ About 224,000 instances are placed in all, eight tiles and the top.
      - 20,702
    * - ``pcf_top``
      - 100,000
-     - 52,322
-     - 60,493
-     - 79,273
+     - 52,165
+     - 60,269
+     - 79,089
    * - Total, eight tiles and the top
      -
      -
-     - 215,357
-     - 244,889
+     - 215,133
+     - 244,705
 
 The routed counts include the clock trees, the scan lockup latches and the
-hold delay cells. The figures come from the layouts of runs ``tile-08`` and
-``top-12``.
+hold delay cells. The figures come from the layouts of runs ``tile-09`` and
+``top-14``.
 
 Filter instruction set
 ----------------------
@@ -615,8 +615,8 @@ pauses. The stalls within one burst of line-rate traffic therefore add
 up, and 64 stall cycles in all are absorbed. A longer stall holds ingress and
 loses no packet. The payload ring is not the limit here, because 103 packets of
 two beats fill 206 of its 512 beats. Each entry costs about 150 cells. The top
-synthesized to 47,862 cells with 76 entries and to 52,322 with 105 (run
-``top-12``), about 154 cells an entry.
+synthesized to 47,862 cells with 76 entries and to 52,165 with 105 (run
+``top-14``), about 148 cells an entry.
 
 The compactor takes packets in arrival order. It skips a dropped packet
 without reading its beats. For a captured packet it reads the first
@@ -841,7 +841,7 @@ while the clock is low and takes the clock of the launching flip-flop. It
 hands the bit on at the falling edge, half a shift cycle ahead of the next
 rising edge, and adds no cycle. The latch does not invert, so the inversion of
 a chain still follows its number of flip-flops. The tile holds 80 lockup
-latches and the top 271 (runs ``tile-08`` and ``top-12``).
+latches and the top 271 (runs ``tile-09`` and ``top-14``).
 
 Hold that is still short after the tree is padded with the kit's ``HB4xp67``
 delay cell, and with buffers where the delay cell leaves an end short.

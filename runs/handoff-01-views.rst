@@ -184,3 +184,19 @@ Not checked
 
 The top's LEF and Liberty were read by no other tool. The hand-off GDS files are the
 ones that sign-off's DRC and LVS judged, by hash; they were not checked again.
+
+Release 1.0.1 build
+-------------------
+
+For release 1.0.1, ``make handoff`` was run under ``env -i`` with an empty
+``HOME`` in the clean checkout of commit a0018bb, after ``make signoff`` had
+built and signed off both levels there (``tile-09``, ``top-14``). It took 1,253
+s, beside the last of the project's checks, and wrote the 18 views and the
+manifest, each file with the full commit a0018bb1e7fa. Its new steps: the top's
+extraction (102 s) and three views (45 s), and the four SDC files, each written
+with both corners loaded and read alone at SS and FF
+(``handoff-02-shift-constraints``). Both levels' SPEF files are the views'
+extraction and equal sign-off's ``SS.spef`` of ``tile-09`` and ``top-14`` but
+for the date line. The tile's GDS and Liberty views have the same sha256 as
+those that ``top-14`` read. The top's view raised its reset ports' setup arcs
+as ``handoff-03-top-exceptions`` gives.

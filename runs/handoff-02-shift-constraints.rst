@@ -149,5 +149,38 @@ Result
      - 4,667.00 / 7.41 (4,667.00 / 7.41)
 
 The top's new files in this table were written at the slow corner alone, before
-the writer loaded both corners; the tile's with both. The release 1.0.1 figures
-of ``make handoff`` are in ``top-14-release-1.0.1``.
+the writer loaded both corners; the tile's with both.
+
+Release 1.0.1
+-------------
+
+``make handoff`` in the clean checkout of a0018bb, after the release runs
+``tile-09`` and ``top-14``, wrote the four files and read each alone at both
+corners against the project's constraints. The project's constraints give
+sign-off's figures of both runs to the digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SS setup / hold, file alone (ps)
+     - FF setup / hold, file alone (ps)
+     - Largest difference from sign-off
+   * - ``pcf_tile.func.sdc``
+     - 53.92 / 25.12
+     - 265.79 / 8.22
+     - +0.04 ps, setup at FF
+   * - ``pcf_tile.shift.sdc``
+     - 2,701.09 / 25.12
+     - 2,821.79 / 8.22
+     - -0.05 ps, setup at FF
+   * - ``pcf_top.func.sdc``
+     - 58.74 / 19.03
+     - 222.10 / 7.63
+     - 0.00 ps
+   * - ``pcf_top.shift.sdc``
+     - 4,503.24 / 19.03
+     - 4,666.60 / 7.63
+     - 0.00 ps
+
+Not checked: the typical corner, and any timer but OpenSTA.

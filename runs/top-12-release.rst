@@ -32,7 +32,7 @@ judged it with every check once the tile's run had passed::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS pcf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-It took 77 minutes. The whole output is in ``runs/pcf_top-signoff.txt``.
+It took 77 minutes. The whole output is in ``runs/pcf_top-signoff-1.0.txt``.
 
 .. list-table::
    :header-rows: 1

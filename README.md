@@ -12,21 +12,35 @@ all six SRAMs.
 
 <img src="runs/pcf_top.png" alt="routed pcf_top: eight tiles either side of the spine over the hub" height="420">
 
-## Release 1.0
+## Release 1.0.1
 
-This is release 1.0 of Derwent-PCF, built from commit d0ba208. Both levels were
-rebuilt from synthesis in an empty build folder at that commit, and each passed a
-whole run of the sign-off command with the release bars (`signoff run
---release`, SIGNOFF PASS, nothing open): `pcf_tile` as run `tile-08` (32
-minutes, 28 checks passed) and `pcf_top` as run `top-12` (77 minutes, 30 checks
-passed). The project's own checks (`make checks`) passed on the same layouts
-but for one: the check of the tile's timing view against flat timing misses its
-bar by 0.2 ps on one path (Open items). The scan shift, four-state reset, flat
-timing, IR of every tile copy, SLVT share and utilization checks all passed.
-The output of both runs is in `runs/pcf_tile-signoff.txt` and
-`runs/pcf_top-signoff.txt`, and the records in `runs/tile-08-release.rst` and
-`runs/top-12-release.rst`. Every figure in this README comes from these runs at
-d0ba208 unless its row names another.
+This is release 1.0.1 of Derwent-PCF, built from commit a0018bb. The RTL is
+that of release 1.0. The repository was cloned at that commit into an empty
+folder and `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` was run in it
+with an empty HOME: it built both levels from synthesis, ran the sign-off
+command with the release bars on the tile and then on the top, and ran every
+project check, and it ended with exit 0 after 2 hours 48 minutes. `pcf_tile` passed as run
+`tile-09` (27 checks passed, 30.5 minutes) and `pcf_top` as run `top-14` (29
+checks passed, 76 minutes), SIGNOFF PASS with nothing open. The check of the
+locked limits found no copy of them beside the clean checkout and was not
+applicable there; run alone in the working checkout on the same committed
+files, it passed at both levels. `make handoff` then built the 18 views and
+the manifest from the same checkout (21 minutes). The output of both runs is in
+`runs/pcf_tile-signoff.txt` and `runs/pcf_top-signoff.txt`, and the records in
+`runs/tile-09-release-1.0.1.rst` and `runs/top-14-release-1.0.1.rst`. Every
+figure in this README comes from these runs at a0018bb unless its row names
+another.
+
+Changes since release 1.0 (d0ba208):
+
+| Change | Before (1.0) | After (1.0.1) | Record |
+|---|---|---|---|
+| The tile's and the top's timing views are written on sign-off's extraction, not the router's (10 to 20% more capacitance); the top is rebuilt on the tile's new views | top setup +61.2 ps (SS), hold +7.4 ps (FF), hold +25.7 ps (SS), 105.3 mW | top setup +58.7 ps, hold +7.6 ps, hold +19.0 ps, 105.1 mW | `runs/views-01-signoff-extraction.rst` |
+| The view check times both sessions against one port reference and covers both modes, setup and hold at SS and FF, every group of the tile's ports each way (48 rows) | view up to 5.2 ps above flat timing, the check failed | view from 0.4 ps below to 0.2 ps above flat timing, the check passes; it fails on views made 6 ps optimistic | `runs/tile-model-check.rst` |
+| The shift-mode hand-off SDC files: the checks' and hand-off's timing reads the kit's sequential Liberty with the clock gates' clock arc unconditioned, and the writer loads the slow and fast corners | the top's shift file read 319 ps more setup than sign-off, both levels' shift files 3 to 7 ps more hold at SS | every file, read alone, within 0.05 ps of sign-off's worst setup and hold at SS and at FF | `runs/handoff-02-shift-constraints.rst` |
+| The top's Liberty: the reset ports' setup arcs ask what their set_max_delay bound asks | looser than the top by the capture clock arrival (353.6 ps at SS on `rst_core_n`) | equal to the bound within 0.03 ps on `rst_core_n` at SS; no other exception touches a port path | `runs/handoff-03-top-exceptions.rst` |
+| `make signoff`, `make checks` and `make handoff` install the Python packages of `requirements.txt`; every step runs and the target names each that failed; `check-ir` writes into `build/` only, `make ir-record` renews `runs/` | stopped at `check-ir` on a machine without matplotlib, rewrote the committed IR record, and ended in the view check's error | exit 0 | `runs/make-01-signoff-targets.rst` |
+| Flat timing reads the same clock gate Liberty, so its shift mode times the registers behind clock gates | shift hold +28.9 ps (SS), +9.0 ps (FF) | shift hold +19.0 ps (SS), +7.6 ps (FF) | `make check-flat-timing` |
 
 The release holds what `make handoff` builds from the commit into
 `build/handoff`, with a manifest of each file's size, sha256, level, corner or
@@ -40,11 +54,13 @@ mode and commit (`doc/integration.rst`, Views):
 - the IR maps of both levels at 1.25 times peak power and the drop at each tile
   copy's pins (`runs/ir-*.png`, `runs/ir-copies.txt`);
 - the integration notes (`doc/integration.rst`): pins, clocks and their
-  latencies, bumps and supply, the IR budget, scan chains, resets, corners and
-  the estimated figures.
+  latencies, bumps and supply, the IR budget, scan chains, resets, corners, the
+  views and the estimated figures.
 
-What stays open in the release is listed under Open items, each with its
-figure. Nothing is on the sign-off's pending list.
+Release 1.0 (d0ba208, runs `tile-08` and `top-12`) is recorded in
+`runs/tile-08-release.rst` and `runs/top-12-release.rst`. What stays open is
+listed under Open items, each with its figure. Nothing is on the sign-off's
+pending list.
 
 ## Targets and measured figures
 
@@ -53,22 +69,24 @@ main figures in `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 0.5 packet a cycle (500 per 1,000 cycles) at line rate, against 297.6 Mpps needed | 500 packets per 1,000 cycles in the sign-off bench at both levels | tile-08 and top-12, d0ba208 |
-| Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +53.9 ps (SS), hold +8.2 ps (FF), func and shift, extracted | tile-08, d0ba208 |
-| Timing, `pcf_top` | the same | setup +61.2 ps (SS), hold +7.4 ps (FF) in func and shift, shift hold +25.7 ps (SS), extracted | top-12, d0ba208 |
-| Timing across both levels | the same | setup +53.9 ps (SS), hold +7.4 ps (FF) in func; shift hold +28.9 ps (SS) and +9.0 ps (FF), each tile copy with its own parasitics | `make check-flat-timing` on tile-08 and top-12, d0ba208 |
-| SLVT share | at most 35% of instances at each level | 1.0% tile, 3.8% top (final layouts) | `make check-slvt`, d0ba208 |
-| Tile starting utilization | 52% | 54.5% at placement with taps (54.0% without); 56.9% routed, as the sign-off counts it | `make check-utilization`, tile-08, d0ba208 |
-| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.50% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.03% and 1.00%, its SRAMs 1.24% and 1.46% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt, maps in runs/ir-*.png), d0ba208 |
-| Static IR drop, top | the specification's share is 1.8% at workload power | 1.06% VDD, 1.40% VSS, worst at the program store's SRAMs | top-12, d0ba208 |
-| Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.16% VDD, 0.16% VSS | tile-08, d0ba208 |
-| Size | about 224,000 placed instances | 8 x 19,358 + 60,493 = 215,357 at detailed placement; 8 x 20,702 + 79,273 = 244,889 routed, with the clock trees, 911 lockup latches and 9,373 hold cells | tile-08, top-12, d0ba208 |
-| Planned size of each level | 36,000 cells for `pcf_tile`, 100,000 for `pcf_top`, at most 1.5 times | 17,866 and 52,207 cells, buffers and ties aside, as the size check counts them (17,871 and 52,322 synthesized) | tile-08, top-12, d0ba208 |
-| Die area | `pcf_tile` 7,960 to 7,975 um2, `pcf_top` at most 115,250 um2 | 7,969.3 um2 and 115,200 um2 | tile-08, top-12, d0ba208 |
-| Workload power | (no limit; used for the IR budget) | 4.20 mW a tile; 105.3 mW at the top, the SRAMs at their stated power | tile-08, top-12, d0ba208 |
+| Throughput | 0.5 packet a cycle (500 per 1,000 cycles) at line rate, against 297.6 Mpps needed | 500 packets per 1,000 cycles in the sign-off bench at both levels | tile-09 and top-14, a0018bb |
+| Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +53.9 ps (SS), hold +8.2 ps (FF), func and shift, extracted | tile-09, a0018bb |
+| Timing, `pcf_top` | the same | setup +58.7 ps (SS), hold +7.6 ps (FF) in func and shift, hold +19.0 ps (SS), extracted | top-14, a0018bb |
+| Timing across both levels | the same | setup +53.9 ps (SS), hold +7.6 ps (FF) in func; shift hold +19.0 ps (SS) and +7.6 ps (FF), each tile copy with its own parasitics | `make check-flat-timing` on tile-09 and top-14, a0018bb |
+| SLVT share | at most 35% of instances at each level | 1.0% tile, 3.2% top (final layouts) | `make check-slvt`, a0018bb |
+| Tile starting utilization | 52% | 54.5% at placement with taps (54.0% without); 56.9% routed, as the sign-off counts it | `make check-utilization`, tile-09, a0018bb |
+| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.50% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.02% and 1.07%, its SRAMs 1.24% and 1.46% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt, maps in runs/ir-*.png), a0018bb |
+| Static IR drop, top | the specification's share is 1.8% at workload power | 1.06% VDD, 1.40% VSS, worst at the program store's SRAMs | top-14, a0018bb |
+| Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.16% VDD, 0.16% VSS | tile-09, a0018bb |
+| Size | about 224,000 placed instances | 8 x 19,358 + 60,269 = 215,133 at detailed placement; 8 x 20,702 + 79,089 = 244,705 routed, with the clock trees, 911 lockup latches and 9,165 hold cells | tile-09, top-14, a0018bb |
+| Planned size of each level | 36,000 cells for `pcf_tile`, 100,000 for `pcf_top`, at most 1.5 times | 17,866 and 52,035 cells, buffers and ties aside, as the size check counts them (17,871 and 52,165 synthesized) | tile-09, top-14, a0018bb |
+| Die area | `pcf_tile` 7,960 to 7,975 um2, `pcf_top` at most 115,250 um2 | 7,969.3 um2 and 115,200 um2 | tile-09, top-14, a0018bb |
+| Workload power | (no limit; used for the IR budget) | 4.20 mW a tile; 105.1 mW at the top, the SRAMs at their stated power | tile-09, top-14, a0018bb |
 | SRAM power for IR | 8 mW per 256x128, 1.5 mW per 64x28 | given to the power analysis by the locked limits | |
-| Mutants | the sign-off's mutant check | `pcf_top` 30 of 30 (20 of 20 in control logic); `pcf_tile` 29 of 30 (20 of 20 in control), `u_decode.store_a` survives (Open items) | tile-08, top-12, d0ba208 |
-| Equivalence | each netlist equal to the RTL | both final netlists proved equivalent to the RTL by the equivalence tool, 69 s for both | `make check-equivalence`, d0ba208 |
+| Mutants | the sign-off's mutant check | `pcf_top` 30 of 30 (20 of 20 in control logic); `pcf_tile` 29 of 30 (20 of 20 in control), `u_decode.store_a` survives (Open items) | tile-09, top-14, a0018bb |
+| Equivalence | each netlist equal to the RTL | both final netlists proved equivalent to the RTL by the equivalence tool, 63 s for both | `make check-equivalence`, a0018bb |
+| Tile view against flat timing | the view may read at most 5 ps more slack than the tile (the project's bar) | from 0.4 ps less to 0.2 ps more, 48 rows: both modes, setup and hold at SS and FF, every group of the tile's ports each way | `make check-tile-model`, a0018bb |
+| Hand-off SDC against sign-off | each file alone within 1 ps of sign-off's worst setup and hold at SS and FF (the project's bar) | every file within 0.05 ps at SS and at FF (the tile's shift setup at FF: 2,821.79 against 2,821.84 ps) | `make handoff`, a0018bb |
 
 ## RTL freeze
 
@@ -80,7 +98,7 @@ test, and is recorded with it.
 | Level | Die outline | Die area | Core | Utilization |
 |---|---|---|---|---|
 | `pcf_tile` | 63.612 x 125.280 um | 7,969 um2 | 61.452 x 123.120 um inside a 1.08 um margin | sized for the specification's 52%; 54.5% at placement with taps, 56.9% routed |
-| `pcf_top` | 160 x 720 um, 4 x 18 bump pitches of 40 um | 115,200 um2 | 157.788 x 717.660 um | set by the tiles and the bumps; the top's own cells take 14,309 um2 routed |
+| `pcf_top` | 160 x 720 um, 4 x 18 bump pitches of 40 um | 115,200 um2 | 157.788 x 717.660 um | set by the tiles and the bumps; the top's own cells take 14,258 um2 routed |
 
 ## Documents
 
@@ -93,39 +111,52 @@ test, and is recorded with it.
 - `doc/model.rst`: the reference model and the test cases
 - `runs/`: the record of each run that decided something, layout pictures,
   IR maps and excerpts of the sign-off reports
+- `eco/`: the RTL and bench patches of the release 1.1 ECO, with what was
+  simulated (the layout ECO is not made)
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and which step each runs
 
 ## Building
 
 The build needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
-OpenROAD, OpenSTA, Yosys, Verilator, KLayout, Python 3 with pytest and
-matplotlib, the tools named in `tools/README.rst`, and the sign-off command
-`signoff`, which is the project's sign-off: only its SIGNOFF PASS signs a level
-off. `build/` holds every result and may be a link to a folder elsewhere.
+OpenROAD, OpenSTA, Yosys, Verilator, KLayout, Python 3 with the packages of
+`requirements.txt` (pytest, matplotlib, numpy; `make python-packages` installs
+them, and `make signoff`, `make checks` and `make handoff` run it first), the
+tools named in `tools/README.rst`, and the sign-off command `signoff`, which is
+the project's sign-off: only its SIGNOFF PASS signs a level off. `build/` holds
+every result and may be a link to a folder elsewhere.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the tile's equivalence, floorplan check and early sign-off. 13.6 minutes in a clean clone with an empty HOME on 15 cores, against a 20-minute aim (`runs/ci-timing.rst`) |
+| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the tile's equivalence, floorplan check and early sign-off. @CI@ |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
-| `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty and netlist, the tile's SPEF |
-| `make handoff` | every hand-off view of both levels from the checkout in `build/handoff`, with a manifest (`doc/integration.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty and netlist |
+| `make handoff` | every hand-off view of both levels from the checkout in `build/handoff`, with a manifest (`doc/integration.rst`); each SDC file is read back alone at SS and FF and must agree with the project's constraints within 1 ps |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the tile and then on the top, then the project's checks; it exits 0 only when every step passed and otherwise names each step that failed. `SIGNOFF_FLAGS=--release` gives the release bars |
 | `make release` | every level to GDS, then the sign-off command with the release bars on each, the tile first |
-| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, the tile's timing view against flat timing, IR of every tile copy with its maps, SLVT share, tile utilization, equivalence of both final netlists |
+| `make checks` | the project's own checks, three at a time, each into `build/checks/logs`: scan shift, four-state reset, flat timing, the tile's timing view against flat timing, IR of every tile copy with its maps, SLVT share, tile utilization, equivalence of both final netlists; it names each check that failed |
+| `make ir-record RECORD_RUN=... RECORD_COMMIT=...` | the IR table and maps in `runs/`, renewed from the named sign-off runs in `build/` (`make check-ir` writes into `build/` only) |
+| `make try-tile-model-optimistic` | the view check tried on views made 6 ps optimistic; it passes when the check fails |
 
 ## Open items
 
 Nothing is on the pending list. What is still open or thin, with its figure:
 
-- Hold is the thinnest margin: +7.4 ps at FF at the top, in both modes, and
-  +8.2 ps in the tile. Flat timing across both levels gives the same +7.4 ps
-  at FF in the functional mode and +9.0 ps in shift.
-- Setup fell from +86 ps to +53.9 ps in the tile and from +119 ps to +61.2 ps at
+- Release 1.1, the functional ECO that adds the `COUNT_HELD` register at 0x044,
+  is not made. Its RTL and bench changes are in `eco/` as patches to a copy of
+  the sources; on a patched copy the bench passed its 12 runs and the model
+  tests passed, and no mutant of the new logic was drawn (`eco/README.rst`).
+  The patched synthesis, the ECO stage on release 1.0.1's routed top, the ECO's
+  sign-off configuration and run, the project's checks on the ECO's layout and
+  its hand-off are not done, and make does not apply the patches.
+- Hold is the thinnest margin: +7.6 ps at FF at the top, in both modes, and
+  +8.2 ps in the tile. Flat timing across both levels gives the same +7.6 ps at
+  FF in both modes.
+- Setup fell from +86 ps to +53.9 ps in the tile and from +119 ps to +58.7 ps at
   the top when the chains were stitched by clock gate (runs `tile-07`,
-  `top-11`). The tile's worst path is now the lane's A register loop with more
-  clock skew against it; the loss was not analysed further.
+  `top-11`). The tile's worst path is the lane's A register loop with more clock
+  skew against it; the loss was not analysed further.
 - The metadata queue has 105 entries: 71 packets in flight at line rate, 32 for
   an egress stall of 64 cycles with minimum-size packets, and 2 for the
   boundary registers. The bench's stall case filled 103 of them, so the depth
@@ -141,31 +172,26 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   equivalence tool's own proof of the same final netlist against the RTL
   (`make check-equivalence`, `scan_en` held at 0) ended EQUIVALENT with exit
   code 0, which leaves nothing undecided in the functional mode.
-- `make check-tile-model` fails, a listed miss. Against flat timing on the
-  paths through the tile's ports, the tile's view reads from 3.1 ps less to
-  5.2 ps more slack, and 5.2 ps, on the top's `scan_in[19]` port into
-  `u_tile_w2/scan_in[3]` at setup at the slow corner, is over the check's 5 ps
-  bar. Read in full, the view agrees with the tile to 0.5 ps on that path; 5.9
-  ps is the port budget's reference register, which moves from a hub register
-  into a tile when the tiles are timed flat, so the check's method compares two
-  references on paths from the top's ports. The check stays as it is
-  (`runs/tile-model-check.rst`, Release build), so `make checks` and `make
-  signoff` end in its error after every other check has passed. The tile's
-  views are written on the router's own extraction, which reads more
-  capacitance than sign-off's.
-- The top's Liberty view leaves out the path exceptions given with `-through`
-  or `-to`, as the timing tool warns, so it may be tighter than the top
-  (`runs/handoff-01-views.rst`).
-- The top's global route ended with 18 tracks over capacity on 16 gcell
-  edges, each with free tracks; the detailed router closed them with no
-  violation.
+- The locked limits were not compared in the release runs: the clean checkout
+  had no copy of them beside it, so the lock check was not applicable there. The
+  lock check alone passed at both levels in the working checkout, on the same
+  committed limit files.
+- The layout flow reads the kit's sequential Liberty, in which a clock gate
+  whose SE is held at 1 passes no rising edge in the timing tool, so the flow's
+  shift-mode repair does not see the registers behind clock gates. Sign-off and
+  the project's checks time them, and shift hold passes with +19.0 ps at SS and
+  +7.6 ps at FF. The hand-off's shift SDC files need a timer that passes the
+  gated clock in that case (`doc/integration.rst`, Views).
+- The timing views cover the functional mode only. Where the chip drives a
+  reset port from a register on the same clock, the top's view is tighter than
+  flat timing by the capture clock's arrival (353.6 ps at SS on `rst_core_n`),
+  because its reset arcs carry the port's bound that ignores clock latency
+  (`runs/handoff-03-top-exceptions.rst`).
+- The top's global route ended with 38 tracks over capacity on 38 gcell edges,
+  none short of tracks; the detailed router closed them with no violation.
 - The sign-off's DRC does not judge markers in rules that the kit's stock
-  blocks break too: 323,479 in 16 rules at the top, on the 231 of its 1,152
+  blocks break too: 325,132 in 16 rules at the top, on the 231 of its 1,152
   windows that the deck ran, and 18,340 in 10 rules in the tile, on 36 of its
   91 windows. The other windows were not run.
 - Figures on paths and power of the SRAMs are estimates: their timing views
   are typical only, and their power is the stated 8 and 1.5 mW.
-- The hand-off SDC files of the shift mode, read alone, give more slack than
-  sign-off: 319 ps more setup at the top and 3 to 7 ps more hold at SS at both
-  levels. The functional files agree with sign-off to 0.01 ps. The cause was not
-  found (`runs/handoff-01-views.rst`).
