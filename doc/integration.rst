@@ -541,7 +541,7 @@ timed against the same port budget reference, the tile's views read from 0.4 ps
 less to 0.2 ps more slack than the tile on the worst path of every group of its
 ports, each way, at setup and hold at the slow and fast corners, in both modes
 (``make check-tile-model``; the run record "Tile timing view against flat
-timing", section "Release 1.0.1").
+timing", section "Release 1.0.1: one reference, every group of ports").
 
 The top's Liberty leaves out the path exceptions given with ``-to`` or
 ``-through``, as the timing tool warns: in the functional constraints these are

@@ -97,3 +97,18 @@ CI is within its 20-minute aim. The top's bench with coverage and mutants sets
 the time; the flow branch took 513 s and the checks branch 347 s. The estimate
 of about 10 minutes above was short by 3.5 minutes, all of it in the bench
 branch.
+
+Release 1.0.1
+-------------
+
+``.ci/run`` was run again in a clean clone of commit 591df34, which carries the
+release 1.0.1 changes (the views from sign-off's extraction, which add the
+tile's extraction to ``tile-views``, and the Python packages installed from
+``requirements.txt``), under ``env -i`` with an empty ``HOME`` and only
+``PATH``, ``FLOW_HOME`` and ``PDK_ROOT`` set. Nothing else ran on the machine.
+All 12 steps passed in 666 s (11.1 minutes)::
+
+  top-function       passed     662 s  bench
+  tile-views         passed     199 s  flow
+  tile-early         passed     277 s  checks
+  12 passed, 0 failed
