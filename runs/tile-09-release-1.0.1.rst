@@ -25,8 +25,8 @@ hold +8.2 ps at FF, 4.1954 mW, 17,871 synthesized cells). The views themselves
 are new, written on sign-off's extraction (``views-01-signoff-extraction``).
 
 One check was not applicable here that ``tile-08`` judged: ``lock``, since the
-clean checkout has no folder of locked limits beside it (``there is no
-../shared/lock, so nothing was compared``). The lock check alone, run in the
+clean checkout has no folder of locked limits beside it, so the check compared
+nothing. The lock check alone, run in the
 working checkout on the same committed limit files, passed (``PASS lock 2 of 2
 items passed``). The whole output of the release run is in
 ``runs/pcf_tile-signoff.txt``.
