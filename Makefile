@@ -566,3 +566,34 @@ check-utilization:
 signoff: python-packages
 	$(RUN_TARGETS) --log-dir $(BUILD)/logs/signoff --phase 1:tile-signoff,top-signoff \
 	  --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS))
+
+# release 1.1: the COUNT_HELD ECO
+# The released sources stay as they are. The patches in eco/ are applied to a copy of
+# the RTL, bench, model and test cases, and the patched RTL is synthesized on its own.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(abspath eco/count_held_rtl.patch eco/count_held_tests.patch)
+ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: eco-sources eco-synth
+$(ECO_DIR)/stamps/sources.sum: $(TOP_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_SRC)/patched: $(ECO_DIR)/stamps/sources.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl tb model tests $(ECO_SRC)/
+	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(ECO_TOP_RTL): $(ECO_SRC)/patched
+
+$(ECO_DIR)/stamps/synth.sum: $(ECO_TOP_RTL) tools/synth.tcl tools/tools.mk flow/asap7.tcl constraints/pcf_top.func.sdc $(TILE_LIBS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
+	$(call run_step,eco,synth,$(SYNTHESIZE) pcf_top constraints/pcf_top.func.sdc $(ECO_DIR) \
+	  "$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" pcf_tile "$(TOP_UNITS)" $(ECO_TOP_RTL))
+
+eco-sources: $(ECO_SRC)/patched
+eco-synth: $(ECO_DIR)/synth.v

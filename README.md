@@ -137,6 +137,7 @@ every result and may be a link to a folder elsewhere.
 | `make release` | every level to GDS, then the sign-off command with the release bars on each, the tile first |
 | `make checks` | the project's own checks, three at a time, each into `build/checks/logs`: scan shift, four-state reset, flat timing, the tile's timing view against flat timing, IR of every tile copy with its maps, SLVT share, tile utilization, equivalence of both final netlists; it names each check that failed |
 | `make ir-record RECORD_RUN=... RECORD_COMMIT=...` | the IR table and maps in `runs/`, renewed from the named sign-off runs in `build/` (`make check-ir` writes into `build/` only) |
+| `make eco-sources`, `make eco-synth` | the release 1.1 ECO's patched copy of the sources in `build/eco/src`, and its synthesis (`runs/eco-01-count-held-synthesis.rst`); the layout ECO is not made |
 | `make try-tile-model-optimistic` | the view check tried on views made 6 ps optimistic; it passes when the check fails |
 
 ## Open items
@@ -147,9 +148,11 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   is not made. Its RTL and bench changes are in `eco/` as patches to a copy of
   the sources; on a patched copy the bench passed its 12 runs and the model
   tests passed, and no mutant of the new logic was drawn (`eco/README.rst`).
-  The patched synthesis, the ECO stage on release 1.0.1's routed top, the ECO's
-  sign-off configuration and run, the project's checks on the ECO's layout and
-  its hand-off are not done, and make does not apply the patches.
+  `make eco-sources` and `make eco-synth` apply the patches to a copy of the
+  sources and synthesize it: 33 registers are added, none removed, and every
+  released register name is kept (`runs/eco-01-count-held-synthesis.rst`). The
+  ECO stage on release 1.0.1's routed top, the ECO's sign-off configuration and
+  run, the project's checks on the ECO's layout and its hand-off are not done.
 - Hold is the thinnest margin: +7.6 ps at FF at the top, in both modes, and
   +8.2 ps in the tile. Flat timing across both levels gives the same +7.6 ps at
   FF in both modes.
