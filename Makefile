@@ -572,7 +572,7 @@ signoff: python-packages
 # the RTL, bench, model and test cases, and the patched RTL is synthesized on its own.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(abspath eco/count_held_rtl.patch eco/count_held_tests.patch)
+ECO_PATCHES := eco/count_held_rtl.patch eco/count_held_tests.patch
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
 .PHONY: eco-sources eco-synth
@@ -583,7 +583,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/stamps/sources.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -a rtl tb model tests $(ECO_SRC)/
-	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SRC) && for patch in $(abspath $(ECO_PATCHES)); do patch -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 $(ECO_TOP_RTL): $(ECO_SRC)/patched
