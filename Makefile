@@ -203,7 +203,23 @@ top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v
 # views also read. The kit's rules hold one process corner, so one file serves sign-off's
 # SS, TT and FF. Each mode's constraints are written out by the timing tool on the
 # extracted layout, so that they stand alone.
-HANDOFF_DIR := $(BUILD)/handoff
+# HANDOFF_RELEASE chooses the top's layout: release 1.1 is the ECO on release 1.0.1's
+# routed top, and release 1.0.1 is that top itself. The tile is the same in both.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP_DIR := $(ECO_LAYOUT)
+HANDOFF_TOP_GDS := $(ECO_LAYOUT)/final.gds
+HANDOFF_TOP_TARGETS := eco-views eco-layout
+HANDOFF_NAME := 1.1, the COUNT_HELD ECO (flow/eco_change.tcl) on release 1.0.1's routed pcf_top
+else ifeq ($(HANDOFF_RELEASE),1.0.1)
+HANDOFF_TOP_DIR := $(BUILD)/pcf_top
+HANDOFF_TOP_GDS := $(TOP_GDS)
+HANDOFF_TOP_TARGETS := top-views top-gds
+HANDOFF_NAME := 1.0.1, pcf_top from its own flow
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.0.1)
+endif
 HANDOFF_RC_CORNERS := SS TT FF
 HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v
 HANDOFF_TOP_VIEWS := pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v
@@ -215,7 +231,7 @@ $(HANDOFF_DIR)/pcf_tile.gds: $(TILE_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/pcf_top.gds: $(TOP_GDS)
+$(HANDOFF_DIR)/pcf_top.gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -223,11 +239,15 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TILE_VIEWS)): $(HANDOFF_DIR)/%: $(TILE_VIE
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_VIEWS)): $(HANDOFF_DIR)/%: $(TOP_VIEWS)/%
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_VIEWS)): $(HANDOFF_DIR)/%: $(HANDOFF_TOP_DIR)/views/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_DIR)/%.spef: $(BUILD)/%/extracted.spef
+$(HANDOFF_DIR)/pcf_tile.spef: $(BUILD)/pcf_tile/extracted.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_TOP_DIR)/extracted.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -265,10 +285,10 @@ $(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)
 # The manifest is written afresh on every call, so that it names the commit of the call.
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --out $@ --rc-corners "$(HANDOFF_RC_CORNERS)" --block pcf_tile --copies 8 \
-	  --top-gds $(HANDOFF_DIR)/pcf_top.gds $(HANDOFF_FILES)
+	  --top-gds $(HANDOFF_DIR)/pcf_top.gds --release "$(HANDOFF_NAME)" $(HANDOFF_FILES)
 
 handoff: python-packages
-	$(MAKE) --no-print-directory tile-views tile-gds top-views top-gds $(HANDOFF_DIR)/manifest.tsv
+	$(MAKE) --no-print-directory tile-views tile-gds $(HANDOFF_TOP_TARGETS) $(HANDOFF_DIR)/manifest.tsv
 
 # Python packages that the build and the checks import, from the committed list; pip
 # leaves those that are installed at the listed versions alone.
@@ -597,3 +617,128 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
 
 eco-sources: $(ECO_SRC)/patched
 eco-synth: $(ECO_DIR)/synth.v
+
+# The ECO's plan: the routed top's netlist and the patched synthesis, simulated together,
+# give the endpoints that change, the new cells that change them and the old ones that
+# nothing reads any more (scripts/eco_cones.py). The scan outputs are left out, since
+# layout stitches them.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_PLAN := $(ECO_DIR)/plan/plan.txt
+ECO_START := $(BUILD)/pcf_top/final.odb
+ECO_CELL_LIBS := $(foreach vt,LVT SLVT RVT,$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(ECO_DIR)/stamps/plan.sum: scripts/eco_cones.py $(ECO_DIR)/synth.v $(ECO_START) $(TILE_LEF) FORCE
+	$(stamp)
+
+$(ECO_PLAN): $(ECO_DIR)/stamps/plan.sum
+	@mkdir -p $(dir $@)
+	$(call run_step,eco,plan,python3 scripts/eco_cones.py --routed $(BUILD)/pcf_top/final.v --new $(ECO_DIR)/synth.v \
+	  --liberty $(ECO_CELL_LIBS) --macro fakeram_256x128:$(KIT_DIR)/lef/fakeram_256x128.lef \
+	  fakeram7_64x28:$(KIT_DIR)/lef/fakeram7_64x28.lef pcf_tile:$(TILE_LEF) --ignore 'scan_out*' \
+	  --plan $@ --summary $(dir $@)summary.txt)
+
+# ECO stages on the routed top: the change placed (eco_placed), routed with its chain
+# report (fill), its new logic repaired (eco), then the release flow's final stage
+# LAYOUT STAGE, SCRIPT, INPUTS
+define eco_stage
+$(ECO_LAYOUT)/stamps/$(1).sum: flow/$(2).tcl flow/eco_common.tcl flow/pcf_top.tcl $(FLOW_COMMON) \
+  constraints/pcf_top.func.sdc constraints/pcf_top.shift.sdc $(TILE_LEF) $(TILE_LIBS) $(3) FORCE
+	$$(stamp)
+
+$(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/stamps/$(1).sum
+	$$(call run_step,eco/layout,$(1),LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) \
+	  ECO_CHAINS=$(BUILD)/pcf_top/reports/scan_chains.txt $$(LAYOUT) flow/$(2).tcl)
+endef
+
+$(eval $(call eco_stage,eco_placed,eco_change,$(ECO_START) $(ECO_PLAN)))
+$(eval $(call eco_stage,fill,eco_route,$(ECO_LAYOUT)/eco_placed.odb $(BUILD)/pcf_top/reports/scan_chains.txt))
+$(eval $(call eco_stage,eco,eco_repair,$(ECO_LAYOUT)/fill.odb))
+$(eval $(call eco_stage,final,final,$(ECO_LAYOUT)/eco.odb))
+
+ECO_GDS := $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/stamps/gds.sum: flow/gds.py $(ECO_LAYOUT)/final.odb $(TILE_GDS) FORCE
+	$(stamp)
+
+$(ECO_GDS): $(ECO_LAYOUT)/stamps/gds.sum
+	$(call run_step,eco/layout,gds,klayout -zz -r flow/gds.py -rd top=pcf_top \
+	  -rd layout_def=$(ECO_LAYOUT)/final.def -rd out=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_64x28.lef $(TILE_LEF)" \
+	  -rd blocks="$(TILE_GDS)" -rd black_boxes="fakeram*" \
+	  -rd layouts="$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)")
+
+runs/pcf_top_eco.png: $(ECO_LAYOUT)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) PICTURE=$@ openroad -no_init -exit flow/picture.tcl \
+	  > $(ECO_LAYOUT)/logs/picture.log 2>&1
+
+.PHONY: eco-plan eco-layout eco-picture eco-signoff eco-release
+eco-plan: $(ECO_PLAN)
+eco-layout: $(ECO_GDS) eco-sources
+eco-picture: runs/pcf_top_eco.png
+
+# the ECO's sign-off reads the tile's report and the patched sources
+eco-signoff: eco-layout tile-final
+	signoff run signoff/pcf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
+
+eco-release: eco-layout tile-final
+	signoff run signoff/pcf_top_eco.toml -j $(SIGNOFF_JOBS) --release --out $(ECO_DIR)/signoff
+
+# project checks on the ECO's layout, each into build/eco/checks
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_CHECKS := eco-check-scan eco-check-reset-x eco-check-flat-timing eco-check-ir eco-check-slvt eco-check-equivalence
+ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff
+
+.PHONY: eco-checks $(ECO_CHECKS)
+eco-checks: python-packages
+	$(RUN_TARGETS) --log-dir $(ECO_CHECK_DIR)/logs --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(ECO_CHECKS))
+
+# every chain, the one with the new flip-flops at its new length from the ECO's chain report
+eco-check-scan:
+	python3 scripts/scan_shift.py --top pcf_top --layout $(ECO_LAYOUT)/final.def \
+	  --chains $(ECO_LAYOUT)/reports/scan_chains.txt --tile-layout $(CHECK_TILE_LAYOUT) \
+	  --tile-chains $(BUILD)/pcf_tile/reports/scan_chains.txt --tile-lef $(TILE_LEF) \
+	  --macro-lefs "$(CHECK_SRAM_LEFS)" --macro-models "$(CHECK_SRAM_MODELS)" \
+	  --kit-models $(CHECK_KIT_DIR)/verilog/stdcell --openroad "$(CHECK_OPENROAD)" \
+	  --simulate "$(CHECK_SIMULATE)" --out $(ECO_CHECK_DIR)/scan_top
+
+eco-check-reset-x: eco-sources
+	SIMULATE="$(CHECK_SIMULATE)" scripts/check_reset_x.sh $(ECO_CHECK_DIR)/reset_x $(ECO_TOP_RTL) $(CHECK_SRAM_MODELS) \
+	  $(wildcard model/cells/*.v) tests/pcf_reset_x_tb.sv
+
+eco-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
+
+eco-check-ir:
+	$(MAKE) --no-print-directory check-ir CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) CHECK_TOP_LAYOUT=$(ECO_LAYOUT)/final.def \
+	  CHECK_DIR=$(ECO_CHECK_DIR)
+
+eco-check-slvt:
+	python3 scripts/check_slvt.py --limit $(CHECK_SLVT_LIMIT) pcf_top=$(ECO_LAYOUT)/final.def
+
+# the ECO's netlist against the patched RTL, with the patched synthesis's stages as hints
+eco-check-equivalence: $(ECO_LAYOUT)/final.odb eco-sources
+	EQUIV_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" EQUIV_BLACKBOXES=pcf_tile \
+	  $(PROVE_NETLIST) pcf_top "clk_core clk_lite clk_time" $(ECO_LAYOUT)/final.v $(ECO_DIR)/stages \
+	  $(ECO_CHECK_DIR)/equivalence_top $(ECO_TOP_RTL)
+
+# the ECO's extraction and timing views, as for the top
+$(ECO_LAYOUT)/stamps/extract.sum: flow/extract.tcl flow/pcf_top.tcl $(FLOW_COMMON) $(ECO_LAYOUT)/final.odb $(TILE_LEF) FORCE
+	$(stamp)
+
+$(ECO_LAYOUT)/extracted.spef: $(ECO_LAYOUT)/stamps/extract.sum
+	$(call run_step,eco/layout,extract,LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) SPEF=$@ $(EXTRACT_OPENROAD) flow/extract.tcl)
+
+$(ECO_LAYOUT)/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(FLOW_COMMON) constraints/pcf_top.func.sdc \
+  $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/extracted.spef $(TILE_LIBS) FORCE
+	$(stamp)
+
+$(ECO_LAYOUT)/views/pcf_top_%.lib: $(ECO_LAYOUT)/stamps/views.sum
+	$(call run_step,eco/layout,views_$*,LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) CORNER=$* $(LAYOUT) flow/views.tcl)
+
+$(ECO_LAYOUT)/views/pcf_top.lef $(ECO_LAYOUT)/views/pcf_top.v: $(ECO_LAYOUT)/views/pcf_top_slow.lib
+
+.PHONY: eco-views
+eco-views: $(addprefix $(ECO_LAYOUT)/views/,pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v)

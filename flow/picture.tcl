@@ -8,11 +8,14 @@ foreach lef $cell_lefs {
 
 # a level with macros needs their abstracts too
 set build_dir build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 source flow/$level.tcl
 foreach lef $level_lefs {
   read_lef $lef
 }
-read_def build/$level/final.def
+read_def $build_dir/final.def
 
 # cells, wires and pins, at a width that keeps the file small; a level may leave out
 # what would cover the rest, such as its supply straps
@@ -22,4 +25,8 @@ if {[info exists picture_hidden]} {
     lappend options -display_option [list $item false]
   }
 }
-save_image -width 300 {*}$options runs/$level.png
+set picture runs/$level.png
+if {[info exists ::env(PICTURE)]} {
+  set picture $::env(PICTURE)
+}
+save_image -width 300 {*}$options $picture

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--block", required=True, help="the hardened block placed in the top")
     parser.add_argument("--copies", required=True, type=int)
     parser.add_argument("--top-gds", required=True, type=Path)
+    parser.add_argument("--release", required=True, help="the release and what its top's layout is")
     parser.add_argument("files", nargs="+", type=Path)
     arguments = parser.parse_args()
 
@@ -94,7 +95,8 @@ def main():
         raise HandoffError(f"{arguments.top_gds} is not among the files")
     check_copies(arguments.top_gds, arguments.block, arguments.copies)
 
-    lines = [f"# hand-off views built from commit {commit}"
+    lines = [f"# release {arguments.release}",
+             f"# hand-off views built from commit {commit}"
              + (f", with {len(changed)} files changed or untracked" if changed else ", clean tree"),
              f"# {arguments.top_gds.name} places the layout of {arguments.block} {arguments.copies} times",
              "\t".join(["file", "bytes", "sha256", "level", "view", "corner_or_mode", "commit"])]
