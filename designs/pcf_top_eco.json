@@ -1,0 +1,92 @@
+{
+  "top": "pcf_top",
+  "files": [
+    "build/eco/src/rtl/pcf_pkg.sv",
+    "build/eco/src/rtl/pcf_[!p]*.sv",
+    "build/eco/src/rtl/pcf_p[!k]*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_lite",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    },
+    {
+      "port": "clk_time",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_lite_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_time_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcf_tb",
+    "files": [
+      "build/eco/src/tb/pcf_tb_pkg.sv",
+      "build/eco/src/tb/pcf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=headers",
+      "+test=opcodes",
+      "+test=proglen",
+      "+test=limits",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_time",
+      "+test=capture_stop",
+      "+test=registers",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/pcf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "pcf_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pcf_top.tcl",
+    "sdc": [
+      "constraints/pcf_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packets_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
