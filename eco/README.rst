@@ -45,11 +45,15 @@ places:
 * during a held core reset (SLVERR with data 0),
 * ingress held by an egress stall (at least 200), then a core reset with
   records in flight and the MAC between packets, after which it must read 0,
+* a core reset while ingress is held and the MAC is in mid-packet, after which
+  the count at the next idle point must equal the bench's count,
 * in the register run: reset value 0, a write answers SLVERR, and 0x048
   replaces 0x044 among the unmapped offsets.
 
-The bench takes no generated input for this check, so ``tests/cases`` is
-unchanged and the model's check of the committed cases still passes.
+The bench takes no generated input for this check, so the generated cases in
+``tests/cases`` are unchanged and the model's check of the committed cases
+still passes. ``tests/cases/eco_mutants`` holds the mutants of the new logic,
+which the bench does not read.
 
 Applying the patches
 --------------------
@@ -130,6 +134,111 @@ patched run that analysis left an empty log within its CPU limit, so the
 mutant stands as a survivor. Since it changes no output that a test can see,
 no better test was written, and the design was not changed for it. The ECO's
 own sign-off may show the same 19 of 20.
+
+Mutants of the new logic
+------------------------
+
+Ten mutants of the new logic are kept as patches in
+``tests/cases/eco_mutants``, each applying with ``patch -p1 --fuzz=0`` to the
+patched copy. Every one changes a line that the RTL patch adds or changes, or
+the new counter's own clock gate. The results below are those of the bench
+with the current test patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+     - First failing check
+   * - ``held_on_transfer``
+     - ``count_held`` from ``s_axis_tvalid & s_axis_tready``
+     - killed, 12 of 12 runs fail
+     - workload: ``power-on: COUNT_HELD 2, expected 0 to 0``
+   * - ``held_on_valid``
+     - ``count_held`` from ``s_axis_tvalid`` alone
+     - killed, 12 of 12 runs fail
+     - workload: ``power-on: COUNT_HELD 2, expected 0 to 0``
+   * - ``held_pulse_not_reset``
+     - ``count_held`` keeps its value through the core reset
+     - killed, 1 of 12 runs fails (survived the first test patch)
+     - reset_core: ``core reset with ingress held: COUNT_HELD 12, expected 11 to 11``
+   * - ``held_reads_cut``
+     - 0x044 reads ``counter[4]``
+     - killed, 9 of 12 runs fail
+     - workload: ``workload: COUNT_HELD 0, expected 1 to 1``
+   * - ``held_offset_048``
+     - ``REG_COUNT_HELD`` is 0x048
+     - killed, 12 of 12 runs fail
+     - workload: ``workload: COUNT_HELD 4000, expected 1 to 1``
+   * - ``held_unmapped``
+     - counter range ends at ``REG_COUNT_CUT``
+     - killed, 12 of 12 runs fail
+     - workload: ``power-on: COUNT_HELD read answered SLVERR``
+   * - ``held_cut_swapped``
+     - held and cut swapped in ``count_event``
+     - killed, 9 of 12 runs fail
+     - workload: ``workload: COUNT_HELD 0, expected 1 to 1``
+   * - ``held_gate_no_reset``
+     - gate of counter 5 not enabled by the core reset
+     - killed, 2 of 12 runs fail
+     - reset_core: ``core reset 1: COUNT_HELD 27, expected 16 to 16``
+   * - ``held_previous_ready``
+     - ``count_held`` takes ``s_axis_tready`` of the cycle before
+     - killed, 4 of 12 runs fail
+     - limits: ``longest packets with idle cycles: COUNT_HELD 668, expected 666 to 666``
+   * - ``held_one_cycle_late``
+     - ``count_held`` registered one cycle later
+     - killed, 2 of 12 runs fail
+     - backpressure: ``ring fill: ingress held: COUNT_HELD 403, expected 404 to 407``
+
+With the first test patch, ``held_pulse_not_reset`` survived with every
+run ending in BENCH PASS, and the other nine failed at the same first check as
+above. The mutant shows only when the cycle before a core reset holds a
+beat, and none of that bench's core resets did. The bench now holds ingress
+with an egress stall and resets the core while the MAC is in mid-packet. The
+pulse left from the last held cycle then adds 1 to the count after the reset,
+which the next checkpoint finds. The RTL patch was not changed.
+
+Each run used its own copy of the sources with both patches applied, and one
+mutant patch for a mutant run::
+
+   mkdir -p /var/cache/eco-mutants/base
+   cp -a rtl tb model tests signoff tools Makefile design.json designs constraints scripts flow doc requirements.txt /var/cache/eco-mutants/base/
+   cd /var/cache/eco-mutants/base
+   patch -p1 --fuzz=0 < /work/main/eco/count_held_rtl.patch
+   patch -p1 --fuzz=0 < /work/main/eco/count_held_tests.patch
+   cp -a /var/cache/eco-mutants/base /var/cache/eco-mutants/runs/NAME
+   cd /var/cache/eco-mutants/runs/NAME
+   patch -p1 --fuzz=0 < /work/main/tests/cases/eco_mutants/NAME.patch
+   taskset -c 11,12 signoff run signoff/pcf_top.toml -j 2 --only lock,design,bench --out /var/cache/eco-mutants/runs/NAME/out-bench
+
+For the current test patch the base copy was the first one with the bench
+edited. Both current patches applied to the commit's ``rtl``, ``tb`` and
+``model`` give files identical to it.
+
+Two runs went side by side, one on cores 11 and 12 and one on cores 13 and
+14. All ten mutants were run with the first test patch and again with the
+current one, and the unmutated copy with each. The unmutated copy passes with
+the current test patch:
+
+::
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        17 of 17 items passed, 206 s
+   SIGNOFF PARTIAL pcf_top (not signed off): 2 passed; not applicable: lock; not run: coverage, mutants, ...
+
+Its twelve runs took 30.0 s of simulation together, with a mutant run on the
+other two cores. The reset_core run prints:
+
+::
+
+   12276000 ps core reset with ingress held: admitted 2 discarded 1 captured 2 dropped 0 cut 0 held 11, 1017 records checked
+
+The Simulation section above was run with the first test patch. With the
+current one, the model's tests were run again in the copy
+(``taskset -c 11,12 python3 -m pytest -q model/test_model.py``, 165 passed).
+The sign-off command's own mutant check was not run again.
 
 Not run or not done
 -------------------

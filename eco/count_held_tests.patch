@@ -376,7 +376,7 @@
        traffic_slot = load_case("mixed");
        settle_parser();
        load_program(traffic_slot, 0, 64);
-@@ -2868,6 +2995,30 @@
+@@ -2868,6 +2995,42 @@
          checkpoint($sformatf("core reset %0d", round));
          check_mirror("registers after a core reset");
        end
@@ -404,10 +404,22 @@
 +      stop_traffic();
 +      checkpoint("core reset after ingress held");
 +
++      // The core reset comes while ingress is held and the MAC is in mid-packet,
++      // so the cycle before the reset sets the held pulse, which the reset must clear.
++      dma_mode = DMA_HOLD;
++      resume_traffic(3000);
++      while (ingress_stall_run < 200) begin
++        @(posedge clk_core);
++      end
++      pulse_core_reset($urandom_range(1, 20), 1'b1);
++      dma_mode = DMA_RANDOM;
++      stop_traffic();
++      checkpoint("core reset with ingress held");
++
        stop_capture(1'b0);
        checkpoint("end of core resets");
        check_store("program store after core resets");
-@@ -2923,8 +3074,9 @@
+@@ -2923,8 +3086,9 @@
        start_capture(1'b0);
        dma_mode = DMA_RANDOM;
        dma_ready_percent = 85;
@@ -418,7 +430,7 @@
          logic [31:0] data;
          logic [1:0] response;
          longint a_ps;
-@@ -2980,7 +3132,9 @@
+@@ -2980,7 +3144,9 @@
          end
  
          // an access in the first lite cycle after the release
@@ -429,7 +441,7 @@
            lite_write_raw(REG_TIME_SET_HI, 32'h0000_0100, 4'hf, 0, response, a_ps, b_ps);
            if (response !== OKAY && response !== SLVERR) begin
              fail("TIME_SET_HI write after a time reset gave no valid response");
-@@ -3100,7 +3254,8 @@
+@@ -3100,7 +3266,8 @@
        longint a_ps;
        longint b_ps;
        logic [11:0] unmapped [8];
@@ -439,7 +451,7 @@
        slot = load_case("workload");
        wait_idle("power-on");
  
-@@ -3112,7 +3267,7 @@
+@@ -3112,7 +3279,7 @@
        read_expect(REG_TIME_INC, OKAY, TIME_INC_RESET, 32'hffff_ffff, "TIME_INC reset value");
        read_expect(REG_TIME_SET_LO, OKAY, 32'd0, 32'hffff_ffff, "TIME_SET_LO reset value");
        read_expect(REG_TIME_SET_HI, OKAY, 32'd0, 32'hffff_ffff, "TIME_SET_HI reset value");
@@ -448,7 +460,7 @@
          read_expect(REG_COUNT_ADMITTED + 12'(4*c), OKAY, 32'd0, 32'hffff_ffff, "counter reset value");
        end
        check_time_read("time after power-on");
-@@ -3123,14 +3278,14 @@
+@@ -3123,14 +3290,14 @@
        read_expect(REG_PROG_LEN | 12'h001, OKAY, 32'd9, 32'hffff_ffff, "PROG_LEN at offset 0x00d");
  
        // unmapped offsets and read-only registers
@@ -466,7 +478,7 @@
          write_expect(read_only[k], 32'h1234_5678, 4'hf, SLVERR, "write to a read-only register");
        end
        read_expect(REG_ID, OKAY, ID_VALUE, 32'hffff_ffff, "ID after writes");
-@@ -3321,7 +3476,13 @@
+@@ -3321,7 +3488,13 @@
          fail($sformatf("TIME_SET_LO read in a time reset answered %s", response_name(response)));
        end
        read_expect(REG_ID, OKAY, ID_VALUE, 32'hffff_ffff, "ID in a time reset");
