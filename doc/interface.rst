@@ -324,6 +324,11 @@ During ``rst_lite_n`` the slave takes nothing and raises no valid.
      - RO
      - 0
      - packets cut at 9,600 bytes
+   * - 0x044
+     - ``COUNT_HELD``
+     - RO
+     - 0
+     - ``clk_core`` cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, each counted two cycles after it occurs; from release 1.1
    * - 0x400 + 8i
      - ``PROG_LO[i]``
      - RW

@@ -580,6 +580,9 @@ Each admitted packet is stamped with the core's copy of the time in the cycle
 its first beat is accepted. Its window is dispatched after its last beat, with
 its length.
 
+From release 1.1, ``COUNT_HELD`` counts the cycles in which ingress holds back
+a valid beat. Release 1.0 answers a read of its offset, 0x044, with SLVERR.
+
 Payload buffer and compactor
 ----------------------------
 
