@@ -580,12 +580,6 @@ check-utilization:
 	  UTILIZATION_SOURCE="since the specification states no range" \
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl
 
-# every level from its sources to GDS, the sign-off command on each in turn, then the
-# project's own checks; the target names each step that failed and then fails
-.PHONY: signoff
-signoff: python-packages
-	$(RUN_TARGETS) --log-dir $(BUILD)/logs/signoff --phase 1:tile-signoff,top-signoff \
-	  --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS))
 
 # release 1.1: the COUNT_HELD ECO
 # The released sources stay as they are. The patches in eco/ are applied to a copy of
@@ -742,3 +736,11 @@ $(ECO_LAYOUT)/views/pcf_top.lef $(ECO_LAYOUT)/views/pcf_top.v: $(ECO_LAYOUT)/vie
 
 .PHONY: eco-views
 eco-views: $(addprefix $(ECO_LAYOUT)/views/,pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v)
+
+# every level from its sources to GDS and the ECO on the top, the sign-off command on the
+# tile, the top and the ECO in turn, then the project's own checks on release 1.0.1's
+# levels and on the ECO's layout; the target names each step that failed and then fails
+.PHONY: signoff
+signoff: python-packages
+	$(RUN_TARGETS) --log-dir $(BUILD)/logs/signoff --phase 1:tile-signoff,top-signoff,eco-signoff \
+	  --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS) $(ECO_CHECKS))
