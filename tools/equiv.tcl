@@ -56,7 +56,14 @@ set channel [open $work/in/netlist.v w]
 puts -nonewline $channel $text
 close $channel
 
-file copy $stages $work/in/stages
+# The stages of each synthesis that gave the netlist's cells are hints: an ECO's
+# netlist holds cells of two.
+set hints {}
+foreach folder $stages {
+  set copy stages[llength $hints]
+  file copy $folder $work/in/$copy
+  lappend hints 'in/$copy'
+}
 
 # job from the template
 set channel [open $project/tools/equiv.job]
@@ -64,7 +71,12 @@ set job [read $channel]
 close $channel
 set quoted [lmap name $clocks { format '%s' $name }]
 set quoted_libraries [lmap lib $libraries { format '%s' $lib }]
-set job [string map [list @TOP@ $top @CLOCKS@ [join $quoted {, }] @LIBERTY@ [join $quoted_libraries {, }]] $job]
+set budget 900
+if {[info exists ::env(EQUIV_BUDGET_S)]} {
+  set budget $::env(EQUIV_BUDGET_S)
+}
+set job [string map [list @TOP@ $top @CLOCKS@ [join $quoted {, }] @LIBERTY@ [join $quoted_libraries {, }] \
+  @HINTS@ [join $hints {, }] @BUDGET@ $budget] $job]
 
 # With several clocks the proof leaves glitches on clocks and resets to the crossing checks.
 if {[llength $clocks] > 1} {

@@ -9,7 +9,8 @@ SIMULATE = poppy sim
 PROVE = eqcheck --config
 
 # a layout's netlist against the RTL, with the scan outputs left out and scan held off:
-# PROVE_NETLIST TOP CLOCKS NETLIST STAGES WORK_DIR FILES..
+# PROVE_NETLIST TOP CLOCKS NETLIST STAGES WORK_DIR FILES.. (STAGES: the synthesis stage folders that
+# gave the netlist's cells; EQUIV_BUDGET_S: the search's wall time, 900 s unless given)
 PROVE_NETLIST = tclsh tools/equiv.tcl
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
