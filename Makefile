@@ -712,10 +712,11 @@ eco-check-ir:
 eco-check-slvt:
 	python3 scripts/check_slvt.py --limit $(CHECK_SLVT_LIMIT) pcf_top=$(ECO_LAYOUT)/final.def
 
-# the ECO's netlist against the patched RTL, with the patched synthesis's stages as hints
+# the ECO's netlist against the patched RTL, with the stages of both syntheses whose cells
+# it holds as hints
 eco-check-equivalence: $(ECO_LAYOUT)/final.odb eco-sources
-	EQUIV_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" EQUIV_BLACKBOXES=pcf_tile \
-	  $(PROVE_NETLIST) pcf_top "clk_core clk_lite clk_time" $(ECO_LAYOUT)/final.v $(ECO_DIR)/stages \
+	EQUIV_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" EQUIV_BLACKBOXES=pcf_tile EQUIV_BUDGET_S=1800 \
+	  $(PROVE_NETLIST) pcf_top "clk_core clk_lite clk_time" $(ECO_LAYOUT)/final.v "$(BUILD)/pcf_top/stages $(ECO_DIR)/stages" \
 	  $(ECO_CHECK_DIR)/equivalence_top $(ECO_TOP_RTL)
 
 # the ECO's extraction and timing views, as for the top

@@ -16,6 +16,7 @@ import fnmatch
 import gzip
 import hashlib
 import re
+import subprocess
 import sys
 import zlib
 from collections import defaultdict
@@ -68,7 +69,9 @@ def block_at(text, start):
     raise PlanError("unbalanced liberty group")
 
 
-def compile_function(expression):
+def parse_function(expression):
+    """a Liberty function as a tree of ("var", pin), ("const", 0 or 1), ("not", x) and
+    ("and" | "or" | "xor", [terms])"""
     tokens = re.findall(r"[A-Za-z_]\w*|[!'()*&+|^]|[01]", expression)
     position = 0
 
@@ -85,14 +88,14 @@ def compile_function(expression):
         while peek() in ("+", "|"):
             take()
             terms.append(parse_xor())
-        return terms[0] if len(terms) == 1 else "(" + " | ".join(terms) + ")"
+        return terms[0] if len(terms) == 1 else ("or", terms)
 
     def parse_xor():
         terms = [parse_and()]
         while peek() == "^":
             take()
             terms.append(parse_and())
-        return terms[0] if len(terms) == 1 else "(" + " ^ ".join(terms) + ")"
+        return terms[0] if len(terms) == 1 else ("xor", terms)
 
     def parse_and():
         terms = [parse_unary()]
@@ -100,34 +103,59 @@ def compile_function(expression):
             if peek() in ("*", "&"):
                 take()
             terms.append(parse_unary())
-        return terms[0] if len(terms) == 1 else "(" + " & ".join(terms) + ")"
+        return terms[0] if len(terms) == 1 else ("and", terms)
 
     def parse_unary():
         if peek() == "!":
             take()
-            return "(~" + parse_unary() + ")"
+            return ("not", parse_unary())
         token = take()
         if token == "(":
             value = parse_or()
             if take() != ")":
                 raise PlanError(f"bad function {expression}")
-        elif token == "0":
-            value = "ZERO"
-        elif token == "1":
-            value = "ONE"
+        elif token in ("0", "1"):
+            value = ("const", int(token))
         elif re.match(r"[A-Za-z_]", token):
-            value = f"v['{token}']"
+            value = ("var", token)
         else:
             raise PlanError(f"bad function {expression}")
         while peek() == "'":
             take()
-            value = "(~" + value + ")"
+            value = ("not", value)
         return value
 
-    code = parse_or()
+    tree = parse_or()
     if position != len(tokens):
         raise PlanError(f"bad function {expression}")
-    return code
+    return tree
+
+
+def python_of(tree):
+    kind = tree[0]
+    if kind == "var":
+        return f"v['{tree[1]}']"
+    if kind == "const":
+        return "ONE" if tree[1] else "ZERO"
+    if kind == "not":
+        return "(~" + python_of(tree[1]) + ")"
+    operator = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+    return "(" + operator.join(python_of(term) for term in tree[1]) + ")"
+
+
+def smt_of(tree, names):
+    kind = tree[0]
+    if kind == "var":
+        return names[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return "(not " + smt_of(tree[1], names) + ")"
+    return "(" + kind + " " + " ".join(smt_of(term, names) for term in tree[1]) + ")"
+
+
+def compile_function(expression):
+    return python_of(parse_function(expression))
 
 
 # netlist
@@ -323,6 +351,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro", nargs="*", default=[], help="MACRO:LEF, for pin directions")
     parser.add_argument("--ignore", nargs="*", default=[], help="endpoints that layout rewires, as patterns")
+    parser.add_argument("--solver", default="z3", help="an SMT-LIB solver that reads a file after -smt2")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
@@ -393,53 +422,21 @@ def main():
             reusable[signature] = (rank, net)
 
     # new cells: the cones behind the changed and added endpoints
-    copied = {}
-    reused = set()
-    boundary = {}
-
-    def reference(net):
-        driver = new.driver.get(net)
-        if driver and not new.is_combinational(driver[0]):
-            name, pin = driver
-            if name in routed.instances:
-                return ("pin", name, pin)
-            return ("new", f"{name}/{pin}")
-        if net in new.inputs:
-            return ("port", net)
-        signature, share = new_values[net]
-        if signature in reusable and MIN_SHARE <= share <= 1 - MIN_SHARE:
-            reused.add(reusable[signature][1])
-            return ("net", reusable[signature][1])
-        if driver is None:
-            raise PlanError(f"new netlist: {net} has no driver")
-        return ("new", f"{driver[0]}/{driver[1]}")
-
-    def copy_cone(net):
-        stack = [net]
-        while stack:
-            net = stack.pop()
-            kind = reference(net)
-            boundary[net] = kind
-            if kind[0] != "new":
-                continue
-            name = kind[1].split("/")[0]
-            if name in copied or not new.is_combinational(name):
-                continue
-            copied[name] = new.instances[name]
-            master, connections = copied[name]
-            for pin, input_net in connections.items():
-                if not new.is_output(master, pin) and input_net not in boundary:
-                    stack.append(input_net)
-
-    # a new clock gate's scan enable joins the layout's enable tree beside its sibling
+    # A net is taken from the layout only once its equality is proved, since random
+    # values can miss a difference that needs many inputs at once. A net whose proof
+    # fails is copied, and the plan is made again.
     targets = changed + [point for point in added if not point.endswith("/SE")]
-    for point in targets:
-        name, pin = point.split("/")
-        copy_cone(new.instances[name][1][pin])
-    for name, (master, connections) in list(copied.items()):
-        for pin, net in connections.items():
-            if not new.is_output(master, pin) and net not in boundary:
-                copy_cone(net)
+    rejected = set()
+    rounds = 0
+    while True:
+        rounds += 1
+        copied, boundary, pairs = copy_cones(new, routed, new_values, reusable, targets, rejected)
+        failed = prove_pairs(routed, new, liberty, pairs, arguments.solver, arguments.plan + ".smt2")
+        print(f"eco plan: round {rounds}, {len(pairs)} nets of the layout proved {len(pairs) - len(failed)} equal")
+        if not failed:
+            break
+        rejected |= failed
+    reused = set(pairs.values())
 
     # routed cells that nothing reads once the changed endpoints are rewired
     live = set()
@@ -540,6 +537,110 @@ def main():
         raise PlanError(f"{len(gone)} registers of the routed netlist are not in the new one, the first {gone[0]}")
     print(f"eco plan: {len(changed)} endpoints changed, {len(added)} added, {len(copied)} cells copied, "
           f"{len(reused)} nets reused, {len(removed)} cells removed")
+
+
+def copy_cones(new, routed, new_values, reusable, targets, rejected):
+    copied = {}
+    boundary = {}
+    pairs = {}
+
+    def reference(net):
+        driver = new.driver.get(net)
+        if driver and not new.is_combinational(driver[0]):
+            name, pin = driver
+            if name in routed.instances:
+                return ("pin", name, pin)
+            return ("new", f"{name}/{pin}")
+        if net in new.inputs:
+            return ("port", net)
+        signature, share = new_values[net]
+        if net not in rejected and signature in reusable and MIN_SHARE <= share <= 1 - MIN_SHARE:
+            pairs[net] = reusable[signature][1]
+            return ("net", reusable[signature][1])
+        if driver is None:
+            raise PlanError(f"new netlist: {net} has no driver")
+        return ("new", f"{driver[0]}/{driver[1]}")
+
+    stack = [new.instances[point.split("/")[0]][1][point.split("/")[1]] for point in targets]
+    while stack:
+        net = stack.pop()
+        if net in boundary:
+            continue
+        kind = reference(net)
+        boundary[net] = kind
+        if kind[0] != "new":
+            continue
+        name = kind[1].split("/")[0]
+        if name in copied or not new.is_combinational(name):
+            continue
+        copied[name] = new.instances[name]
+        master, connections = copied[name]
+        for pin, input_net in connections.items():
+            if not new.is_output(master, pin) and input_net not in boundary:
+                stack.append(input_net)
+    return copied, boundary, pairs
+
+
+def prove_pairs(routed, new, liberty, pairs, solver, path):
+    """the nets of the new netlist whose layout stand-in differs from them, by an SMT
+    solver on both cones back to the common boundary; an unproved pair counts as
+    different"""
+    names = {}
+    lines = ["(set-logic QF_UF)", "(set-option :timeout 20000)"]
+    trees = {}
+
+    def tree_of(master, pin):
+        if (master, pin) not in trees:
+            trees[(master, pin)] = parse_function(liberty[master][1][pin][1])
+        return trees[(master, pin)]
+
+    def symbol(netlist, tag, net):
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if (tag, current) in names:
+                continue
+            driver = netlist.driver.get(current)
+            combinational = driver is not None and netlist.is_combinational(driver[0])
+            if combinational:
+                master, connections = netlist.instances[driver[0]]
+                inputs = {pin: input_net for pin, input_net in connections.items() if not netlist.is_output(master, pin)}
+                if not expanded:
+                    stack.append((current, True))
+                    stack.extend((input_net, False) for input_net in inputs.values() if (tag, input_net) not in names)
+                    continue
+                pins = {pin: names[(tag, input_net)] for pin, input_net in inputs.items()}
+                name = f"{tag}{len(names)}"
+                lines.append(f"(define-fun {name} () Bool {smt_of(tree_of(master, driver[1]), pins)})")
+            else:
+                key = netlist.boundary_key(current)
+                if ("boundary", key) not in names:
+                    names[("boundary", key)] = f"b{len(names)}"
+                    if key in ("1'b0", "1'h0"):
+                        lines.append(f"(define-fun {names[('boundary', key)]} () Bool false)")
+                    elif key in ("1'b1", "1'h1"):
+                        lines.append(f"(define-fun {names[('boundary', key)]} () Bool true)")
+                    else:
+                        lines.append(f"(declare-const {names[('boundary', key)]} Bool)")
+                name = names[("boundary", key)]
+            names[(tag, current)] = name
+        return names[(tag, net)]
+
+    order = sorted(pairs)
+    for net in order:
+        first = symbol(new, "n", net)
+        second = symbol(routed, "r", pairs[net])
+        lines += ["(push)", f"(assert (not (= {first} {second})))", "(check-sat)", "(pop)"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    try:
+        result = subprocess.run([solver, "-smt2", path], capture_output=True, text=True, timeout=3600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise PlanError(f"the solver did not run: {error}")
+    answers = result.stdout.split()
+    if len(answers) != len(order) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+        raise PlanError(f"the solver gave {len(answers)} answers for {len(order)} checks: {result.stdout[:200]} {result.stderr[:200]}")
+    return {net for net, answer in zip(order, answers) if answer != "unsat"}
 
 
 def clock_sibling(new, routed, name, pin, net):
