@@ -30,3 +30,19 @@ pcf_top,setup_slack_ns,0.058738
 pcf_top,synth_cells,52165
 pcf_top,timed_endpoints,101340
 pcf_top,wire_length_um,795848
+pcf_top_eco,bench_packets_per_kcycle,500
+pcf_top_eco,bench_steady_from_ns,3801
+pcf_top_eco,bench_steady_to_ns,8245
+pcf_top_eco,cell_area_um2,14286.2
+pcf_top_eco,core_area_um2,113238
+pcf_top_eco,die_area_um2,115200
+pcf_top_eco,excepted_endpoints,1048
+pcf_top_eco,exceptions,44
+pcf_top_eco,hold_slack_ns,0.007047
+pcf_top_eco,max_delays_ns,17.333
+pcf_top_eco,period_ns,1.111
+pcf_top_eco,power_mw,105.124
+pcf_top_eco,setup_slack_ns,0.058738
+pcf_top_eco,synth_cells,52396
+pcf_top_eco,timed_endpoints,101482
+pcf_top_eco,wire_length_um,801510
