@@ -18,6 +18,8 @@ TILE_VIEWS := $(BUILD)/pcf_tile/views
 TILE_LEF := $(TILE_VIEWS)/pcf_tile.lef
 TILE_LIBS := $(TILE_VIEWS)/pcf_tile_slow.lib $(TILE_VIEWS)/pcf_tile_typical.lib $(TILE_VIEWS)/pcf_tile_fast.lib
 TILE_GDS := $(BUILD)/pcf_tile/final.gds
+ECO_DIR := $(BUILD)/eco
+ECO_LAYOUT := $(ECO_DIR)/layout
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 TOP_UNITS := pcf_ingress pcf_payload pcf_meta_queue pcf_compactor pcf_egress pcf_regs pcf_program_store \
@@ -584,7 +586,6 @@ check-utilization:
 # release 1.1: the COUNT_HELD ECO
 # The released sources stay as they are. The patches in eco/ are applied to a copy of
 # the RTL, bench, model and test cases, and the patched RTL is synthesized on its own.
-ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/count_held_rtl.patch eco/count_held_tests.patch
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
@@ -616,7 +617,6 @@ eco-synth: $(ECO_DIR)/synth.v
 # give the endpoints that change, the new cells that change them and the old ones that
 # nothing reads any more (scripts/eco_cones.py). The scan outputs are left out, since
 # layout stitches them.
-ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_PLAN := $(ECO_DIR)/plan/plan.txt
 ECO_START := $(BUILD)/pcf_top/final.odb
 ECO_CELL_LIBS := $(foreach vt,LVT SLVT RVT,$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \

@@ -14,6 +14,11 @@ release runs of the tile and the top at commit a0018bb (release 1.0.1), on
 layouts built from that commit. Pin positions are read from the ``top-14``
 layout and follow the pin plan of the top's flow settings.
 
+Release 1.1 changes only the top's logic, by an ECO that adds the
+``COUNT_HELD`` register, and keeps its ports, pins, outline and placement. Its
+sign-off runs are ``eco-02`` and ``eco-03``. Where a figure of release 1.1
+differs from release 1.0.1, this document gives both.
+
 Placement
 ---------
 
@@ -473,7 +478,8 @@ corners, with 5% on-chip variation on cells and wires, 35 ps setup and 8 ps
 hold uncertainty, and parasitics from one extraction corner, since the kit's
 rules hold one. The thinnest margins are +58.7 ps of setup at SS and +7.6 ps
 of hold at FF in ``top-14``, and +53.9 ps of setup at SS and +8.2 ps of hold at
-FF in ``tile-09``.
+FF in ``tile-09``. Release 1.1's top keeps +58.7 ps of setup, and its hold at
+FF is +7.0 ps in ``eco-02``.
 
 Estimates
 ---------
@@ -490,10 +496,12 @@ memories.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, rebuilding both levels where they are not built, and writes
-``manifest.tsv`` with each file's size, sha256, level, corner or mode and the
-commit.
+``make handoff`` builds every view of release 1.1 from a clean checkout into
+``build/handoff/1.1``, rebuilding both levels and the ECO where they are not
+built, and writes ``manifest.tsv`` with the release, each file's size, sha256,
+level, corner or mode and the commit. The top's views come from the ECO's
+layout. ``make handoff HANDOFF_RELEASE=1.0.1`` builds release 1.0.1's views into
+``build/handoff/1.0.1``.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,10 @@ tests and flow scripts stay as they are. The change is made to a copy of the
 sources from the patches in this folder, and the layout is changed by an ECO
 on the released database.
 
+The layout ECO is made by ``make eco-layout`` from the patched synthesis and
+release 1.0.1's routed top, signed off by ``signoff/pcf_top_eco.toml``, and
+recorded in ``runs/eco-02-count-held-layout.rst``.
+
 Patches
 -------
 
@@ -243,9 +247,9 @@ The sign-off command's own mutant check was not run again.
 Not run or not done
 -------------------
 
-* Gate-level runs, coverage and every later check were not run. The released
-  netlists lack the new register, so the patched bench fails on them until the
-  layout ECO gives a netlist with it.
+* Before the layout ECO, gate-level runs, coverage and every later check were
+  not run, because the released netlists lack the new register. The ECO's
+  sign-off runs them on its own netlist (``runs/eco-02-count-held-layout.rst``).
 * The count's wrap at 2^32 is shown by the model's tests alone. The bench
   never reaches it, as for the other counters.
 * In the lite and time reset runs ingress is never held, so the reads there,
