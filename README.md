@@ -12,6 +12,40 @@ all six SRAMs.
 
 <img src="runs/pcf_top.png" alt="routed pcf_top: eight tiles either side of the spine over the hub" height="420">
 
+## Release 1.1
+
+Release 1.1 adds the read-only register `COUNT_HELD` at 0x044, the
+`clk_core` cycles in which `s_axis_tvalid` is high and `s_axis_tready` low
+(`doc/interface.rst`). It is made by an ECO on release 1.0.1's routed top,
+since the change came after the RTL freeze. The released RTL, bench and flow
+stay as they are, and the RTL and bench changes are patches in `eco/` that make
+applies to a copy of the sources. The tile is release 1.0.1's, byte for byte.
+
+The top of release 1.1 is signed off from commit 3440975 as run `eco-03`,
+`signoff run signoff/pcf_top_eco.toml -j 8 --release`, SIGNOFF PASS with the
+release bars (31 checks passed, 70 minutes, nothing open). The configuration includes the locked top
+limits unchanged, reads the patched sources, bench and synthesis, and freezes
+release 1.0.1's ports, pin order, outline and placement. The record check
+compares its figures with those that run `eco-02` wrote with `--record` on the
+same layout. The project's checks pass on the ECO's layout: scan shift through
+all 40 chains, four-state reset, flat timing, IR of every tile copy, SLVT
+share, and the equivalence of the ECO's netlist with the patched RTL. The
+record is `runs/eco-02-count-held-layout.rst`, and the sign-off output
+`runs/pcf_top_eco-signoff.txt`.
+
+| Change since 1.0.1 | Release 1.0.1 | Release 1.1 |
+|---|---|---|
+| `COUNT_HELD` at 0x044 | SLVERR, read data 0 | the count; 33 flip-flops, a clock gate and a 32-bit incrementer in the top |
+| Cells of the top | 79,089 final instances | 577 added, 367 removed, none moved or resized, 2,576 nets rerouted |
+| Scan chain 35 | 3,773 flip-flops, 77 lockup latches | 3,806 flip-flops, 81 lockup latches |
+| Timing of the top | setup +58.7 ps (SS), hold +7.6 ps (FF), +19.0 ps (SS) | setup +58.7 ps, hold +7.0 ps, +21.4 ps |
+| Power, IR drop | 105.1 mW, 1.06% VDD, 1.40% VSS | 105.1 mW, 1.06%, 1.40% |
+
+Both releases build from this checkout. `make top-final` and
+`make handoff HANDOFF_RELEASE=1.0.1` give release 1.0.1's top and views;
+`make eco-layout` and `make handoff` give release 1.1's, with the manifest
+naming the ECO, and `make signoff` builds and signs off both in turn.
+
 ## Release 1.0.1
 
 This is release 1.0.1 of Derwent-PCF, built from commit a0018bb. The RTL is
@@ -72,11 +106,14 @@ main figures in `runs/signoff.csv`.
 | Throughput | 0.5 packet a cycle (500 per 1,000 cycles) at line rate, against 297.6 Mpps needed | 500 packets per 1,000 cycles in the sign-off bench at both levels | tile-09 and top-14, a0018bb |
 | Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +53.9 ps (SS), hold +8.2 ps (FF), func and shift, extracted | tile-09, a0018bb |
 | Timing, `pcf_top` | the same | setup +58.7 ps (SS), hold +7.6 ps (FF) in func and shift, hold +19.0 ps (SS), extracted | top-14, a0018bb |
+| Timing, `pcf_top` of release 1.1 | the same | setup +58.7 ps (SS), hold +7.0 ps (FF) in func and shift, hold +21.4 ps (SS), extracted | eco-02, 6077263 |
 | Timing across both levels | the same | setup +53.9 ps (SS), hold +7.6 ps (FF) in func; shift hold +19.0 ps (SS) and +7.6 ps (FF), each tile copy with its own parasitics | `make check-flat-timing` on tile-09 and top-14, a0018bb |
+| Timing across both levels, release 1.1 | the same | setup +53.9 ps (SS), hold +7.0 ps (FF) in func; shift hold +21.4 ps (SS) and +7.0 ps (FF) | `make eco-check-flat-timing` on tile-09 and eco-02, 6077263 |
 | SLVT share | at most 35% of instances at each level | 1.0% tile, 3.2% top (final layouts) | `make check-slvt`, a0018bb |
 | Tile starting utilization | 52% | 54.5% at placement with taps (54.0% without); 56.9% routed, as the sign-off counts it | `make check-utilization`, tile-09, a0018bb |
 | Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.50% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.02% and 1.07%, its SRAMs 1.24% and 1.46% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt, maps in runs/ir-*.png), a0018bb |
 | Static IR drop, top | the specification's share is 1.8% at workload power | 1.06% VDD, 1.40% VSS, worst at the program store's SRAMs | top-14, a0018bb |
+| Static IR drop, release 1.1 | the same bars | top 1.06% VDD, 1.40% VSS; at 1.25 times peak power the worst tile copy 0.50% and 0.46%, the top's cells 1.02% and 1.07% | eco-02 and `make eco-check-ir`, 6077263 |
 | Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.16% VDD, 0.16% VSS | tile-09, a0018bb |
 | Size | about 224,000 placed instances | 8 x 19,358 + 60,269 = 215,133 at detailed placement; 8 x 20,702 + 79,089 = 244,705 routed, with the clock trees, 911 lockup latches and 9,165 hold cells | tile-09, top-14, a0018bb |
 | Planned size of each level | 36,000 cells for `pcf_tile`, 100,000 for `pcf_top`, at most 1.5 times | 17,866 and 52,035 cells, buffers and ties aside, as the size check counts them (17,871 and 52,165 synthesized) | tile-09, top-14, a0018bb |
@@ -85,6 +122,7 @@ main figures in `runs/signoff.csv`.
 | SRAM power for IR | 8 mW per 256x128, 1.5 mW per 64x28 | given to the power analysis by the locked limits | |
 | Mutants | the sign-off's mutant check | `pcf_top` 30 of 30 (20 of 20 in control logic); `pcf_tile` 29 of 30 (20 of 20 in control), `u_decode.store_a` survives (Open items) | tile-09, top-14, a0018bb |
 | Equivalence | each netlist equal to the RTL | both final netlists proved equivalent to the RTL by the equivalence tool, 63 s for both | `make check-equivalence`, a0018bb |
+| Equivalence, release 1.1 | the ECO's netlist equal to the patched RTL | proved equivalent by the equivalence tool, and equal to the patched synthesis in the sign-off's check | `make eco-check-equivalence`, eco-02, 6077263 |
 | Tile view against flat timing | the view may read at most 5 ps more slack than the tile (the project's bar) | from 0.4 ps less to 0.2 ps more, 48 rows: both modes, setup and hold at SS and FF, every group of the tile's ports each way | `make check-tile-model`, a0018bb |
 | Hand-off SDC against sign-off | each file alone within 1 ps of sign-off's worst setup and hold at SS and FF (the project's bar) | every file within 0.05 ps at SS and at FF (the tile's shift setup at FF: 2,821.79 against 2,821.84 ps) | `make handoff`, a0018bb |
 
@@ -112,7 +150,7 @@ test, and is recorded with it.
 - `runs/`: the record of each run that decided something, layout pictures,
   IR maps and excerpts of the sign-off reports
 - `eco/`: the RTL and bench patches of the release 1.1 ECO, with what was
-  simulated (the layout ECO is not made)
+  simulated and the mutants of the new logic
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and which step each runs
 
@@ -122,7 +160,8 @@ The build needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, Python 3 with the packages of
 `requirements.txt` (pytest, matplotlib, numpy; `make python-packages` installs
 them, and `make signoff`, `make checks` and `make handoff` run it first), the
-tools named in `tools/README.rst`, and the sign-off command `signoff`, which is
+tools named in `tools/README.rst`, the SMT solver Z3 (`z3`, for the ECO's
+plan), and the sign-off command `signoff`, which is
 the project's sign-off: only its SIGNOFF PASS signs a level off. `build/` holds
 every result and may be a link to a folder elsewhere.
 
@@ -132,30 +171,32 @@ every result and may be a link to a folder elsewhere.
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
 | `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty and netlist |
-| `make handoff` | every hand-off view of both levels from the checkout in `build/handoff`, with a manifest (`doc/integration.rst`); each SDC file is read back alone at SS and FF and must agree with the project's constraints within 1 ps |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the tile and then on the top, then the project's checks; it exits 0 only when every step passed and otherwise names each step that failed. `SIGNOFF_FLAGS=--release` gives the release bars |
+| `make handoff` | every hand-off view of release 1.1 from the checkout in `build/handoff/1.1`, the top's from the ECO's layout, with a manifest that names the release (`doc/integration.rst`); each SDC file is read back alone at SS and FF and must agree with the project's constraints within 1 ps. `HANDOFF_RELEASE=1.0.1` builds release 1.0.1's views into `build/handoff/1.0.1` |
+| `make signoff` | every level from a clean checkout to GDS and the ECO on the top, the sign-off command on the tile, the top and the ECO in turn, then the project's checks on release 1.0.1's levels and on the ECO's layout; it exits 0 only when every step passed and otherwise names each step that failed. `SIGNOFF_FLAGS=--release` gives the release bars |
 | `make release` | every level to GDS, then the sign-off command with the release bars on each, the tile first |
 | `make checks` | the project's own checks, three at a time, each into `build/checks/logs`: scan shift, four-state reset, flat timing, the tile's timing view against flat timing, IR of every tile copy with its maps, SLVT share, tile utilization, equivalence of both final netlists; it names each check that failed |
 | `make ir-record RECORD_RUN=... RECORD_COMMIT=...` | the IR table and maps in `runs/`, renewed from the named sign-off runs in `build/` (`make check-ir` writes into `build/` only) |
-| `make eco-sources`, `make eco-synth` | the release 1.1 ECO's patched copy of the sources in `build/eco/src`, and its synthesis (`runs/eco-01-count-held-synthesis.rst`); the layout ECO is not made |
+| `make eco-sources`, `make eco-synth` | the release 1.1 ECO's patched copy of the sources in `build/eco/src`, and its synthesis (`runs/eco-01-count-held-synthesis.rst`) |
+| `make eco-layout` | the release 1.1 top: the ECO's plan from release 1.0.1's routed top and the patched synthesis, then the change placed, routed, repaired, its final reports and GDS in `build/eco/layout` (`runs/eco-02-count-held-layout.rst`) |
+| `make eco-signoff`, `make eco-checks` | the sign-off command on the ECO's configuration (`signoff/pcf_top_eco.toml`), and the project's checks on the ECO's layout: scan shift, four-state reset, flat timing, IR of every tile copy, SLVT share, equivalence with the patched RTL |
 | `make try-tile-model-optimistic` | the view check tried on views made 6 ps optimistic; it passes when the check fails |
 
 ## Open items
 
 Nothing is on the pending list. What is still open or thin, with its figure:
 
-- Release 1.1, the functional ECO that adds the `COUNT_HELD` register at 0x044,
-  is not made. Its RTL and bench changes are in `eco/` as patches to a copy of
-  the sources; on a patched copy the bench passed its 12 runs and the model
-  tests passed, and no mutant of the new logic was drawn (`eco/README.rst`).
-  `make eco-sources` and `make eco-synth` apply the patches to a copy of the
-  sources and synthesize it: 33 registers are added, none removed, and every
-  released register name is kept (`runs/eco-01-count-held-synthesis.rst`). The
-  ECO stage on release 1.0.1's routed top, the ECO's sign-off configuration and
-  run, the project's checks on the ECO's layout and its hand-off are not done.
-- Hold is the thinnest margin: +7.6 ps at FF at the top, in both modes, and
-  +8.2 ps in the tile. Flat timing across both levels gives the same +7.6 ps at
-  FF in both modes.
+- `make signoff` from a clean checkout, which now also builds the ECO, signs
+  it off and runs the checks on its layout, was not run for release 1.1. The
+  ECO's runs `eco-02` and `eco-03` and its checks ran in the working checkout,
+  on the tile and top of release 1.0.1 that the working build gave byte for
+  byte from a clean build.
+- The ECO's plan finds the changed endpoints by random values on 262,144
+  patterns. A difference that they miss would stay in the layout; the sign-off's
+  equivalence check with the patched synthesis and the equivalence tool's proof
+  against the patched RTL both found none.
+- Hold is the thinnest margin: +7.0 ps at FF at the top of release 1.1 (+7.6 ps
+  in release 1.0.1), in both modes, and +8.2 ps in the tile. Flat timing across
+  both levels gives the same at FF in both modes.
 - Setup fell from +86 ps to +53.9 ps in the tile and from +119 ps to +58.7 ps at
   the top when the chains were stitched by clock gate (runs `tile-07`,
   `top-11`). The tile's worst path is the lane's A register loop with more clock
