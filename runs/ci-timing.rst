@@ -112,3 +112,19 @@ All 12 steps passed in 666 s (11.1 minutes)::
   tile-views         passed     199 s  flow
   tile-early         passed     277 s  checks
   12 passed, 0 failed
+
+Release 1.1
+-----------
+
+In a clean clone of commit 1d3956f, which adds the ECO and lets the
+equivalence job take several stage folders, ``.ci/run`` ran the same way with
+an empty ``HOME``. The sign-off run ``eco-03`` had ended before it started, and
+nothing else ran on the machine. All 12 steps passed in 609 s (10.2 minutes);
+the tile's equivalence step, which reads the changed job, passed in 13 s::
+
+  top-function       passed     609 s  bench
+  tile-views         passed     155 s  flow
+  tile-equivalence   passed      13 s  checks
+  tile-early         passed     208 s  checks
+  total                         609 s
+  12 passed, 0 failed

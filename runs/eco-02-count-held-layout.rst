@@ -175,6 +175,11 @@ registers added loads to the clock leaves of ``g_counter[0]``'s gate and of
 Project checks on the ECO's layout
 ----------------------------------
 
+Each check ran first on ``eco-02``'s layout and outputs, and ``make eco-checks``
+then ran all six on ``eco-03``'s, three at a time, and passed them all::
+
+  run-targets: PASS: all 6 passed
+
 .. list-table::
    :header-rows: 1
 
