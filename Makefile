@@ -646,6 +646,9 @@ $(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/stamps/$(1).sum
 	  ECO_CHAINS=$(BUILD)/pcf_top/reports/scan_chains.txt $$(LAYOUT) flow/$(2).tcl)
 endef
 
+# the top's chain report is written by its scan stitching stage
+$(BUILD)/pcf_top/reports/scan_chains.txt: $(BUILD)/pcf_top/scan_stitch.odb ;
+
 $(eval $(call eco_stage,eco_placed,eco_change,$(ECO_START) $(ECO_PLAN)))
 $(eval $(call eco_stage,fill,eco_route,$(ECO_LAYOUT)/eco_placed.odb $(BUILD)/pcf_top/reports/scan_chains.txt))
 $(eval $(call eco_stage,eco,eco_repair,$(ECO_LAYOUT)/fill.odb))
