@@ -207,6 +207,11 @@ Not done
 --------
 
 - ``make signoff`` from a clean checkout, which now builds and signs off the
-  ECO after both levels, was not run for this release.
+  ECO after both levels, was not run for this release. In a clean clone of
+  26ddc5b with an empty ``HOME``, ``make eco-layout`` built both levels and the
+  ECO in 8 minutes (exit 0). The plan, and the final DEF and GDS of the tile,
+  the top and the ECO, have the same sha256 as the working build's that
+  ``eco-02`` and ``eco-03`` judged. A first try stopped at the ECO's routing
+  stage, because no rule named the top's chain report, and 26ddc5b adds it.
 - The chain report of the ECO is written by the ECO's own trace of the chains
   (``flow/eco_route.tcl``), which the scan check then reads.

@@ -186,10 +186,12 @@ every result and may be a link to a folder elsewhere.
 Nothing is on the pending list. What is still open or thin, with its figure:
 
 - `make signoff` from a clean checkout, which now also builds the ECO, signs
-  it off and runs the checks on its layout, was not run for release 1.1. The
-  ECO's runs `eco-02` and `eco-03` and its checks ran in the working checkout,
-  on the tile and top of release 1.0.1 that the working build gave byte for
-  byte from a clean build.
+  it off and runs the checks on its layout, was not run for release 1.1 (three
+  whole sign-off runs and the checks, about four hours). The ECO's runs
+  `eco-02` and `eco-03` and its checks ran in the working checkout. In a clean
+  clone of 26ddc5b with an empty HOME, `make eco-layout` built both levels and
+  the ECO in 8 minutes, and its final DEF and GDS of the tile, the top and the
+  ECO have the same sha256 as those that were signed off.
 - The ECO's plan finds the changed endpoints by random values on 262,144
   patterns. A difference that they miss would stay in the layout; the sign-off's
   equivalence check with the patched synthesis and the equivalence tool's proof
