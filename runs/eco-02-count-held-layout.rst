@@ -207,7 +207,10 @@ Not done
 --------
 
 - ``make signoff`` from a clean checkout, which now builds and signs off the
-  ECO after both levels, was not run for this release. In a clean clone of
+  ECO after both levels, was not run at this record's commits. It was run
+  later from a clean checkout of 83a6ba1 and ended with exit 0
+  (``runs/make-02-signoff-release-1.1.rst``, runs ``tile-10``, ``top-15`` and
+  ``eco-04``). Before that, in a clean clone of
   26ddc5b with an empty ``HOME``, ``make eco-layout`` built both levels and the
   ECO in 8 minutes (exit 0). The plan, and the final DEF and GDS of the tile,
   the top and the ECO, have the same sha256 as the working build's that

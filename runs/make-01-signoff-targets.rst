@@ -58,3 +58,5 @@ Fixes
 
 The release 1.0.1 run of ``make signoff`` from a clean checkout is in
 ``top-14-release-1.0.1``.
+The release 1.1 run, which adds the ECO's build, sign-off and checks, is in
+``make-02-signoff-release-1.1``.

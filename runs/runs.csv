@@ -42,3 +42,6 @@ tile-09-release-1.0.1,signoff,0.0,0.0,8.2,0,0,4267.9
 top-14-release-1.0.1,signoff,0.0,0.0,7.6,38,0,14258
 eco-02-count-held-record,signoff,0.0,0.0,7.0,,0,14286
 eco-03-count-held-release,signoff,0.0,0.0,7.0,,0,14286
+tile-10-clean-signoff-1.1,signoff,0.0,0.0,8.2,0,0,4267.9
+top-15-clean-signoff-1.1,signoff,0.0,0.0,7.6,38,0,14258
+eco-04-clean-signoff-1.1,signoff,0.0,0.0,7.0,,0,14286

@@ -41,6 +41,15 @@ record is `runs/eco-02-count-held-layout.rst`, and the sign-off output
 | Timing of the top | setup +58.7 ps (SS), hold +7.6 ps (FF), +19.0 ps (SS) | setup +58.7 ps, hold +7.0 ps, +21.4 ps |
 | Power, IR drop | 105.1 mW, 1.06% VDD, 1.40% VSS | 105.1 mW, 1.06%, 1.40% |
 
+`make signoff` was run from a clean checkout of commit 83a6ba1 with an empty
+HOME and `SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`: it built every level and the
+ECO from the committed sources, signed off the tile (`tile-10`, 28 checks
+passed), release 1.0.1's top (`top-15`, 30 passed) and the ECO (`eco-04`, 31
+passed), each SIGNOFF PASS with the release bars and the locked limits
+compared, then passed all 14 project checks, and ended with exit 0 after 4
+hours 4 minutes. Its layouts are byte for byte those that `eco-02` and `eco-03`
+judged, and every figure equals theirs (`runs/make-02-signoff-release-1.1.rst`).
+
 Both releases build from this checkout. `make top-final` and
 `make handoff HANDOFF_RELEASE=1.0.1` give release 1.0.1's top and views;
 `make eco-layout` and `make handoff` give release 1.1's, with the manifest
@@ -106,14 +115,14 @@ main figures in `runs/signoff.csv`.
 | Throughput | 0.5 packet a cycle (500 per 1,000 cycles) at line rate, against 297.6 Mpps needed | 500 packets per 1,000 cycles in the sign-off bench at both levels | tile-09 and top-14, a0018bb |
 | Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +53.9 ps (SS), hold +8.2 ps (FF), func and shift, extracted | tile-09, a0018bb |
 | Timing, `pcf_top` | the same | setup +58.7 ps (SS), hold +7.6 ps (FF) in func and shift, hold +19.0 ps (SS), extracted | top-14, a0018bb |
-| Timing, `pcf_top` of release 1.1 | the same | setup +58.7 ps (SS), hold +7.0 ps (FF) in func and shift, hold +21.4 ps (SS), extracted | eco-02, 6077263 |
+| Timing, `pcf_top` of release 1.1 | the same | setup +58.7 ps (SS), hold +7.0 ps (FF) in func and shift, hold +21.4 ps (SS), extracted | eco-02, 6077263; eco-04, 83a6ba1 (clean `make signoff`) |
 | Timing across both levels | the same | setup +53.9 ps (SS), hold +7.6 ps (FF) in func; shift hold +19.0 ps (SS) and +7.6 ps (FF), each tile copy with its own parasitics | `make check-flat-timing` on tile-09 and top-14, a0018bb |
-| Timing across both levels, release 1.1 | the same | setup +53.9 ps (SS), hold +7.0 ps (FF) in func; shift hold +21.4 ps (SS) and +7.0 ps (FF) | `make eco-check-flat-timing` on tile-09 and eco-02, 6077263 |
+| Timing across both levels, release 1.1 | the same | setup +53.9 ps (SS), hold +7.0 ps (FF) in func; shift hold +21.4 ps (SS) and +7.0 ps (FF) | `make eco-check-flat-timing` on tile-09 and eco-02, 6077263; on tile-10 and eco-04, 83a6ba1 |
 | SLVT share | at most 35% of instances at each level | 1.0% tile, 3.2% top (final layouts) | `make check-slvt`, a0018bb |
 | Tile starting utilization | 52% | 54.5% at placement with taps (54.0% without); 56.9% routed, as the sign-off counts it | `make check-utilization`, tile-09, a0018bb |
 | Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.50% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.02% and 1.07%, its SRAMs 1.24% and 1.46% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt, maps in runs/ir-*.png), a0018bb |
 | Static IR drop, top | the specification's share is 1.8% at workload power | 1.06% VDD, 1.40% VSS, worst at the program store's SRAMs | top-14, a0018bb |
-| Static IR drop, release 1.1 | the same bars | top 1.06% VDD, 1.40% VSS; at 1.25 times peak power the worst tile copy 0.50% and 0.46%, the top's cells 1.02% and 1.07% | eco-02 and `make eco-check-ir`, 6077263 |
+| Static IR drop, release 1.1 | the same bars | top 1.06% VDD, 1.40% VSS; at 1.25 times peak power the worst tile copy 0.50% and 0.46%, the top's cells 1.02% and 1.07% | eco-02 and `make eco-check-ir`, 6077263; eco-04 and `make eco-check-ir`, 83a6ba1 |
 | Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.16% VDD, 0.16% VSS | tile-09, a0018bb |
 | Size | about 224,000 placed instances | 8 x 19,358 + 60,269 = 215,133 at detailed placement; 8 x 20,702 + 79,089 = 244,705 routed, with the clock trees, 911 lockup latches and 9,165 hold cells | tile-09, top-14, a0018bb |
 | Planned size of each level | 36,000 cells for `pcf_tile`, 100,000 for `pcf_top`, at most 1.5 times | 17,866 and 52,035 cells, buffers and ties aside, as the size check counts them (17,871 and 52,165 synthesized) | tile-09, top-14, a0018bb |
@@ -122,7 +131,7 @@ main figures in `runs/signoff.csv`.
 | SRAM power for IR | 8 mW per 256x128, 1.5 mW per 64x28 | given to the power analysis by the locked limits | |
 | Mutants | the sign-off's mutant check | `pcf_top` 30 of 30 (20 of 20 in control logic); `pcf_tile` 29 of 30 (20 of 20 in control), `u_decode.store_a` survives (Open items) | tile-09, top-14, a0018bb |
 | Equivalence | each netlist equal to the RTL | both final netlists proved equivalent to the RTL by the equivalence tool, 63 s for both | `make check-equivalence`, a0018bb |
-| Equivalence, release 1.1 | the ECO's netlist equal to the patched RTL | proved equivalent by the equivalence tool, and equal to the patched synthesis in the sign-off's check | `make eco-check-equivalence`, eco-02, 6077263 |
+| Equivalence, release 1.1 | the ECO's netlist equal to the patched RTL | proved equivalent by the equivalence tool, and equal to the patched synthesis in the sign-off's check | `make eco-check-equivalence`, eco-02, 6077263; eco-04, 83a6ba1 |
 | Tile view against flat timing | the view may read at most 5 ps more slack than the tile (the project's bar) | from 0.4 ps less to 0.2 ps more, 48 rows: both modes, setup and hold at SS and FF, every group of the tile's ports each way | `make check-tile-model`, a0018bb |
 | Hand-off SDC against sign-off | each file alone within 1 ps of sign-off's worst setup and hold at SS and FF (the project's bar) | every file within 0.05 ps at SS and at FF (the tile's shift setup at FF: 2,821.79 against 2,821.84 ps) | `make handoff`, a0018bb |
 
@@ -185,13 +194,6 @@ every result and may be a link to a folder elsewhere.
 
 Nothing is on the pending list. What is still open or thin, with its figure:
 
-- `make signoff` from a clean checkout, which now also builds the ECO, signs
-  it off and runs the checks on its layout, was not run for release 1.1 (three
-  whole sign-off runs and the checks, about four hours). The ECO's runs
-  `eco-02` and `eco-03` and its checks ran in the working checkout. In a clean
-  clone of 26ddc5b with an empty HOME, `make eco-layout` built both levels and
-  the ECO in 8 minutes, and its final DEF and GDS of the tile, the top and the
-  ECO have the same sha256 as those that were signed off.
 - The ECO's plan finds the changed endpoints by random values on 262,144
   patterns. A difference that they miss would stay in the layout; the sign-off's
   equivalence check with the patched synthesis and the equivalence tool's proof
@@ -218,10 +220,11 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   equivalence tool's own proof of the same final netlist against the RTL
   (`make check-equivalence`, `scan_en` held at 0) ended EQUIVALENT with exit
   code 0, which leaves nothing undecided in the functional mode.
-- The locked limits were not compared in the release runs: the clean checkout
-  had no copy of them beside it, so the lock check was not applicable there. The
-  lock check alone passed at both levels in the working checkout, on the same
-  committed limit files.
+- Release 1.0.1's clean runs (`tile-09`, `top-14`) did not compare the locked
+  limits: that checkout had no copy of them beside it, so the lock check was not
+  applicable there, and it passed alone in the working checkout. Release 1.1's
+  clean `make signoff` compared them in all three runs (`tile-10`, `top-15`,
+  `eco-04`).
 - The layout flow reads the kit's sequential Liberty, in which a clock gate
   whose SE is held at 1 passes no rising edge in the timing tool, so the flow's
   shift-mode repair does not see the registers behind clock gates. Sign-off and
