@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
+# A speed grade's constraints give the grade's period in pcf_grade_core_period and then
+# read this file; without one, the core clock runs at 900 MHz as in release 1.1.
 set period 1111.0
+if {[info exists ::pcf_grade_core_period]} {
+  set period $::pcf_grade_core_period
+}
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 35.0 [get_clocks clk_core]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_core]

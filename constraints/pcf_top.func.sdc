@@ -4,8 +4,13 @@ source /opt/signoff/sdc.tcl
 # clk_lite is clk_core divided by two outside the block, with rising edges aligned at the
 # ports, so the two are timed together; clk_time comes from the timing unit and is
 # asynchronous to both.
+# A speed grade's constraints give the grade's core period in pcf_grade_core_period and
+# then read this file; without one, the core clock runs at 900 MHz as in release 1.1.
 set core_period 1111.0
-set lite_period 2222.0
+if {[info exists ::pcf_grade_core_period]} {
+  set core_period $::pcf_grade_core_period
+}
+set lite_period [expr {2.0 * $core_period}]
 set time_period 4000.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_lite -period $lite_period -waveform [list 0.0 $core_period] [get_ports clk_lite]

@@ -1,0 +1,70 @@
+{
+  "top": "pcf_tile",
+  "files": [
+    "build/1ghz/eco/src/rtl/pcf_pkg.sv",
+    "build/1ghz/eco/src/rtl/pcf_[!p]*.sv",
+    "build/1ghz/eco/src/rtl/pcf_p[!k]*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pcf_tb",
+    "files": [
+      "build/1ghz/eco/src/tb/pcf_tb_pkg.sv",
+      "build/1ghz/eco/src/tb/pcf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/1ghz/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_w0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +period_ns=1.0",
+      "+test=headers +period_ns=1.0",
+      "+test=opcodes +period_ns=1.0",
+      "+test=proglen +period_ns=1.0",
+      "+test=limits +period_ns=1.0",
+      "+test=backpressure +period_ns=1.0",
+      "+test=reset_core +period_ns=1.0",
+      "+test=reset_lite +period_ns=1.0",
+      "+test=reset_time +period_ns=1.0",
+      "+test=capture_stop +period_ns=1.0",
+      "+test=registers +period_ns=1.0",
+      "+test=random +seed=7 +period_ns=1.0"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/1ghz/eco/src/model/pcf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pcf_tile_1ghz.tcl",
+    "sdc": [
+      "constraints/pcf_tile_1ghz.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packets_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
