@@ -108,6 +108,35 @@ if {[info exists clock_pins_after_tree]} {
   }
   puts "cts: [llength $held_clock_pins] macro clock pins held off the tree"
 }
+# lockup latches
+# With lockups_after_tree, each latch leaves the clock net while the tree is built and
+# then takes the net of the flip-flop that launches into it: the builder would give
+# every latch a leaf of its own, and the changed tree shares less of its path between
+# the registers of one loop, which costs the loop its reconvergence credit.
+set held_lockups {}
+if {[info exists lockups_after_tree]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_lockup} continue
+    set launch [$inst findITerm D]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver ""
+      foreach iterm [[$launch getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+      set launch [lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    }
+    set launch [expr {$driver eq "" ? "" : [$driver getInst]}]
+    if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+      error "cts: no launching flip-flop for [$inst getName]"
+    }
+    lappend held_lockups [list [$inst findITerm CLK] $launch]
+    [$inst findITerm CLK] disconnect
+  }
+  puts "cts: [llength $held_lockups] lockup latch clock pins held off the tree"
+}
 set cells_before_tree {}
 foreach inst [$block getInsts] {
   dict set cells_before_tree [$inst getName] 1
@@ -199,6 +228,10 @@ if {[llength $held_clock_pins]} {
   }
   global_connect
   detailed_placement
+}
+foreach entry $held_lockups {
+  lassign $entry iterm launch
+  $iterm connect [[$launch findITerm CLK] getNet]
 }
 
 # port budgets behind the tree

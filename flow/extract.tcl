@@ -2,12 +2,7 @@
 # kit's rules and the via resistances of the kit's wire values. The level's timing views
 # and the hand-off SPEF read it.
 source flow/asap7.tcl
-set level $::env(LEVEL)
-set build_dir build/$level
-if {[info exists ::env(BUILD_DIR)]} {
-  set build_dir $::env(BUILD_DIR)
-}
-source flow/$level.tcl
+source flow/level.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $level_lefs] {

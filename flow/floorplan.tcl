@@ -31,7 +31,15 @@ proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
 
-if {[info exists core_utilization]} {
+if {[info exists core_size]} {
+  # a core of a given size, as a grade that keeps another build's outline gives it
+  lassign $core_size core_width core_height
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  set core_box [list $core_margin $core_margin \
+    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  puts [format "floorplan: core fixed, utilization %.1f%%" [expr {100.0 * $cell_area / $core_width / $core_height}]]
+} elseif {[info exists core_utilization]} {
   # core from the netlist's area, whole sites wide and whole rows high
   set core_area [expr {$cell_area / $core_utilization}]
   set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] $site_width]

@@ -1,10 +1,5 @@
-set level $::env(LEVEL)
-set build_dir build/$level
-if {[info exists ::env(BUILD_DIR)]} {
-  set build_dir $::env(BUILD_DIR)
-}
 source flow/asap7.tcl
-source flow/$level.tcl
+source flow/level.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

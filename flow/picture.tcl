@@ -7,11 +7,7 @@ foreach lef $cell_lefs {
 }
 
 # a level with macros needs their abstracts too
-set build_dir build/$level
-if {[info exists ::env(BUILD_DIR)]} {
-  set build_dir $::env(BUILD_DIR)
-}
-source flow/$level.tcl
+source flow/level.tcl
 foreach lef $level_lefs {
   read_lef $lef
 }

@@ -96,14 +96,33 @@ proc out_and_back {entries port_x port_y band} {
   }
   set out {}
   set back {}
+  set by_step {}
   foreach entry $entries {
     set step [expr {int(floor(double($near * [lindex $entry $along]) / $band))}]
     set side [lindex $entry $across]
     set key [list $step [expr {$step % 2 ? -$side : $side}] [lindex $entry 2]]
-    if {$side < $median} {
+    dict lappend by_step $step [list $side $key]
+    if {![info exists ::scan_split_by_band] && $side < $median} {
       lappend out $key
-    } else {
+    } elseif {![info exists ::scan_split_by_band]} {
       lappend back $key
+    }
+  }
+
+  # With scan_split_by_band, each band is split at its own middle, a lone entry going
+  # out and back in turn, so that both halves reach the far end of a sparse area (the
+  # spine) and the chain turns there instead of jumping back over it.
+  if {[info exists ::scan_split_by_band]} {
+    set lone 0
+    foreach step [lsort -integer [dict keys $by_step]] {
+      set keys [lmap item [lsort -integer -index 0 [dict get $by_step $step]] { lindex $item 1 }]
+      set half [expr {[llength $keys] / 2}]
+      if {[llength $keys] % 2} {
+        set half [expr {$half + ($lone % 2 ? 0 : 1)}]
+        incr lone
+      }
+      set out [concat $out [lrange $keys 0 [expr {$half - 1}]]]
+      set back [concat $back [lrange $keys $half end]]
     }
   }
   set out [lsort -integer -index 0 [lsort -integer -index 1 $out]]
