@@ -4,23 +4,72 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
+.DEFAULT_GOAL := all
 
+# Speed grades. GRADE=900mhz (the default) builds releases 1.0.1 and 1.1 into build/ from
+# the released sources, as signed off. GRADE=1ghz builds the 1 GHz grade (release 1.2)
+# into build/1ghz/ from release 1.1's sources, the RTL with the COUNT_HELD patch as
+# make eco-sources writes it, with the grade's constraints (constraints/LEVEL_1ghz.func.sdc),
+# flow settings (flow/LEVEL_1ghz.tcl) and sign-off configurations (signoff/LEVEL_1ghz.toml).
+GRADE ?= 900mhz
+ifeq ($(GRADE),900mhz)
 BUILD := build
+GRADE_TAG :=
+GRADE_ENV :=
+else ifeq ($(GRADE),1ghz)
+BUILD := build/1ghz
+GRADE_TAG := _1ghz
+GRADE_ENV = GRADE=1ghz BUILD_DIR=$(BUILD)/$(1) CLOCK_GATE_LIBERTY_DIR=$(CLOCK_GATE_LIB_DIR)
+else
+$(error GRADE is 900mhz or 1ghz)
+endif
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-TILE_RTL := rtl/pcf_pkg.sv rtl/pcf_clock_gate.sv $(sort $(wildcard rtl/pcf_lane*.sv)) rtl/pcf_tile.sv
-TOP_RTL := rtl/pcf_pkg.sv $(sort $(filter-out rtl/pcf_pkg.sv,$(wildcard rtl/*.sv)))
+TILE_SOURCES := rtl/pcf_pkg.sv rtl/pcf_clock_gate.sv $(sort $(wildcard rtl/pcf_lane*.sv)) rtl/pcf_tile.sv
+TOP_SOURCES := rtl/pcf_pkg.sv $(sort $(filter-out rtl/pcf_pkg.sv,$(wildcard rtl/*.sv)))
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ifeq ($(GRADE),900mhz)
+TILE_RTL := $(TILE_SOURCES)
+TOP_RTL := $(TOP_SOURCES)
+else
+TILE_RTL := $(addprefix $(ECO_SRC)/,$(TILE_SOURCES))
+TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+endif
+# each level's functional constraints, and the files that they read
+TILE_FUNC_SDC := constraints/pcf_tile$(GRADE_TAG).func.sdc
+TOP_FUNC_SDC := constraints/pcf_top$(GRADE_TAG).func.sdc
+TILE_CONFIG := signoff/pcf_tile$(GRADE_TAG).toml
+TOP_CONFIG := signoff/pcf_top$(GRADE_TAG).toml
+func_sdcs = $(sort constraints/$(1).func.sdc constraints/$(1)$(GRADE_TAG).func.sdc)
+grade_flow = $(if $(GRADE_TAG),flow/$(1)$(GRADE_TAG).tcl)
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_64x28.lib
 TILE_VIEWS := $(BUILD)/pcf_tile/views
 TILE_LEF := $(TILE_VIEWS)/pcf_tile.lef
 TILE_LIBS := $(TILE_VIEWS)/pcf_tile_slow.lib $(TILE_VIEWS)/pcf_tile_typical.lib $(TILE_VIEWS)/pcf_tile_fast.lib
 TILE_GDS := $(BUILD)/pcf_tile/final.gds
-ECO_DIR := $(BUILD)/eco
 ECO_LAYOUT := $(ECO_DIR)/layout
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+# the kit's sequential Liberty with the clock gates passing the clock unconditionally, for
+# the timing sessions of the checks and the hand-off, and for the 1 GHz grade's layout flow
+# (scripts/clock_gate_liberty.py)
+CLOCK_GATE_LIB_DIR := $(BUILD)/liberty
+CLOCK_GATE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS TT FF,\
+  $(CLOCK_GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(CLOCK_GATE_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/clock_gate_liberty.py
+	python3 scripts/clock_gate_liberty.py $< $@
+
+.PHONY: clock-gate-liberty
+clock-gate-liberty: $(CLOCK_GATE_LIBS)
+
+# the grade's flow reads them, so that its shift-mode hold repair sees the registers
+# behind the clock gates; release 1.1's flow reads the kit's files
+GRADE_LIBS := $(if $(GRADE_TAG),$(CLOCK_GATE_LIBS))
 
 TOP_UNITS := pcf_ingress pcf_payload pcf_meta_queue pcf_compactor pcf_egress pcf_regs pcf_program_store \
   pcf_sequencer pcf_spine pcf_verdicts pcf_time
@@ -30,7 +79,7 @@ TILE_STAGES := floorplan pins power taps scan_swap global_place scan_stitch deta
 TOP_STAGES := floorplan macros pins power taps scan_swap global_place scan_stitch detail_place \
   cts global_route detail_route fill eco final
 ROUTE_STAGES := cts global_route detail_route fill eco final
-FLOW_COMMON := flow/open.tcl flow/asap7.tcl
+FLOW_COMMON := flow/open.tcl flow/level.tcl flow/asap7.tcl
 
 .PHONY: all synth tile-synth top-synth tile top tile-place top-place tile-views tile-gds tile-final tile-picture \
   tile-signoff tile-early top-early early top-gds top-final top-picture top-signoff \
@@ -57,17 +106,17 @@ define run_step
 endef
 
 # synthesis
-$(BUILD)/pcf_tile/stamps/synth.sum: $(TILE_RTL) tools/synth.tcl tools/tools.mk flow/asap7.tcl constraints/pcf_tile.func.sdc FORCE
+$(BUILD)/pcf_tile/stamps/synth.sum: $(TILE_RTL) tools/synth.tcl tools/tools.mk flow/asap7.tcl $(call func_sdcs,pcf_tile) FORCE
 	$(stamp)
 
 $(BUILD)/pcf_tile/synth.v: $(BUILD)/pcf_tile/stamps/synth.sum
-	$(call run_step,pcf_tile,synth,$(SYNTHESIZE) pcf_tile constraints/pcf_tile.func.sdc $(BUILD)/pcf_tile "" "" "" $(TILE_RTL))
+	$(call run_step,pcf_tile,synth,$(SYNTHESIZE) pcf_tile $(TILE_FUNC_SDC) $(BUILD)/pcf_tile "" "" "" $(TILE_RTL))
 
-$(BUILD)/pcf_top/stamps/synth.sum: $(TOP_RTL) tools/synth.tcl tools/tools.mk flow/asap7.tcl constraints/pcf_top.func.sdc $(TILE_LIBS) FORCE
+$(BUILD)/pcf_top/stamps/synth.sum: $(TOP_RTL) tools/synth.tcl tools/tools.mk flow/asap7.tcl $(call func_sdcs,pcf_top) $(TILE_LIBS) FORCE
 	$(stamp)
 
 $(BUILD)/pcf_top/synth.v: $(BUILD)/pcf_top/stamps/synth.sum
-	$(call run_step,pcf_top,synth,$(SYNTHESIZE) pcf_top constraints/pcf_top.func.sdc $(BUILD)/pcf_top \
+	$(call run_step,pcf_top,synth,$(SYNTHESIZE) pcf_top $(TOP_FUNC_SDC) $(BUILD)/pcf_top \
 	  "$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" pcf_tile "$(TOP_UNITS)" $(TOP_RTL))
 
 # the top's synthesis reads the tile's timing view, so it follows the tile's placement
@@ -81,14 +130,14 @@ synth: tile-synth top-synth
 ECO_SIGNOFF ?=
 ECO_ENV := $(if $(ECO_SIGNOFF),ECO_SIGNOFF=1)
 define layout_stage
-$(BUILD)/$(1)/stamps/$(3).sum: flow/$(3).tcl flow/$(1).tcl $(FLOW_COMMON) constraints/$(1).func.sdc $(4) $(5) \
+$(BUILD)/$(1)/stamps/$(3).sum: flow/$(3).tcl flow/$(1).tcl $(call grade_flow,$(1)) $(GRADE_LIBS) $(FLOW_COMMON) $(call func_sdcs,$(1)) $(4) $(5) \
   $(if $(filter power,$(3)),flow/grid_$(2).tcl) \
   $(if $(filter $(ROUTE_STAGES),$(3)),constraints/$(1).shift.sdc) \
   $(if $(and $(ECO_SIGNOFF),$(filter eco,$(3))),$(wildcard $(BUILD)/$(1)/signoff/report.json)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(3).sum
-	$$(call run_step,$(1),$(3),LEVEL=$(1) $(ECO_ENV) $$(LAYOUT) flow/$(3).tcl)
+	$$(call run_step,$(1),$(3),LEVEL=$(1) $(call GRADE_ENV,$(1)) $(ECO_ENV) $$(LAYOUT) flow/$(3).tcl)
 
 .PHONY: $(2)-$(subst _,-,$(3))
 $(2)-$(subst _,-,$(3)): $(BUILD)/$(1)/$(3).odb
@@ -104,11 +153,11 @@ $(call layout_level,pcf_tile,tile,$(TILE_STAGES),)
 $(call layout_level,pcf_top,top,$(TOP_STAGES),$(TILE_LEF) $(TILE_LIBS))
 
 # timing at placement
-$(BUILD)/%/stamps/place_timing.sum: flow/place_timing.tcl flow/%.tcl $(FLOW_COMMON) constraints/%.func.sdc $(BUILD)/%/detail_place.odb FORCE
+$(BUILD)/%/stamps/place_timing.sum: flow/place_timing.tcl flow/%.tcl $(call grade_flow,%) $(GRADE_LIBS) $(FLOW_COMMON) $(call func_sdcs,%) $(BUILD)/%/detail_place.odb FORCE
 	$(stamp)
 
 $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/stamps/place_timing.sum
-	$(call run_step,$*,place_timing,LEVEL=$* $(LAYOUT) flow/place_timing.tcl)
+	$(call run_step,$*,place_timing,LEVEL=$* $(call GRADE_ENV,$*) $(LAYOUT) flow/place_timing.tcl)
 	@cat $@
 
 tile-place: $(BUILD)/pcf_tile/reports/place_summary.txt
@@ -132,22 +181,22 @@ $(TILE_GDS): $(BUILD)/pcf_tile/stamps/gds.sum
 # the hand-off SPEF read this one.
 EXTRACT_OPENROAD := openroad -no_init -threads 2 -exit
 
-$(BUILD)/%/stamps/extract.sum: flow/extract.tcl flow/%.tcl $(FLOW_COMMON) $(BUILD)/%/final.odb FORCE
+$(BUILD)/%/stamps/extract.sum: flow/extract.tcl flow/%.tcl $(call grade_flow,%) $(FLOW_COMMON) $(BUILD)/%/final.odb FORCE
 	$(stamp)
 
 $(BUILD)/%/extracted.spef: $(BUILD)/%/stamps/extract.sum
-	$(call run_step,$*,extract,LEVEL=$* SPEF=$@ $(EXTRACT_OPENROAD) flow/extract.tcl)
+	$(call run_step,$*,extract,LEVEL=$* $(call GRADE_ENV,$*) SPEF=$@ $(EXTRACT_OPENROAD) flow/extract.tcl)
 
 $(BUILD)/pcf_top/stamps/extract.sum: $(TILE_LEF)
 
 # the tile's views for the top from its final layout and its extraction, one corner a
 # session; the slow session also writes the abstract and the netlist
-$(BUILD)/pcf_tile/stamps/views.sum: flow/views.tcl flow/pcf_tile.tcl $(FLOW_COMMON) constraints/pcf_tile.func.sdc \
+$(BUILD)/pcf_tile/stamps/views.sum: flow/views.tcl flow/pcf_tile.tcl $(call grade_flow,pcf_tile) $(GRADE_LIBS) $(FLOW_COMMON) $(call func_sdcs,pcf_tile) \
   $(BUILD)/pcf_tile/final.odb $(BUILD)/pcf_tile/extracted.spef FORCE
 	$(stamp)
 
 $(TILE_VIEWS)/pcf_tile_%.lib: $(BUILD)/pcf_tile/stamps/views.sum
-	$(call run_step,pcf_tile,views_$*,LEVEL=pcf_tile CORNER=$* $(LAYOUT) flow/views.tcl)
+	$(call run_step,pcf_tile,views_$*,LEVEL=pcf_tile $(call GRADE_ENV,pcf_tile) CORNER=$* $(LAYOUT) flow/views.tcl)
 
 $(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
 
@@ -156,10 +205,12 @@ tile-gds: $(TILE_GDS)
 tile-final: tile-gds tile-views
 
 # a picture of the routed tile for the run records
-runs/pcf_tile.png: $(BUILD)/pcf_tile/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=pcf_tile openroad -no_init -exit flow/picture.tcl > $(BUILD)/pcf_tile/logs/picture.log 2>&1
+TILE_PICTURE := runs/pcf_tile$(GRADE_TAG).png
+$(TILE_PICTURE): $(BUILD)/pcf_tile/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=pcf_tile $(call GRADE_ENV,pcf_tile) PICTURE=$@ openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/pcf_tile/logs/picture.log 2>&1
 
-tile-picture: runs/pcf_tile.png
+tile-picture: $(TILE_PICTURE)
 
 # the top's GDS, with the tile's own GDS in its eight places; the SRAMs have no layout
 # in the kit and stay black boxes
@@ -176,24 +227,26 @@ $(TOP_GDS): $(BUILD)/pcf_top/stamps/gds.sum
 	  -rd blocks="$(TILE_GDS)" -rd black_boxes="fakeram*" \
 	  -rd layouts="$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)")
 
-runs/pcf_top.png: $(BUILD)/pcf_top/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=pcf_top openroad -no_init -exit flow/picture.tcl > $(BUILD)/pcf_top/logs/picture.log 2>&1
+TOP_PICTURE := runs/pcf_top$(GRADE_TAG).png
+$(TOP_PICTURE): $(BUILD)/pcf_top/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=pcf_top $(call GRADE_ENV,pcf_top) PICTURE=$@ openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/pcf_top/logs/picture.log 2>&1
 
 top-gds: $(TOP_GDS)
 top-final: top-gds
-top-picture: runs/pcf_top.png
+top-picture: $(TOP_PICTURE)
 
 # the top's views, one corner a session, with the tile's view of the same corner
 TOP_VIEWS := $(BUILD)/pcf_top/views
 TOP_LEF := $(TOP_VIEWS)/pcf_top.lef
 TOP_LIBS := $(TOP_VIEWS)/pcf_top_slow.lib $(TOP_VIEWS)/pcf_top_typical.lib $(TOP_VIEWS)/pcf_top_fast.lib
 
-$(BUILD)/pcf_top/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(FLOW_COMMON) constraints/pcf_top.func.sdc \
+$(BUILD)/pcf_top/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(call grade_flow,pcf_top) $(GRADE_LIBS) $(FLOW_COMMON) $(call func_sdcs,pcf_top) \
   $(BUILD)/pcf_top/final.odb $(BUILD)/pcf_top/extracted.spef $(TILE_LIBS) FORCE
 	$(stamp)
 
 $(TOP_VIEWS)/pcf_top_%.lib: $(BUILD)/pcf_top/stamps/views.sum
-	$(call run_step,pcf_top,views_$*,LEVEL=pcf_top CORNER=$* $(LAYOUT) flow/views.tcl)
+	$(call run_step,pcf_top,views_$*,LEVEL=pcf_top $(call GRADE_ENV,pcf_top) CORNER=$* $(LAYOUT) flow/views.tcl)
 
 $(TOP_LEF) $(TOP_VIEWS)/pcf_top.v: $(TOP_VIEWS)/pcf_top_slow.lib
 
@@ -253,17 +306,6 @@ $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_TOP_DIR)/extracted.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# the kit's sequential Liberty with the clock gates passing the clock unconditionally, for
-# the timing sessions of the checks and the hand-off (scripts/clock_gate_liberty.py)
-CLOCK_GATE_LIB_DIR := $(BUILD)/liberty
-CLOCK_GATE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS TT FF,\
-  $(CLOCK_GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-
-$(CLOCK_GATE_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/clock_gate_liberty.py
-	python3 scripts/clock_gate_liberty.py $< $@
-
-.PHONY: clock-gate-liberty
-clock-gate-liberty: $(CLOCK_GATE_LIBS)
 
 # Each SDC is written by OpenSTA from the project's constraints at the slow and the fast
 # corner together, then read alone at each corner, where it must give the worst setup
@@ -310,38 +352,38 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 tile-signoff: tile-final
-	signoff run signoff/pcf_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_tile/signoff
+	signoff run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_tile/signoff
 
 # the top reads the tile's signed-off views and report
 top-signoff: top-final
-	signoff run signoff/pcf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_top/signoff
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_top/signoff
 
 # release runs: every check and the release bars, with the figures compared against
 # runs/signoff.csv, which a sign-off run writes with --record
 .PHONY: release tile-release top-release
 tile-release: tile-final
-	signoff run signoff/pcf_tile.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_tile/signoff
+	signoff run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_tile/signoff
 
 top-release: top-final
-	signoff run signoff/pcf_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_top/signoff
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_top/signoff
 
 release: tile-release top-release
 
 # early sign-off of the placed layouts
 tile-early: $(BUILD)/pcf_tile/reports/place_summary.txt
-	signoff run signoff/pcf_tile.toml --early $(BUILD)/pcf_tile/detail_place.def --out $(BUILD)/pcf_tile/early
+	signoff run $(TILE_CONFIG) --early $(BUILD)/pcf_tile/detail_place.def --out $(BUILD)/pcf_tile/early
 
 top-early: $(BUILD)/pcf_top/reports/place_summary.txt
-	signoff run signoff/pcf_top.toml --early $(BUILD)/pcf_top/detail_place.def --out $(BUILD)/pcf_top/early
+	signoff run $(TOP_CONFIG) --early $(BUILD)/pcf_top/detail_place.def --out $(BUILD)/pcf_top/early
 
 early: tile-early top-early
 
 # floorplan and scan targets of the placed layouts
 tile-check: $(BUILD)/pcf_tile/reports/place_summary.txt
-	LEVEL=pcf_tile $(LAYOUT) scripts/check_floorplan.tcl
+	LEVEL=pcf_tile $(call GRADE_ENV,pcf_tile) $(LAYOUT) scripts/check_floorplan.tcl
 
 top-check: $(BUILD)/pcf_top/reports/place_summary.txt
-	LEVEL=pcf_top $(LAYOUT) scripts/check_floorplan.tcl
+	LEVEL=pcf_top $(call GRADE_ENV,pcf_top) $(LAYOUT) scripts/check_floorplan.tcl
 
 # continuous integration
 # The steps run in three branches side by side, each branch in its order. A step that
@@ -373,10 +415,10 @@ ci-model:
 
 # The top's bench, with its coverage and mutants, tests the tile where it stands.
 ci-top-function:
-	signoff run signoff/pcf_top.toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top
+	signoff run $(TOP_CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top
 
 ci-tile-function:
-	signoff run signoff/pcf_tile.toml -j 1 --only lock,design --out $(CI_DIR)/tile
+	signoff run $(TILE_CONFIG) -j 1 --only lock,design --out $(CI_DIR)/tile
 
 # the tile to placement; its stages stop on what the constraints leave untimed or name
 # wrongly, on an illegal macro and on a supply pin or rail that is not connected
@@ -392,7 +434,7 @@ ci-tile-equivalence: $(BUILD)/pcf_tile/detail_place.v
 	  $(BUILD)/pcf_tile/equivalence $(TILE_RTL))
 
 ci-tile-early: tile-place
-	signoff run signoff/pcf_tile.toml -j $(CI_CHECK_JOBS) --early $(BUILD)/pcf_tile/detail_place.def --out $(CI_DIR)/tile-early
+	signoff run $(TILE_CONFIG) -j $(CI_CHECK_JOBS) --early $(BUILD)/pcf_tile/detail_place.def --out $(CI_DIR)/tile-early
 
 ci-tile-check: tile-check
 
@@ -407,10 +449,10 @@ ci-top-synthesis: top-synth
 ci-top-floorplan: top-taps
 
 ci-top-check: $(BUILD)/pcf_top/taps.odb
-	CHECK_STAGE=taps LEVEL=pcf_top $(LAYOUT) scripts/check_floorplan.tcl
+	CHECK_STAGE=taps LEVEL=pcf_top $(call GRADE_ENV,pcf_top) $(LAYOUT) scripts/check_floorplan.tcl
 
 ci-top-early: top-synth
-	signoff run signoff/pcf_top.toml -j $(CI_FLOW_THREADS) --early $(BUILD)/pcf_top/synth.v --out $(CI_DIR)/top-early
+	signoff run $(TOP_CONFIG) -j $(CI_FLOW_THREADS) --early $(BUILD)/pcf_top/synth.v --out $(CI_DIR)/top-early
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -460,7 +502,7 @@ CHECK_IR_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
 CHECK_IR_ACTIVITY := 0.1
 CHECK_IR_TABLE ?= $(CHECK_DIR)/ir/ir-copies.txt
 CHECK_IR_PICTURES ?= $(CHECK_DIR)/ir/ir-
-CHECK_IR_TILE_LIMITS ?= signoff/pcf_tile.limits.toml
+CHECK_IR_TILE_LIMITS ?= signoff/pcf_tile$(GRADE_TAG).limits.toml
 
 # the runs and commit that the pictures name; give them when the layouts come from elsewhere
 CHECK_IR_RUN ?= sign-off runs in $(BUILD)
@@ -520,7 +562,7 @@ check-reset-x:
 check-flat-timing: $(CLOCK_GATE_LIBS)
 	CLOCK_GATE_LIBERTY_DIR=$(CLOCK_GATE_LIB_DIR) TILE_NETLIST=$(CHECK_TILE_SIGNOFF)/layout/final.v TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v \
 	  TILE_SPEF_DIR=$(CHECK_TILE_SIGNOFF)/parasitics TOP_SPEF_DIR=$(CHECK_TOP_SIGNOFF)/parasitics \
-	  FUNC_SDC=constraints/pcf_top.func.sdc SHIFT_SDC=constraints/pcf_top.shift.sdc \
+	  FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=constraints/pcf_top.shift.sdc \
 	  STA="$(CHECK_STA)" THREADS=$(CHECK_THREADS) scripts/flat_timing.sh $(CHECK_DIR)/flat_timing
 
 # The tile's timing view against the tile itself, on the paths through each group of its
@@ -537,7 +579,7 @@ CHECK_MODEL_OUT ?= $(CHECK_DIR)/tile_model
 check-tile-model: $(CLOCK_GATE_LIBS)
 	python3 scripts/check_tile_model.py --tile-views $(CHECK_MODEL_VIEWS) --tile-netlist $(CHECK_TILE_SIGNOFF)/layout/final.v \
 	  --top-netlist $(CHECK_TOP_SIGNOFF)/layout/final.v --tile-spef-dir $(CHECK_TILE_SIGNOFF)/parasitics \
-	  --top-spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --func-sdc constraints/pcf_top.func.sdc \
+	  --top-spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --func-sdc $(TOP_FUNC_SDC) \
 	  --shift-sdc constraints/pcf_top.shift.sdc --clock-gate-liberty-dir $(CLOCK_GATE_LIB_DIR) --sta "$(CHECK_STA)" \
 	  --threads 2 --parallel 2 --tolerance-ps $(CHECK_MODEL_TOLERANCE_PS) --out $(CHECK_MODEL_OUT)
 
@@ -556,10 +598,10 @@ try-tile-model-optimistic:
 check-ir:
 	python3 scripts/ir_copies.py --top-layout $(CHECK_IR_TOP_LAYOUT) --tile-layout $(CHECK_IR_TILE_LAYOUT) \
 	  --tile-lef $(TILE_LEF) --macro-lefs "$(CHECK_SRAM_LEFS)" --macro-libs "$(SRAM_LIBS)" \
-	  --limits signoff/pcf_top.limits.toml --tile-limits $(CHECK_IR_TILE_LIMITS) \
+	  --limits signoff/pcf_top$(GRADE_TAG).limits.toml --tile-limits $(CHECK_IR_TILE_LIMITS) \
 	  --top-power $(CHECK_TOP_SIGNOFF)/power/instances.tsv --tile-power $(CHECK_TILE_SIGNOFF)/power/instances.tsv \
-	  --top-sdc constraints/pcf_top.func.sdc \
-	  --tile-sdc constraints/pcf_tile.func.sdc --supply-liberty $(CHECK_IR_LIBERTY) --scale $(CHECK_IR_SCALE) \
+	  --top-sdc $(TOP_FUNC_SDC) \
+	  --tile-sdc $(TILE_FUNC_SDC) --supply-liberty $(CHECK_IR_LIBERTY) --scale $(CHECK_IR_SCALE) \
 	  --limit-pct $(CHECK_IR_LIMIT_PCT) --activity $(CHECK_IR_ACTIVITY) --openroad "$(CHECK_OPENROAD)" \
 	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/ir --table $(CHECK_IR_TABLE) --pictures $(CHECK_IR_PICTURES) \
 	  --run "$(CHECK_IR_RUN)" --commit "$(CHECK_IR_COMMIT)"
@@ -585,13 +627,13 @@ check-utilization:
 
 # release 1.1: the COUNT_HELD ECO
 # The released sources stay as they are. The patches in eco/ are applied to a copy of
-# the RTL, bench, model and test cases, and the patched RTL is synthesized on its own.
-ECO_SRC := $(ECO_DIR)/src
+# the RTL, bench, model and test cases, and the patched RTL is synthesized on its own. The
+# 1 GHz grade builds both its levels from that copy, in its own build folder.
 ECO_PATCHES := eco/count_held_rtl.patch eco/count_held_tests.patch
-ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
 
 .PHONY: eco-sources eco-synth
-$(ECO_DIR)/stamps/sources.sum: $(TOP_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES) FORCE
+$(ECO_DIR)/stamps/sources.sum: $(TOP_SOURCES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES) FORCE
 	$(stamp)
 
 $(ECO_SRC)/patched: $(ECO_DIR)/stamps/sources.sum
