@@ -10,7 +10,8 @@ that file, so that both time the top's ports against the same register and each
 difference is the view's alone. For every group of the tile's ports (window,
 instruction, control, scan, verdict), each way, the worst setup and hold slack of the
 two sessions are compared. The view may read no more slack than flat timing, but for
-the tolerance.
+the tolerance. The shift mode reads the functional view unless a folder of the tile's
+shift views is given.
 """
 
 import argparse
@@ -34,6 +35,12 @@ WAYS = {"inputs": "into the tile", "outputs": "out of the tile"}
 
 class CheckError(Exception):
     pass
+
+
+def tile_view(arguments, mode, corner):
+    if mode == "shift" and arguments.shift_views:
+        return arguments.shift_views / f"pcf_tile_shift_{corner}.lib"
+    return arguments.tile_views / f"pcf_tile_{corner}.lib"
 
 
 def run(command, log, environment, timeout):
@@ -72,7 +79,7 @@ def time_one(arguments, mode, corner, rc):
     common = {"THREADS": str(arguments.threads), "CLOCK_GATE_LIBERTY_DIR": str(arguments.clock_gate_liberty_dir)}
     log = out / f"view_{mode}_{corner}.log"
     text = run(sta + ["scripts/tile_model_timing.tcl"], log,
-               dict(common, CORNER=corner, TILE_LIB=str(arguments.tile_views / f"pcf_tile_{corner}.lib"),
+               dict(common, CORNER=corner, TILE_LIB=str(tile_view(arguments, mode, corner)),
                     TOP_NETLIST=str(arguments.top_netlist), TOP_SPEF=str(arguments.top_spef_dir / f"{rc}.spef"),
                     SDC=str(sdc), WRITTEN_SDC=str(written)), arguments.timeout)
     if f"VIEW_SDC_WRITTEN {written}" not in text or not written.is_file():
@@ -96,6 +103,7 @@ def time_one(arguments, mode, corner, rc):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-views", required=True, type=Path, help="folder of the tile's Liberty by corner")
+    parser.add_argument("--shift-views", type=Path, help="folder of the tile's shift-mode Liberty by corner")
     parser.add_argument("--tile-netlist", required=True, type=Path)
     parser.add_argument("--top-netlist", required=True, type=Path)
     parser.add_argument("--tile-spef-dir", required=True, type=Path)
@@ -119,6 +127,8 @@ def main():
     for corner, rc in CORNERS:
         inputs += [arguments.tile_views / f"pcf_tile_{corner}.lib", arguments.tile_spef_dir / f"{rc}.spef",
                    arguments.top_spef_dir / f"{rc}.spef"]
+        if arguments.shift_views:
+            inputs.append(tile_view(arguments, "shift", corner))
     missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         raise CheckError(f"missing: {', '.join(missing)}")
@@ -163,6 +173,8 @@ def main():
     lines = [rule, "  ".join(title.ljust(width) for title, width in zip(titles, widths)), rule]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     lines += [rule, ""] + ends
+    if arguments.shift_views:
+        lines += ["", f"shift mode timed with the tile's shift views in {arguments.shift_views}"]
     (out / "table.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(f"tile-model: {line}" for line in lines))
 
