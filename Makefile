@@ -399,7 +399,7 @@ CI_CHECK_JOBS ?= 2
 CI_BRANCHES := \
   bench=top-function \
   flow=tile-flow,tile-views,top-synthesis,top-floorplan,top-check,top-early \
-  checks=model,tile-function,tile-equivalence,tile-check,tile-early
+  checks=model,drop-in,tile-function,tile-equivalence,tile-check,tile-early
 CI_NEEDS := tile-equivalence:tile-flow tile-check:tile-flow tile-early:tile-flow \
   tile-views:tile-flow top-synthesis:tile-views top-floorplan:top-synthesis \
   top-check:top-floorplan top-early:top-synthesis
@@ -412,6 +412,10 @@ ci-tile-equivalence ci-tile-check ci-top-check: export FLOW_THREADS = 1
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# the drop-in check's own cases, on small abstracts (tests/cases/drop_in)
+ci-drop-in:
+	python3 tests/drop_in_cases.py --out $(CI_DIR)/drop_in
 
 # The top's bench, with its coverage and mutants, tests the tile where it stands.
 ci-top-function:
@@ -624,6 +628,26 @@ check-utilization:
 	  UTILIZATION_SOURCE="since the specification states no range" \
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl
 
+
+# The grade's top and tile against release 1.1's, which the grade replaces in the chip's
+# floorplan: outline, symmetry, every pin's direction, use, shapes and place along its edge
+# (scripts/check_drop_in.py). Release 1.1's views are those of the default build folder,
+# which make signoff builds beside the grade; the check fails when they are missing.
+RELEASE_BUILD := build
+DROP_IN_TOP_REFERENCE := $(RELEASE_BUILD)/eco/layout/views/pcf_top.lef
+DROP_IN_TILE_REFERENCE := $(RELEASE_BUILD)/pcf_tile/views/pcf_tile.lef
+DROP_IN_TOP ?= $(TOP_LEF)
+DROP_IN_TILE ?= $(TILE_LEF)
+
+.PHONY: check-drop-in try-drop-in
+check-drop-in:
+	python3 scripts/check_drop_in.py --reference $(DROP_IN_TOP_REFERENCE) --candidate $(DROP_IN_TOP) --macro pcf_top
+	python3 scripts/check_drop_in.py --reference $(DROP_IN_TILE_REFERENCE) --candidate $(DROP_IN_TILE) --macro pcf_tile
+
+# the check tried on the grade's own abstracts with one pin moved, renamed or resized,
+# and on small cases of its own (tests/drop_in_cases.py); each must give its verdict
+try-drop-in:
+	python3 tests/drop_in_cases.py --top-lef $(DROP_IN_TOP) --tile-lef $(DROP_IN_TILE) --out $(CHECK_DIR)/drop_in_cases
 
 # release 1.1: the COUNT_HELD ECO
 # The released sources stay as they are. The patches in eco/ are applied to a copy of
