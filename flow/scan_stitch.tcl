@@ -166,6 +166,13 @@ proc domain_order {domain} {
   return $order
 }
 
+# the half perimeter of the box around some entries
+proc span {entries} {
+  set xs [lsort -integer [lmap entry $entries { lindex $entry 0 }]]
+  set ys [lsort -integer [lmap entry $entries { lindex $entry 1 }]]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
 # Inside a chain, the runs of one gate are ordered out and back from the ports, and
 # each run enters at its end nearer the run before.
 proc chain_members {entries port_box} {
@@ -183,6 +190,14 @@ proc chain_members {entries port_box} {
   set members {}
   set previous ""
   foreach run [out_and_back $runs [$port_box xMin] [$port_box yMin] [expr {round($scan_gate_band * $dbu)}]] {
+    # With scan_fold_runs_um, a run longer than that is itself taken out and back from
+    # the member before it, so that it ends where it began: a run of the spine, ordered
+    # end to end, left the chain at the spine's far end, 518 um from the next run.
+    if {[info exists ::scan_fold_runs_um] && [span $run] > $::scan_fold_runs_um * $dbu} {
+      set from [expr {$previous eq "" ? [list [$port_box xMin] [$port_box yMin]] : [lrange $previous 0 1]}]
+      set run [out_and_back [lmap entry $run { list [lindex $entry 0] [lindex $entry 1] $entry }] {*}$from \
+        [gate_band $run]]
+    }
     if {$previous ne "" && [distance $previous [lindex $run end]] < [distance $previous [lindex $run 0]]} {
       set run [lreverse $run]
     }
