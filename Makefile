@@ -200,7 +200,17 @@ $(TILE_VIEWS)/pcf_tile_%.lib: $(BUILD)/pcf_tile/stamps/views.sum
 
 $(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
 
-tile-views: $(TILE_LEF) $(TILE_LIBS) $(TILE_VIEWS)/pcf_tile.v
+# The grade's views add one of each level for the shift mode (VIEW_MODE=shift), one
+# corner a session, which the tile view check and the hand-off read; release 1.1's views
+# cover the functional mode only.
+SHIFT_CORNERS := $(if $(GRADE_TAG),slow typical fast)
+TILE_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TILE_VIEWS)/pcf_tile_shift_$(corner).lib)
+
+$(TILE_VIEWS)/pcf_tile_shift_%.lib: $(BUILD)/pcf_tile/stamps/views.sum constraints/pcf_tile.shift.sdc
+	$(call run_step,pcf_tile,views_shift_$*,LEVEL=pcf_tile $(call GRADE_ENV,pcf_tile) VIEW_MODE=shift CORNER=$* \
+	  $(LAYOUT) flow/views.tcl)
+
+tile-views: $(TILE_LEF) $(TILE_LIBS) $(TILE_VIEWS)/pcf_tile.v $(TILE_SHIFT_LIBS)
 tile-gds: $(TILE_GDS)
 tile-final: tile-gds tile-views
 
@@ -250,8 +260,15 @@ $(TOP_VIEWS)/pcf_top_%.lib: $(BUILD)/pcf_top/stamps/views.sum
 
 $(TOP_LEF) $(TOP_VIEWS)/pcf_top.v: $(TOP_VIEWS)/pcf_top_slow.lib
 
+TOP_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TOP_VIEWS)/pcf_top_shift_$(corner).lib)
+
+$(TOP_VIEWS)/pcf_top_shift_%.lib: $(BUILD)/pcf_top/stamps/views.sum constraints/pcf_top.shift.sdc \
+  $(TILE_VIEWS)/pcf_tile_shift_%.lib
+	$(call run_step,pcf_top,views_shift_$*,LEVEL=pcf_top $(call GRADE_ENV,pcf_top) VIEW_MODE=shift CORNER=$* \
+	  $(LAYOUT) flow/views.tcl)
+
 .PHONY: top-views handoff
-top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v
+top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v $(TOP_SHIFT_LIBS)
 
 # hand-off views of both levels in one folder, with a manifest
 # The parasitics are each level's extraction as sign-off extracts it, which the timing
@@ -260,9 +277,19 @@ top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v
 # extracted layout, so that they stand alone.
 # HANDOFF_RELEASE chooses the top's layout: release 1.1 is the ECO on release 1.0.1's
 # routed top, and release 1.0.1 is that top itself. The tile is the same in both.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2 is the 1 GHz grade (GRADE=1ghz), its top from its own flow; its views add
+# each level's shift-mode Liberty.
+HANDOFF_RELEASE ?= $(if $(GRADE_TAG),1.2,1.1)
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
-ifeq ($(HANDOFF_RELEASE),1.1)
+ifneq ($(filter 1.2,$(HANDOFF_RELEASE)),$(if $(GRADE_TAG),1.2))
+$(error release 1.2 is built with GRADE=1ghz, releases 1.1 and 1.0.1 with GRADE=900mhz)
+endif
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_TOP_DIR := $(BUILD)/pcf_top
+HANDOFF_TOP_GDS := $(TOP_GDS)
+HANDOFF_TOP_TARGETS := top-views top-gds
+HANDOFF_NAME := 1.2, the 1 GHz grade of release 1.1 (GRADE=1ghz), pcf_top from its own flow
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP_DIR := $(ECO_LAYOUT)
 HANDOFF_TOP_GDS := $(ECO_LAYOUT)/final.gds
 HANDOFF_TOP_TARGETS := eco-views eco-layout
@@ -273,11 +300,13 @@ HANDOFF_TOP_GDS := $(TOP_GDS)
 HANDOFF_TOP_TARGETS := top-views top-gds
 HANDOFF_NAME := 1.0.1, pcf_top from its own flow
 else
-$(error HANDOFF_RELEASE is 1.1 or 1.0.1)
+$(error HANDOFF_RELEASE is 1.2, 1.1 or 1.0.1)
 endif
 HANDOFF_RC_CORNERS := SS TT FF
-HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v
-HANDOFF_TOP_VIEWS := pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v
+HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v \
+  $(notdir $(TILE_SHIFT_LIBS))
+HANDOFF_TOP_VIEWS := pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v \
+  $(notdir $(TOP_SHIFT_LIBS))
 HANDOFF_SDCS := pcf_tile.func.sdc pcf_tile.shift.sdc pcf_top.func.sdc pcf_top.shift.sdc
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,pcf_tile.gds $(HANDOFF_TILE_VIEWS) pcf_tile.spef \
   pcf_top.gds $(HANDOFF_TOP_VIEWS) pcf_top.spef $(HANDOFF_SDCS))
@@ -314,13 +343,19 @@ $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_TOP_DIR)/extracted.spef
 HANDOFF_STA := sta -no_init -no_splash -exit
 HANDOFF_SDC_TOLERANCE_PS := 1.0
 
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl \
-  scripts/handoff_sdc.py scripts/timing_libs.tcl $(CLOCK_GATE_LIBS)
-	@echo "$(basename $*) handoff_sdc_$(subst .,,$(suffix $*))"
-	python3 scripts/handoff_sdc.py --level $(basename $*) --mode $(subst .,,$(suffix $*)) \
-	  --netlist $(HANDOFF_DIR)/$(basename $*).v --spef $(HANDOFF_DIR)/$(basename $*).spef --tile-views $(TILE_VIEWS) \
+# LEVEL, MODE, the project's constraints of that mode
+define handoff_sdc
+$(HANDOFF_DIR)/$(1).$(2).sdc: $(3) flow/handoff_sdc.tcl scripts/handoff_sdc.py scripts/timing_libs.tcl $(CLOCK_GATE_LIBS)
+	@echo "$(1) handoff_sdc_$(2)"
+	python3 scripts/handoff_sdc.py --level $(1) --mode $(2) --project-sdc $(lastword $(3)) \
+	  --netlist $(HANDOFF_DIR)/$(1).v --spef $(HANDOFF_DIR)/$(1).spef --tile-views $(TILE_VIEWS) \
 	  --clock-gate-liberty-dir $(CLOCK_GATE_LIB_DIR) --sta "$(HANDOFF_STA)" --threads 2 \
-	  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --log-dir $(BUILD)/$(basename $*)/logs --out $@
+	  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --log-dir $(BUILD)/$(1)/logs --out $$@
+endef
+$(eval $(call handoff_sdc,pcf_tile,func,$(call func_sdcs,pcf_tile)))
+$(eval $(call handoff_sdc,pcf_tile,shift,constraints/pcf_tile.shift.sdc))
+$(eval $(call handoff_sdc,pcf_top,func,$(call func_sdcs,pcf_top)))
+$(eval $(call handoff_sdc,pcf_top,shift,constraints/pcf_top.shift.sdc))
 
 $(HANDOFF_DIR)/pcf_tile.func.sdc $(HANDOFF_DIR)/pcf_tile.shift.sdc: $(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_tile.v
 $(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)/pcf_top.spef $(HANDOFF_DIR)/pcf_top.v \
@@ -579,13 +614,16 @@ check-flat-timing: $(CLOCK_GATE_LIBS)
 CHECK_MODEL_TOLERANCE_PS := 5.0
 CHECK_MODEL_VIEWS ?= $(TILE_VIEWS)
 CHECK_MODEL_OUT ?= $(CHECK_DIR)/tile_model
+# the grade's shift mode is timed with the tile's shift views, which stand beside the others
+CHECK_MODEL_SHIFT_VIEWS ?= $(if $(GRADE_TAG),$(TILE_VIEWS))
 
 check-tile-model: $(CLOCK_GATE_LIBS)
 	python3 scripts/check_tile_model.py --tile-views $(CHECK_MODEL_VIEWS) --tile-netlist $(CHECK_TILE_SIGNOFF)/layout/final.v \
 	  --top-netlist $(CHECK_TOP_SIGNOFF)/layout/final.v --tile-spef-dir $(CHECK_TILE_SIGNOFF)/parasitics \
 	  --top-spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --func-sdc $(TOP_FUNC_SDC) \
 	  --shift-sdc constraints/pcf_top.shift.sdc --clock-gate-liberty-dir $(CLOCK_GATE_LIB_DIR) --sta "$(CHECK_STA)" \
-	  --threads 2 --parallel 2 --tolerance-ps $(CHECK_MODEL_TOLERANCE_PS) --out $(CHECK_MODEL_OUT)
+	  --threads 2 --parallel 2 --tolerance-ps $(CHECK_MODEL_TOLERANCE_PS) --out $(CHECK_MODEL_OUT) \
+	  $(if $(CHECK_MODEL_SHIFT_VIEWS),--shift-views $(CHECK_MODEL_SHIFT_VIEWS))
 
 # the check tried on views whose setup and hold constraints and clock-to-output delays
 # are each made 6 ps smaller (tests/optimistic_view.py); it must fail
@@ -598,6 +636,17 @@ try-tile-model-optimistic:
 	  CHECK_MODEL_OUT=$(CHECK_DIR)/tile_model_optimistic; then \
 	  echo "try-tile-model-optimistic: FAIL: the check passed optimistic views"; exit 1; fi
 	@echo "try-tile-model-optimistic: PASS: the check failed on the optimistic views"
+
+# the same with only the grade's shift views made optimistic; it must fail
+.PHONY: try-tile-model-optimistic-shift
+try-tile-model-optimistic-shift:
+	mkdir -p $(CHECK_DIR)/optimistic_shift_views
+	for corner in slow fast; do python3 tests/optimistic_view.py --ps 6 $(TILE_VIEWS)/pcf_tile_shift_$$corner.lib \
+	  $(CHECK_DIR)/optimistic_shift_views/pcf_tile_shift_$$corner.lib || exit 1; done
+	if $(MAKE) --no-print-directory check-tile-model CHECK_MODEL_SHIFT_VIEWS=$(CHECK_DIR)/optimistic_shift_views \
+	  CHECK_MODEL_OUT=$(CHECK_DIR)/tile_model_optimistic_shift; then \
+	  echo "try-tile-model-optimistic-shift: FAIL: the check passed optimistic shift views"; exit 1; fi
+	@echo "try-tile-model-optimistic-shift: PASS: the check failed on the optimistic shift views"
 
 check-ir:
 	python3 scripts/ir_copies.py --top-layout $(CHECK_IR_TOP_LAYOUT) --tile-layout $(CHECK_IR_TILE_LAYOUT) \
@@ -807,10 +856,34 @@ $(ECO_LAYOUT)/views/pcf_top.lef $(ECO_LAYOUT)/views/pcf_top.v: $(ECO_LAYOUT)/vie
 .PHONY: eco-views
 eco-views: $(addprefix $(ECO_LAYOUT)/views/,pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v)
 
-# every level from its sources to GDS and the ECO on the top, the sign-off command on the
-# tile, the top and the ECO in turn, then the project's own checks on release 1.0.1's
-# levels and on the ECO's layout; the target names each step that failed and then fails
-.PHONY: signoff
+# make signoff builds and signs off both grades side by side, each in its own build folder
+# (SIGNOFF_GRADES limits it to one), then checks the 1 GHz grade's abstracts against
+# release 1.1's; it names each step that failed and then fails.
+# A grade's own sign-off (signoff-grade) takes every level from its sources to GDS, runs
+# the sign-off command on each in turn, and then the project's checks on its layouts:
+# for 900mhz release 1.0.1's tile and top and the ECO on the top (release 1.1), for 1ghz
+# the grade's tile and top (release 1.2).
+SIGNOFF_GRADES ?= 900mhz 1ghz
+ifeq ($(GRADE),900mhz)
+GRADE_SIGNOFF_PHASES := --phase 1:tile-signoff,top-signoff,eco-signoff \
+  --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS) $(ECO_CHECKS))
+else
+GRADE_SIGNOFF_PHASES := --phase 1:tile-signoff,top-signoff --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS))
+endif
+
+.PHONY: signoff signoff-grade $(addprefix signoff-,$(SIGNOFF_GRADES)) signoff-drop-in
+signoff-grade: python-packages
+	$(RUN_TARGETS) --log-dir $(BUILD)/logs/signoff $(GRADE_SIGNOFF_PHASES)
+
+$(addprefix signoff-,900mhz 1ghz): python-packages
+	$(MAKE) --no-print-directory GRADE=$(subst signoff-,,$@) signoff-grade
+
+# release 1.1's top views, from the default build folder, and the drop-in check
+signoff-drop-in:
+	$(MAKE) --no-print-directory GRADE=900mhz eco-views tile-views
+	$(MAKE) --no-print-directory GRADE=1ghz check-drop-in
+
 signoff: python-packages
-	$(RUN_TARGETS) --log-dir $(BUILD)/logs/signoff --phase 1:tile-signoff,top-signoff,eco-signoff \
-	  --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS) $(ECO_CHECKS))
+	$(RUN_TARGETS) --log-dir build/logs/signoff-grades \
+	  --phase $(words $(SIGNOFF_GRADES)):$(subst $(space),$(comma),$(addprefix signoff-,$(SIGNOFF_GRADES))) \
+	  $(if $(filter 1ghz,$(SIGNOFF_GRADES)),--phase 1:signoff-drop-in)

@@ -34,7 +34,7 @@ if {$step eq "check"} {
   read_sdc $::env(SDC)
 } else {
   set ::clock_tree_built 1
-  read_sdc constraints/$top.$::env(MODE).sdc
+  read_sdc $::env(PROJECT_SDC)
 }
 if {$step eq "write"} {
   write_sdc -no_timestamp $::env(SDC)

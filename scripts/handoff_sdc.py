@@ -28,6 +28,7 @@ class Failure(Exception):
 
 def session(arguments, step, corner, log):
     environment = dict(os.environ, LEVEL=arguments.level, MODE=arguments.mode, STEP=step, CORNER=corner or "",
+                       PROJECT_SDC=str(arguments.project_sdc),
                        NETLIST=str(arguments.netlist), SPEF=str(arguments.spef), SDC=str(arguments.out),
                        THREADS=str(arguments.threads), TILE_VIEWS=str(arguments.tile_views),
                        CLOCK_GATE_LIBERTY_DIR=str(arguments.clock_gate_liberty_dir))
@@ -55,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--project-sdc", required=True, type=Path, help="the project's constraints of the mode")
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--spef", required=True, type=Path)
     parser.add_argument("--tile-views", required=True, type=Path)
@@ -71,7 +73,7 @@ def main():
     name = arguments.out.name
     stem = f"handoff_sdc_{arguments.level}_{arguments.mode}"
     try:
-        for path in (arguments.netlist, arguments.spef):
+        for path in (arguments.netlist, arguments.spef, arguments.project_sdc):
             if not path.is_file():
                 raise Failure(f"missing {path}")
         arguments.out.unlink(missing_ok=True)
