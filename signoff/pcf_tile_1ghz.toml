@@ -62,7 +62,7 @@ model = ["model/fakeram7_64x28.v"]
 # line-rate traffic that the run reports, which is the peak that the IR limit is set for.
 # The tile is fed over its block pins, the M6 straps, where the top's M7 lands on them.
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 mode = "func"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
