@@ -14,6 +14,21 @@ pcf_tile,setup_slack_ns,0.053918
 pcf_tile,synth_cells,17871
 pcf_tile,timed_endpoints,29268
 pcf_tile,wire_length_um,178154
+pcf_tile_1ghz,bench_packets_per_kcycle,500
+pcf_tile_1ghz,bench_steady_from_ns,3424
+pcf_tile_1ghz,bench_steady_to_ns,7424
+pcf_tile_1ghz,cell_area_um2,4265.95
+pcf_tile_1ghz,core_area_um2,7565.97
+pcf_tile_1ghz,die_area_um2,7969.31
+pcf_tile_1ghz,excepted_endpoints,0
+pcf_tile_1ghz,exceptions,4
+pcf_tile_1ghz,hold_slack_ns,0.007658
+pcf_tile_1ghz,period_ns,1
+pcf_tile_1ghz,power_mw,4.62498
+pcf_tile_1ghz,setup_slack_ns,0.082001
+pcf_tile_1ghz,synth_cells,17900
+pcf_tile_1ghz,timed_endpoints,29268
+pcf_tile_1ghz,wire_length_um,175302
 pcf_top,bench_packets_per_kcycle,500
 pcf_top,bench_steady_from_ns,3792
 pcf_top,bench_steady_to_ns,8236
