@@ -10,8 +10,9 @@ from pathlib import Path
 import klayout.db as db
 
 VIEWS = {"gds": "layout", "lef": "abstract", "lib": "liberty", "v": "netlist", "spef": "parasitics", "sdc": "constraints"}
-NAME = re.compile(r"^(?P<level>[a-z0-9]+_[a-z0-9]+)(?:_(?P<corner>slow|typical|fast))?(?:\.(?P<mode>[a-z]+))?"
-                   r"\.(?P<kind>gds|lef|lib|v|spef|sdc)$")
+# LEVEL[_MODE]_CORNER.lib for Liberty, whose mode is func unless named; LEVEL.MODE.sdc
+NAME = re.compile(r"^(?P<level>[a-z0-9]+_[a-z0-9]+)(?:_(?P<view_mode>shift))?(?:_(?P<corner>slow|typical|fast))?"
+                  r"(?:\.(?P<mode>[a-z]+))?\.(?P<kind>gds|lef|lib|v|spef|sdc)$")
 
 
 class HandoffError(Exception):
@@ -83,12 +84,16 @@ def main():
             check_constraints(path)
         if kind == "lib" and not match["corner"]:
             raise HandoffError(f"{path.name} names no corner")
+        if match["view_mode"] and kind != "lib":
+            raise HandoffError(f"{path.name} names a mode where only Liberty may")
         if kind == "sdc" and not match["mode"]:
             raise HandoffError(f"{path.name} names no mode")
         if kind == "spef":
             corner = arguments.rc_corners.replace(" ", ",")
         else:
             corner = match["corner"] or match["mode"] or "-"
+            if match["view_mode"]:
+                corner = f"{corner} {match['view_mode']}"
         rows.append([path.name, str(path.stat().st_size), sha256(path), match["level"], VIEWS[kind], corner, built_from])
 
     if arguments.top_gds.name not in {row[0] for row in rows}:
