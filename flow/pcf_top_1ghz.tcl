@@ -26,6 +26,10 @@ set lockups_after_tree 1
 # A run of one gate's flip-flops longer than 50 um goes out and back, so that the chain
 # leaves it where it entered.
 set scan_fold_runs_um 50
+# Each synchronizer's first stage is followed in its chain by its second stage: with
+# the runs folded, u_lite_to_time.u_request_sync.stage1 ended its gate's run and fed a
+# lockup latch, which sign-off's crossing check fails (run top-1ghz-01).
+set scan_sync_pairs 1
 
 # Repair behind the tree keeps 25 ps of setup in hand.
 set setup_margin 25.0
@@ -36,7 +40,7 @@ set setup_margin 25.0
 # the program store's pins and in the spine beside the gaps between tile rows, were
 # cleared in one or two rounds that pad the cells within 3 um of them by four sites each
 # side and route their nets again.
-set route_relief_rounds 5
+set route_relief_rounds 8
 set route_relief_reach 2.0
 set route_relief_padding 2
 

@@ -280,6 +280,34 @@ proc may_end_chain {inst} {
   return 1
 }
 
+# With scan_sync_pairs, each synchronizer's first stage (a name that scan_not_last
+# matches, with stage1 in it) is followed in its chain by its second stage (the same
+# name with stage2), which is the one flip-flop that the first stage may feed: a lockup
+# latch or another gate's flip-flop after it would take the first stage's output too.
+proc sync_pairs {members} {
+  global gate_of
+  foreach inst $members {
+    if {[may_end_chain $inst]} continue
+    set name [$inst getName]
+    if {![regsub {stage1} $name {stage2} second_name]} {
+      error "scan: [$inst getName] may not end a chain, and names no stage1"
+    }
+    set names [lmap member $members { $member getName }]
+    set second [lsearch -exact $names $second_name]
+    if {$second < 0} {
+      error "scan: $second_name, the second stage after $name, is not in its chain"
+    }
+    set second_inst [lindex $members $second]
+    if {[dict get $gate_of $second_inst] ne [dict get $gate_of $inst]} {
+      error "scan: $name and $second_name stand behind different clock gates"
+    }
+    set members [lreplace $members $second $second]
+    set first [lsearch -exact $members $inst]
+    set members [linsert $members [expr {$first + 1}] $second_inst]
+  }
+  return $members
+}
+
 lassign $scan_ports scan_in scan_out
 set port $scan_first_port
 set report {}
@@ -303,6 +331,9 @@ foreach {domain count} $scan_chains {
       incr end -1
     }
     set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+    if {[info exists ::scan_sync_pairs]} {
+      set members [sync_pairs $members]
+    }
 
     set net [[$block findBTerm "$scan_in\[$port\]"] getNet]
     set first_lockup [expr {$lockups + 1}]
