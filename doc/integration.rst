@@ -585,3 +585,107 @@ that condition OpenSTA passes no rising edge through a gate in the shift mode,
 leaving every register behind a gate untimed. The hand-off's own timing reads
 the kit's sequential Liberty with that condition removed
 (``scripts/clock_gate_liberty.py``). Times are in ps and capacitances in fF.
+
+Release 1.2, the 1 GHz grade
+----------------------------
+
+Release 1.2 is a second speed grade of release 1.1: the same function (the RTL
+with the ``COUNT_HELD`` patch), the same outline, pins, pin shapes and bumps,
+with ``clk_core`` at 1.000 ns, so that it carries 500 Mpps and drops into the
+chip's floorplan in place of release 1.1. It is built with ``GRADE=1ghz`` into
+``build/1ghz``; its sign-off runs are ``tile-1ghz-01`` and ``top-1ghz-02``
+(commits c0a4ebb and ff5f66a, ``runs/grade-04-signoff.rst``). ``make
+check-drop-in`` compares its abstracts with release 1.1's: the top's outline
+(160 x 720 um) and all 781 pins, and the tile's outline and all 431 pins, are
+equal in layer, shape and order along their edges. Everything under Placement,
+Pins, Resets and Scan and test above holds for it unchanged, with the figures
+below in place of release 1.1's.
+
+Clocks of release 1.2, with release 1.1's beside them (latency as the mean
+arrival at the top's own registers that sign-off's clock check gives):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, 1.1 and 1.2
+     - Shift period
+     - Latency SS, 1.1 and 1.2
+     - Latency TT
+     - Latency FF
+   * - ``clk_core``
+     - 1.111 ns, 1.000 ns
+     - 10 ns
+     - 432 ps, 434 ps
+     - 320 ps, 318 ps
+     - 257 ps, 254 ps
+   * - ``clk_lite``
+     - 2.222 ns, 2.000 ns (``clk_core`` divided by 2, synchronous)
+     - 10 ns
+     - 449 ps, 444 ps
+     - 332 ps, 329 ps
+     - 264 ps, 263 ps
+   * - ``clk_time``
+     - 4.000 ns, 4.000 ns (asynchronous)
+     - 10 ns
+     - 190 ps, 179 ps
+     - 142 ps, 134 ps
+     - 116 ps, 108 ps
+
+The tile's own tree gives 224 ps at SS, 166 ps at TT and 133 ps at FF in
+release 1.2 (214, 159 and 128 ps in release 1.1). The stream and AXI4-Lite
+port delays stay 500, 555 and 890 ps, since they are the MAC's, the DMA
+engine's and the host bridge's; at 1.0 GHz they leave the block 500, 445 and
+1,110 ps of the period.
+
+Power and IR drop of release 1.2, at the workload run at 1.0 GHz, with release
+1.1's beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Limit
+   * - Workload power, top (SRAMs at their stated power)
+     - 105.1 mW (``eco-02``)
+     - 112.5 mW (``top-1ghz-02``)
+     -
+   * - Workload power, one tile
+     - 4.20 mW (``tile-09``)
+     - 4.63 mW (``tile-1ghz-01``)
+     -
+   * - Leakage at TT, one tile; the top's own cells
+     - 0.040 mW (``tile-07``); see ``runs/grade-04-signoff.rst``
+     - 0.041 mW; 0.949 mW
+     -
+   * - Top's drop at workload power, VDD and VSS
+     - 1.06%, 1.40%
+     - 1.15%, 1.55%, worst at the program store's SRAMs
+     - 1.8%
+   * - Tile's own drop at workload power
+     - 0.16%
+     - 0.22%
+     - 0.6%
+
+The drop at 1.25 times peak power at every tile copy's pins, with the top's
+drop included, is in ``runs/grade-04-signoff.rst`` (``make GRADE=1ghz
+check-ir``).
+
+Timing margins of release 1.2 at sign-off: the tile +82.0 ps of setup at SS and
++7.7 ps of hold at FF, the top +86.9 ps and +7.7 ps, in both modes. The scan
+chains use the same 40 ports (``scan_in[0:39]``, ``scan_out[0:39]``) and
+domains: each tile's four chains hold 1,799 or 1,800 flip-flops as in release
+1.1, the top's six ``clk_core`` chains 3,778 or 3,779 (release 1.1: 3,772 or
+3,773, and 3,806 in chain 35), its ``clk_lite`` and ``clk_time`` chains 342
+and 193. The top holds 272 lockup latches and each tile 80. Each chain's order
+differs from release 1.1's, so test patterns are generated for the grade's own
+netlists.
+
+``make GRADE=1ghz handoff`` builds release 1.2's views into
+``build/1ghz/handoff/1.2``, with a manifest that names the grade and its
+commit: the views of release 1.1 and, for each level, a Liberty view of the
+shift mode at each corner (``pcf_tile_shift_slow.lib`` and so on), written on
+the shift constraints at 10 ns. The tile view check (``make GRADE=1ghz
+check-tile-model``) times the top's shift mode with the tile's shift views.

@@ -13,6 +13,13 @@ holds ``TILE_LANES`` filter lanes and is placed eight times. ``pcf_top`` holds
 the rest of the logic and all six SRAMs. The ports and registers are given in
 the interface specification.
 
+A second speed grade (release 1.2) runs ``clk_core`` at 1.000 ns and
+``clk_lite`` at 2.000 ns, with the same function, outline, pins and bumps as
+release 1.1, the same port delays at the stream and AXI4-Lite ports, and 500
+Mpps at 0.5 packet a cycle. This specification gives the 900 MHz figures; the
+grade's clocks, latencies, power and IR drop are in the integration notes
+(Release 1.2, the 1 GHz grade).
+
 Units
 -----
 

@@ -45,3 +45,9 @@ eco-03-count-held-release,signoff,0.0,0.0,7.0,,0,14286
 tile-10-clean-signoff-1.1,signoff,0.0,0.0,8.2,0,0,4267.9
 top-15-clean-signoff-1.1,signoff,0.0,0.0,7.6,38,0,14258
 eco-04-clean-signoff-1.1,signoff,0.0,0.0,7.0,,0,14286
+grade-02-trial-tile,final,0.0,0.0,7.9,,0,
+grade-02-trial-top,global route,0.0,0.0,7.4,8,,
+grade-03-top-global-route,global route,0.0,0.0,6.3,0,,
+tile-1ghz-01,signoff,0.0,0.0,7.7,0,0,4265.9
+top-1ghz-01-crossings,signoff,0.0,0.0,7.3,0,0,14451
+top-1ghz-02,signoff,0.0,0.0,7.7,0,0,14395.7
