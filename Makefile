@@ -12,6 +12,9 @@ SHELL := /bin/bash
 # make eco-sources writes it, with the grade's constraints (constraints/LEVEL_1ghz.func.sdc),
 # flow settings (flow/LEVEL_1ghz.tcl) and sign-off configurations (signoff/LEVEL_1ghz.toml).
 GRADE ?= 900mhz
+# GRADE given on make's command line would reach every recipe's environment, where the
+# layout scripts read it (flow/level.tcl); the grade's stages get it from GRADE_ENV alone.
+unexport GRADE
 ifeq ($(GRADE),900mhz)
 BUILD := build
 GRADE_TAG :=
