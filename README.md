@@ -5,12 +5,68 @@ It takes the MAC's merged 256-bit AXI4-Stream, stamps and parses every packet
 into a 64-byte normalized header window, runs a classic BPF program on each
 window in one of 32 lanes, and sends the packets that pass, truncated and
 behind a 16-byte record header, to the DMA engine as four packed ring streams.
-It is built in ASAP7 at 900 MHz as two hardened levels: `pcf_tile`, four
-filter lanes placed eight times, and `pcf_top`, with the parser, time unit,
-registers, program store, spine, payload buffer, metadata queue, compactor and
-all six SRAMs.
+It is built in ASAP7 as two hardened levels: `pcf_tile`, four filter lanes
+placed eight times, and `pcf_top`, with the parser, time unit, registers,
+program store, spine, payload buffer, metadata queue, compactor and all six
+SRAMs. Releases 1.0.1 and 1.1 run at 900 MHz; release 1.2 is the same block at
+1.0 GHz, a speed grade that drops into the chip's floorplan in place of release
+1.1.
 
 <img src="runs/pcf_top.png" alt="routed pcf_top: eight tiles either side of the spine over the hub" height="420">
+
+## Release 1.2, the 1 GHz grade
+
+Release 1.2 is release 1.1 with `clk_core` at 1.000 ns (`clk_lite` 2.000 ns,
+`clk_time` 4.0 ns as before), so that the block carries 500 Mpps: the same
+function (release 1.1's RTL with the `COUNT_HELD` patch, as `make eco-sources`
+writes it), the same outline, pins, pin shapes and bumps. The RTL does not
+change for the grade. It is built with `GRADE=1ghz` into `build/1ghz`, from the
+grade's constraints (`constraints/*_1ghz.func.sdc`), flow settings
+(`flow/*_1ghz.tcl`) and sign-off configurations (`signoff/*_1ghz.toml`, each
+including the locked limits of its name). Releases 1.0.1 and 1.1 build from the
+same checkout as before: with the grade's changes in place, `make tile-final
+eco-views eco-layout` rebuilt release 1.1's tile, top and ECO with the same
+sha256 for their DEF, GDS and LEF as before them (`runs/grade-04-signoff.rst`).
+
+<img src="runs/pcf_top_1ghz.png" alt="routed pcf_top of the 1 GHz grade" height="420">
+
+The grade's tile signed off as run `tile-1ghz-01` (commit c0a4ebb) and its top
+as `top-1ghz-02` (commit ff5f66a), each SIGNOFF PASS with its figures written
+with `--record` into `runs/signoff.csv` (`runs/pcf_tile_1ghz-signoff.txt`,
+`runs/pcf_top_1ghz-signoff.txt`). Release 1.2's own run is `make signoff
+SIGNOFF_GRADES=1ghz SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` from a clean
+checkout with an empty HOME. At commit 527679e it built both levels from
+synthesis and signed them off with the release bars, the tile as `tile-1ghz-02`
+(28 checks passed) and the top as `top-1ghz-03` (30 passed), each SIGNOFF PASS
+with the locked limits and the recorded figures compared, and passed the eight
+project checks on their layouts; its last step, the drop-in check, then failed
+on a Makefile fault (fixed at 5233d18; `runs/grade-04-signoff.rst`).
+The same command was started again from a clean checkout of 5233d18, and
+until its outcome is recorded here release 1.2's `make signoff` has not ended
+with exit 0.
+
+| Figure | Release 1.1 (900 MHz) | Release 1.2 (1.0 GHz) |
+|---|---|---|
+| Setup SS, FF (func), tile | +53.9 ps, see record | +82.0 ps, +226.5 ps |
+| Setup SS, FF (func), top | +58.7 ps, +222.1 ps | +86.9 ps, +238.8 ps |
+| Hold FF, SS (func and shift), tile | +8.2 ps, see record | +7.7 ps, +23.4 ps |
+| Hold FF, SS (func and shift), top | +7.0 ps, +21.4 ps | +7.7 ps, +26.2 ps |
+| Workload power, top; one tile | 105.1 mW; 4.20 mW | 112.5 mW; 4.63 mW |
+| IR drop at workload power, top VDD, VSS; tile | 1.06%, 1.40%; 0.16% | 1.15%, 1.55%; 0.22% |
+| SLVT share, tile; top | 1.0%; 3.3% | 1.1%; 3.1% |
+| Instances, tile; top (hold cells) | 20,702 (680); 79,285 (3,727) | 20,574 (755); 79,658 (3,896) |
+
+The record of the grade, in order: `runs/grade-01-chain-order-loss.rst` (the
+setup lost when the chains were stitched by clock gate, read at its cause, and
+the grade's fixes), `runs/grade-02-trial-and-path-classes.rst` (a trial at
+1.0 GHz and the 100 worst setup paths of each level by class),
+`runs/grade-03-top-global-route.rst` (the top's global route taken to no
+overflow) and `runs/grade-04-signoff.rst` (sign-off, the project's checks, the
+table of both grades and the hand-off). `make GRADE=1ghz handoff` builds the
+grade's views into `build/1ghz/handoff/1.2`; they add a Liberty view of each
+level for the shift mode, and the integration notes give the grade's clocks,
+latencies, power and IR beside release 1.1's (`doc/integration.rst`, Release
+1.2).
 
 ## Release 1.1
 
@@ -134,6 +190,17 @@ main figures in `runs/signoff.csv`.
 | Equivalence, release 1.1 | the ECO's netlist equal to the patched RTL | proved equivalent by the equivalence tool, and equal to the patched synthesis in the sign-off's check | `make eco-check-equivalence`, eco-02, 6077263; eco-04, 83a6ba1 |
 | Tile view against flat timing | the view may read at most 5 ps more slack than the tile (the project's bar) | from 0.4 ps less to 0.2 ps more, 48 rows: both modes, setup and hold at SS and FF, every group of the tile's ports each way | `make check-tile-model`, a0018bb |
 | Hand-off SDC against sign-off | each file alone within 1 ps of sign-off's worst setup and hold at SS and FF (the project's bar) | every file within 0.05 ps at SS and at FF (the tile's shift setup at FF: 2,821.79 against 2,821.84 ps) | `make handoff`, a0018bb |
+| Release 1.2: throughput | 500 Mpps at 1.0 GHz, the grade's `bench_packets_per_kcycle` at least 500 | 500 packets per 1,000 cycles at both levels | tile-1ghz-01, c0a4ebb; top-1ghz-02, ff5f66a |
+| Release 1.2: timing, `pcf_tile` | setup and hold met in both modes at SS (5% OCV) and FF, `clk_core` 1.000 ns, 35/8 ps uncertainty | setup +82.0 ps (SS), hold +7.7 ps (FF), func and shift, extracted | tile-1ghz-01, c0a4ebb |
+| Release 1.2: timing, `pcf_top` | the same | setup +86.9 ps (SS), hold +7.7 ps (FF), hold +26.2 ps (SS), func and shift | top-1ghz-02, ff5f66a |
+| Release 1.2: timing across both levels | the same | setup +82.0 ps (SS), hold +7.7 ps (FF) in func; shift hold +23.4 ps (SS) and +7.7 ps (FF), each tile copy with its own parasitics | `make GRADE=1ghz check-flat-timing` on tile-1ghz-02 and top-1ghz-03, 527679e |
+| Release 1.2: static IR drop | 1.8% at the top and 0.6% in the tile at workload power; 3% at every tile copy at 1.25 times peak power | top 1.15% VDD, 1.55% VSS; tile 0.22%; at 1.25 times peak the worst copy 0.59% VDD, 0.54% VSS (`u_tile_e0`), the top's cells 1.03% and 0.95%, its SRAMs 1.35% and 1.63% (`runs/ir-copies-1ghz.txt`) | top-1ghz-02, tile-1ghz-01; `make GRADE=1ghz check-ir` on tile-1ghz-02 and top-1ghz-03, 527679e |
+| Release 1.2: SLVT share | at most 35% of each level's instances | 1.1% tile, 3.1% top | `make GRADE=1ghz check-slvt`, ff5f66a |
+| Release 1.2: tile starting utilization | 52% | 54.6% at placement with taps, 56.9% routed | `make GRADE=1ghz check-utilization`, tile-1ghz-01 |
+| Release 1.2: outline, pins, bumps | release 1.1's, as goals on `die_area_um2` | 7,969.3 and 115,200 um2; the drop-in check passes on all 781 top pins and 431 tile pins | tile-1ghz-01, top-1ghz-02; `make GRADE=1ghz check-drop-in`, ff5f66a |
+| Release 1.2: equivalence | both final netlists equal to release 1.1's patched RTL | both EQUIVALENT (exit 0) from the equivalence tool, with `scan_en` held at 0 | `make GRADE=1ghz check-equivalence` in the clean checkout of 527679e |
+| Release 1.2: tile views against flat timing | at most 5 ps more slack than flat timing, 48 rows, the shift mode with the shift views | from 0.3 ps below to 0.2 ps above | `make GRADE=1ghz check-tile-model`, ff5f66a |
+| Release 1.2: top's global route | no overflow before detailed routing | 0 edges over capacity after 5 relief rounds (4 after repair); detailed routing 0 violations | `runs/grade-03-top-global-route.rst`, ff5f66a |
 
 ## RTL freeze
 
@@ -176,12 +243,12 @@ every result and may be a link to a folder elsewhere.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the tile's equivalence, floorplan check and early sign-off. 10.2 minutes for its 12 steps in a clean clone of 1d3956f with an empty HOME on 15 cores, against a 20-minute aim (`runs/ci-timing.rst`) |
+| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the tile's equivalence, floorplan check and early sign-off. 10.2 minutes for its 12 steps in a clean clone of 1d3956f with an empty HOME on 15 cores, against a 20-minute aim (`runs/ci-timing.rst`); `.ci/run` in a clean clone of 2fb4cd4 with an empty HOME passed its 13 steps, the drop-in check's cases among them, in 7.4 minutes |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
 | `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty and netlist |
 | `make handoff` | every hand-off view of release 1.1 from the checkout in `build/handoff/1.1`, the top's from the ECO's layout, with a manifest that names the release (`doc/integration.rst`); each SDC file is read back alone at SS and FF and must agree with the project's constraints within 1 ps. `HANDOFF_RELEASE=1.0.1` builds release 1.0.1's views into `build/handoff/1.0.1` |
-| `make signoff` | every level from a clean checkout to GDS and the ECO on the top, the sign-off command on the tile, the top and the ECO in turn, then the project's checks on release 1.0.1's levels and on the ECO's layout; it exits 0 only when every step passed and otherwise names each step that failed. `SIGNOFF_FLAGS=--release` gives the release bars |
+| `make signoff` | both grades side by side, each in its own build folder: for 900 MHz every level to GDS and the ECO on the top, the sign-off command on the tile, the top and the ECO in turn, then the project's checks on release 1.0.1's levels and on the ECO's layout; for 1.0 GHz both levels, their sign-off and the project's checks on them; then the drop-in check of the grade's abstracts against release 1.1's. It exits 0 only when every step passed and otherwise names each step that failed. `SIGNOFF_GRADES=1ghz` (or `900mhz`) limits it to one grade; `SIGNOFF_FLAGS=--release` gives the release bars |
 | `make release` | every level to GDS, then the sign-off command with the release bars on each, the tile first |
 | `make checks` | the project's own checks, three at a time, each into `build/checks/logs`: scan shift, four-state reset, flat timing, the tile's timing view against flat timing, IR of every tile copy with its maps, SLVT share, tile utilization, equivalence of both final netlists; it names each check that failed |
 | `make ir-record RECORD_RUN=... RECORD_COMMIT=...` | the IR table and maps in `runs/`, renewed from the named sign-off runs in `build/` (`make check-ir` writes into `build/` only) |
@@ -189,6 +256,14 @@ every result and may be a link to a folder elsewhere.
 | `make eco-layout` | the release 1.1 top: the ECO's plan from release 1.0.1's routed top and the patched synthesis, then the change placed, routed, repaired, its final reports and GDS in `build/eco/layout` (`runs/eco-02-count-held-layout.rst`) |
 | `make eco-signoff`, `make eco-checks` | the sign-off command on the ECO's configuration (`signoff/pcf_top_eco.toml`), and the project's checks on the ECO's layout: scan shift, four-state reset, flat timing, IR of every tile copy, SLVT share, equivalence with the patched RTL |
 | `make try-tile-model-optimistic` | the view check tried on views made 6 ps optimistic; it passes when the check fails |
+| `GRADE=1ghz` with any target above | the 1 GHz grade (release 1.2) in `build/1ghz`: `make GRADE=1ghz tile-final top-final`, `make GRADE=1ghz handoff` (into `build/1ghz/handoff/1.2`, with the shift-mode Liberty views), `make GRADE=1ghz checks`; `GRADE=900mhz` is the default |
+| `make GRADE=1ghz check-drop-in`, `make GRADE=1ghz try-drop-in` | the grade's top and tile abstracts against release 1.1's (outline, symmetry, every pin's direction, use, shapes and order along its edge), from the default build folder; and the check tried on the grade's own abstracts with one pin moved by a pitch, renamed or the outline widened, where it must fail (`tests/drop_in_cases.py`) |
+| `make GRADE=1ghz try-tile-model-optimistic-shift` | the view check tried on shift views made 6 ps optimistic; it passes when the check fails |
+
+Releases from this checkout: release 1.0.1 is `make top-final` and `make
+handoff HANDOFF_RELEASE=1.0.1`; release 1.1 is `make eco-layout` and `make
+handoff`; release 1.2 is `make GRADE=1ghz top-final` and `make GRADE=1ghz
+handoff`. `make signoff` signs off all three.
 
 ## Open items
 
@@ -198,13 +273,23 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   patterns. A difference that they miss would stay in the layout; the sign-off's
   equivalence check with the patched synthesis and the equivalence tool's proof
   against the patched RTL both found none.
-- Hold is the thinnest margin: +7.0 ps at FF at the top of release 1.1 (+7.6 ps
+- In release 1.2 the top's VSS drop at workload power is 1.55% against its
+  share of 1.8%, worst at the program store's SRAMs (release 1.1: 1.40%).
+- Hold is the thinnest margin: +7.7 ps at FF at both levels of release 1.2,
+  +7.0 ps at FF at the top of release 1.1 (+7.6 ps
   in release 1.0.1), in both modes, and +8.2 ps in the tile. Flat timing across
   both levels gives the same at FF in both modes.
 - Setup fell from +86 ps to +53.9 ps in the tile and from +119 ps to +58.7 ps at
   the top when the chains were stitched by clock gate (runs `tile-07`,
-  `top-11`). The tile's worst path is the lane's A register loop with more clock
-  skew against it; the loss was not analysed further.
+  `top-11`). `runs/grade-01-chain-order-loss.rst` reads the cause: in the tile,
+  the A register loop's launch and capture now part at the tree's first level
+  in place of its fifth, which cost 21.1 ps of reconvergence credit, and the
+  repair stopped 18.3 ps short on its data path; at the top, a scan link ran
+  510 um in half a cycle. Release 1.1 keeps both. The 1 GHz grade fixes the
+  scan link (runs folded, longest link 199 um) and the repair (40 ps margin),
+  but its A loops still part near the tree's root (CRPR 11.6 ps): the stock
+  tree builder cuts the sinks by place and has no means to keep a group under
+  one branch.
 - The metadata queue has 105 entries: 71 packets in flight at line rate, 32 for
   an egress stall of 64 cycles with minimum-size packets, and 2 for the
   boundary registers. The bench's stall case filled 103 of them, so the depth
@@ -225,19 +310,25 @@ Nothing is on the pending list. What is still open or thin, with its figure:
   applicable there, and it passed alone in the working checkout. Release 1.1's
   clean `make signoff` compared them in all three runs (`tile-10`, `top-15`,
   `eco-04`).
-- The layout flow reads the kit's sequential Liberty, in which a clock gate
+- Release 1.1's layout flow reads the kit's sequential Liberty, in which a clock gate
   whose SE is held at 1 passes no rising edge in the timing tool, so the flow's
   shift-mode repair does not see the registers behind clock gates. Sign-off and
   the project's checks time them, and shift hold passes with +19.0 ps at SS and
   +7.6 ps at FF. The hand-off's shift SDC files need a timer that passes the
   gated clock in that case (`doc/integration.rst`, Views).
-- The timing views cover the functional mode only. Where the chip drives a
+- Release 1.1's timing views cover the functional mode only (release 1.2 adds
+  a shift-mode Liberty view of each level). Where the chip drives a
   reset port from a register on the same clock, the top's view is tighter than
   flat timing by the capture clock's arrival (353.6 ps at SS on `rst_core_n`),
   because its reset arcs carry the port's bound that ignores clock latency
   (`runs/handoff-03-top-exceptions.rst`).
-- The top's global route ended with 38 tracks over capacity on 38 gcell edges,
-  none short of tracks; the detailed router closed them with no violation.
+- Release 1.1's top's global route ended with 38 tracks over capacity on 38
+  gcell edges, none short of tracks; the detailed router closed them with no
+  violation. The grade's ends with none, but only after relief rounds that pad
+  cells near and on the nets of the last overflowing gcells: 4 edges after
+  repair, 0 after the fifth of at most 8 rounds, and the route is not monotonic
+  in small changes (`runs/grade-03-top-global-route.rst`). A later change
+  upstream may leave an edge, and the stage then stops.
 - The sign-off's DRC does not judge markers in rules that the kit's stock
   blocks break too: 325,132 in 16 rules at the top, on the 231 of its 1,152
   windows that the deck ran, and 18,340 in 10 rules in the tile, on 36 of its
