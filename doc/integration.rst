@@ -657,7 +657,7 @@ Power and IR drop of release 1.2, at the workload run at 1.0 GHz, with release
      - 4.63 mW (``tile-1ghz-01``)
      -
    * - Leakage at TT, one tile; the top's own cells
-     - 0.040 mW (``tile-07``); see ``runs/grade-04-signoff.rst``
+     - 0.040 mW; 0.950 mW (``runs/grade-04-signoff.rst``)
      - 0.041 mW; 0.949 mW
      -
    * - Top's drop at workload power, VDD and VSS
@@ -669,9 +669,10 @@ Power and IR drop of release 1.2, at the workload run at 1.0 GHz, with release
      - 0.22%
      - 0.6%
 
-The drop at 1.25 times peak power at every tile copy's pins, with the top's
-drop included, is in ``runs/grade-04-signoff.rst`` (``make GRADE=1ghz
-check-ir``).
+At 1.25 times peak power, with the top's drop at its pins included, the worst
+tile copy drops 0.59% on VDD and 0.54% on VSS (``u_tile_e0``; release 1.1:
+0.50% and 0.46%), the top's own cells 1.03% and 0.95%, its SRAMs 1.35% and
+1.63%, against 3% (``make GRADE=1ghz check-ir``, ``runs/ir-copies-1ghz.txt``).
 
 Timing margins of release 1.2 at sign-off: the tile +82.0 ps of setup at SS and
 +7.7 ps of hold at FF, the top +86.9 ps and +7.7 ps, in both modes. The scan

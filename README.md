@@ -26,7 +26,9 @@ grade's constraints (`constraints/*_1ghz.func.sdc`), flow settings
 including the locked limits of its name). Releases 1.0.1 and 1.1 build from the
 same checkout as before: with the grade's changes in place, `make tile-final
 eco-views eco-layout` rebuilt release 1.1's tile, top and ECO with the same
-sha256 for their DEF, GDS and LEF as before them (`runs/grade-04-signoff.rst`).
+sha256 for the tile's DEF and GDS, both tops' DEF and the abstracts as before
+them, and the sign-off command's slack checks on them equal the recorded
+figures (`runs/grade-04-signoff.rst`).
 
 <img src="runs/pcf_top_1ghz.png" alt="routed pcf_top of the 1 GHz grade" height="420">
 
@@ -47,11 +49,12 @@ with exit 0.
 
 | Figure | Release 1.1 (900 MHz) | Release 1.2 (1.0 GHz) |
 |---|---|---|
-| Setup SS, FF (func), tile | +53.9 ps, see record | +82.0 ps, +226.5 ps |
+| Setup SS, FF (func), tile | +53.9 ps, +265.8 ps | +82.0 ps, +226.5 ps |
 | Setup SS, FF (func), top | +58.7 ps, +222.1 ps | +86.9 ps, +238.8 ps |
-| Hold FF, SS (func and shift), tile | +8.2 ps, see record | +7.7 ps, +23.4 ps |
+| Hold FF, SS (func and shift), tile | +8.2 ps, +25.1 ps | +7.7 ps, +23.4 ps |
 | Hold FF, SS (func and shift), top | +7.0 ps, +21.4 ps | +7.7 ps, +26.2 ps |
 | Workload power, top; one tile | 105.1 mW; 4.20 mW | 112.5 mW; 4.63 mW |
+| Leakage at TT, one tile; the top's own cells | 0.040 mW; 0.950 mW | 0.041 mW; 0.949 mW |
 | IR drop at workload power, top VDD, VSS; tile | 1.06%, 1.40%; 0.16% | 1.15%, 1.55%; 0.22% |
 | SLVT share, tile; top | 1.0%; 3.3% | 1.1%; 3.1% |
 | Instances, tile; top (hold cells) | 20,702 (680); 79,285 (3,727) | 20,574 (755); 79,658 (3,896) |
