@@ -881,9 +881,11 @@ signoff-grade: python-packages
 $(addprefix signoff-,900mhz 1ghz): python-packages
 	$(MAKE) --no-print-directory GRADE=$(subst signoff-,,$@) signoff-grade
 
-# release 1.1's top views, from the default build folder, and the drop-in check
+# release 1.1's abstracts from the default build folder, the grade's from its own (its sign-off
+# builds its GDS but not its views), and the drop-in check
 signoff-drop-in:
 	$(MAKE) --no-print-directory GRADE=900mhz eco-views tile-views
+	$(MAKE) --no-print-directory GRADE=1ghz tile-views top-views
 	$(MAKE) --no-print-directory GRADE=1ghz check-drop-in
 
 signoff: python-packages
