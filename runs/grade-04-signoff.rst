@@ -70,8 +70,26 @@ The drop-in step builds release 1.1's abstracts with ``make GRADE=900mhz``, and
 ``GRADE`` given on make's command line reached the layout scripts' environment,
 which then looked for a grade overlay ``flow/pcf_tile_900mhz.tcl``. The Makefile no
 longer exports ``GRADE`` (5233d18); in the working checkout ``make signoff-drop-in``
-then passed. ``make signoff`` with the same command was started again from a clean
-clone of 5233d18; its outcome is not part of this record.
+then passed. ``make signoff`` with the same command was run again from a clean
+clone of 5233d18 (84 minutes). Both sign-offs passed again with the release bars
+(the tile 28 checks, the top 30, the record compared) and all eight checks passed
+(flat timing, IR and the view check with the same figures as above), and the
+drop-in step, now reached, failed in its turn: the grade's sign-off builds its
+GDS but not its abstracts, and the check found no
+``build/1ghz/pcf_top/views/pcf_top.lef``::
+
+  run-targets: summary
+    signoff-1ghz passed 4454 s
+    signoff-drop-in FAILED 594 s
+  exit 2 after 5049 s
+
+The drop-in step now builds the grade's abstracts first (2c131ae). In that same
+clean clone, updated to 2c131ae, ``make signoff-drop-in`` then passed: the
+grade's top abstract against release 1.1's with all 781 pins equal, and the tile's
+with all 431. A third run of ``make signoff`` from a clean clone of 2c131ae was
+started; its outcome is not part of this record. Until one ends with exit 0, the
+issue's condition that the grade's ``make signoff`` from a clean checkout ends
+with exit 0 is not met, though each of its steps has passed in a clean build.
 
 Project checks on the grade's layouts
 -------------------------------------
@@ -107,9 +125,8 @@ From the run of 527679e above, on the layouts of ``tile-1ghz-02`` and
    * - ``check-tile-model``
      - PASS, 48 rows, the shift mode timed with the tile's shift views
    * - ``check-drop-in``
-     - not reached in that run (above); PASS in the working checkout at ff5f66a and
-       5233d18 on the same abstracts: 781 top pins and 431 tile pins equal, outlines
-       equal
+     - not reached in that run; in the clean build of 5233d18, with the step's fix
+       of 2c131ae, PASS: 781 top pins and 431 tile pins equal, outlines equal
 
 Also run on the working build at ff5f66a:
 

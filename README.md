@@ -42,10 +42,14 @@ synthesis and signed them off with the release bars, the tile as `tile-1ghz-02`
 (28 checks passed) and the top as `top-1ghz-03` (30 passed), each SIGNOFF PASS
 with the locked limits and the recorded figures compared, and passed the eight
 project checks on their layouts; its last step, the drop-in check, then failed
-on a Makefile fault (fixed at 5233d18; `runs/grade-04-signoff.rst`).
-The same command was started again from a clean checkout of 5233d18, and
-until its outcome is recorded here release 1.2's `make signoff` has not ended
-with exit 0.
+on a Makefile fault. Run again from a clean checkout of 5233d18, everything
+passed again and the drop-in step failed on a second fault (the grade's
+abstracts were not built); with that fixed (2c131ae) the step passed in the
+same clean build (`runs/grade-04-signoff.rst`). A run from a clean checkout of
+2c131ae was started and is not recorded here, so release 1.2's `make signoff`
+has not yet ended with exit 0 in one run, and release 1.2 is not yet signed
+off by its own run, though every level passed the sign-off command with the
+release bars.
 
 | Figure | Release 1.1 (900 MHz) | Release 1.2 (1.0 GHz) |
 |---|---|---|
@@ -271,6 +275,14 @@ handoff`. `make signoff` signs off all three.
 ## Open items
 
 Nothing is on the pending list. What is still open or thin, with its figure:
+
+- Release 1.2's `make signoff SIGNOFF_GRADES=1ghz SIGNOFF_FLAGS=--release`
+  from a clean checkout has not ended with exit 0 in one run: at 527679e and
+  5233d18 both sign-offs and all eight checks passed and the drop-in step
+  failed on Makefile faults, since fixed (2c131ae), after which the step passed
+  in the clean build. `make signoff` of both grades together from a clean
+  checkout was not run, and release 1.1 was not signed off again in this
+  checkout (its layouts rebuild with the same sha256 and slack figures).
 
 - The ECO's plan finds the changed endpoints by random values on 262,144
   patterns. A difference that they miss would stay in the layout; the sign-off's
