@@ -86,10 +86,21 @@ GDS but not its abstracts, and the check found no
 The drop-in step now builds the grade's abstracts first (2c131ae). In that same
 clean clone, updated to 2c131ae, ``make signoff-drop-in`` then passed: the
 grade's top abstract against release 1.1's with all 781 pins equal, and the tile's
-with all 431. A third run of ``make signoff`` from a clean clone of 2c131ae was
-started; its outcome is not part of this record. Until one ends with exit 0, the
-issue's condition that the grade's ``make signoff`` from a clean checkout ends
-with exit 0 is not met, though each of its steps has passed in a clean build.
+with all 431. A third run of ``make signoff`` from a clean clone of 2c131ae, with the same
+command under the same ``env -i``, ended with exit 0 after 4,589 s (76 minutes);
+this is release 1.2's own run::
+
+  tile-signoff passed 832 s     (tile-1ghz-04: SIGNOFF PASS, 28 checks, record 17 of 17)
+  top-signoff passed 2322 s     (top-1ghz-05: SIGNOFF PASS, 30 checks, record 18 of 18)
+  check-reset-x passed 1 s, check-scan 18 s, check-slvt 3 s,
+  check-utilization 1 s, check-equivalence 24 s, check-ir 264 s,
+  check-tile-model 420 s, check-flat-timing 787 s
+  signoff-1ghz passed 3943 s
+  signoff-drop-in passed 645 s  (top 781 pins and tile 431 pins equal)
+  run-targets: PASS: all 2 passed
+
+The runs of 5233d18's clone are ``tile-1ghz-03`` and ``top-1ghz-04`` in the run
+list, with the same figures.
 
 Project checks on the grade's layouts
 -------------------------------------

@@ -45,11 +45,11 @@ project checks on their layouts; its last step, the drop-in check, then failed
 on a Makefile fault. Run again from a clean checkout of 5233d18, everything
 passed again and the drop-in step failed on a second fault (the grade's
 abstracts were not built); with that fixed (2c131ae) the step passed in the
-same clean build (`runs/grade-04-signoff.rst`). A run from a clean checkout of
-2c131ae was started and is not recorded here, so release 1.2's `make signoff`
-has not yet ended with exit 0 in one run, and release 1.2 is not yet signed
-off by its own run, though every level passed the sign-off command with the
-release bars.
+same clean build. Release 1.2's own run, `make signoff` from a clean checkout
+of 2c131ae, ended with exit 0 after 76 minutes: the tile and the top SIGNOFF
+PASS with the release bars, the locked limits and the recorded figures
+compared (28 and 30 checks), the eight project checks and the drop-in check
+passed (`runs/grade-04-signoff.rst`). Release 1.2 is commit 2c131ae.
 
 | Figure | Release 1.1 (900 MHz) | Release 1.2 (1.0 GHz) |
 |---|---|---|
@@ -276,13 +276,10 @@ handoff`. `make signoff` signs off all three.
 
 Nothing is on the pending list. What is still open or thin, with its figure:
 
-- Release 1.2's `make signoff SIGNOFF_GRADES=1ghz SIGNOFF_FLAGS=--release`
-  from a clean checkout has not ended with exit 0 in one run: at 527679e and
-  5233d18 both sign-offs and all eight checks passed and the drop-in step
-  failed on Makefile faults, since fixed (2c131ae), after which the step passed
-  in the clean build. `make signoff` of both grades together from a clean
-  checkout was not run, and release 1.1 was not signed off again in this
-  checkout (its layouts rebuild with the same sha256 and slack figures).
+- `make signoff` of both grades together from a clean checkout was not run
+  (release 1.2's own run limits it to the grade, and release 1.1's part took 4
+  hours 4 minutes at 83a6ba1); release 1.1 was not signed off again in this
+  checkout, though its layouts rebuild with the same sha256 and slack figures.
 
 - The ECO's plan finds the changed endpoints by random values on 262,144
   patterns. A difference that they miss would stay in the layout; the sign-off's
