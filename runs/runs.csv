@@ -55,3 +55,5 @@ tile-1ghz-02-clean-release,signoff,0.0,0.0,7.7,0,0,4265.9
 top-1ghz-03-clean-release,signoff,0.0,0.0,7.7,0,0,14395.7
 tile-1ghz-04-clean-release,signoff,0.0,0.0,7.7,0,0,4265.9
 top-1ghz-05-clean-release,signoff,0.0,0.0,7.7,0,0,14395.7
+tile-1ghz-03-clean-release,signoff,0.0,0.0,7.7,0,0,4265.9
+top-1ghz-04-clean-release,signoff,0.0,0.0,7.7,0,0,14395.7
