@@ -38,6 +38,7 @@ module pcf_ingress
   output logic                   count_admitted,
   output logic                   count_discarded,
   output logic                   count_cut,
+  output logic                   count_held,
   output logic                   front_busy
 );
 
@@ -204,11 +205,13 @@ module pcf_ingress
       meta_close_valid <= 1'b0;
       count_discarded <= 1'b0;
       count_cut <= 1'b0;
+      count_held <= 1'b0;
     end else begin
       meta_open_valid <= beat_valid & admit;
       meta_close_valid <= close;
       count_discarded <= beat_valid & start & !admit;
       count_cut <= cut;
+      count_held <= s_axis_tvalid & !s_axis_tready;
     end
   end
 

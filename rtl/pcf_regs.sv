@@ -37,6 +37,7 @@ module pcf_regs
   input  logic                  count_captured,
   input  logic                  count_dropped,
   input  logic                  count_cut,
+  input  logic                  count_held,
 
   output logic                  program_request,
   output logic                  program_write,
@@ -57,7 +58,10 @@ module pcf_regs
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam int COUNTERS = 5;
+  localparam int COUNTERS = 6;
+
+  // kept out of pcf_pkg, which is also a source of the hardened tile
+  localparam logic [11:0] REG_COUNT_HELD = 12'h044;
 
   // transaction state, one flag a phase
   logic write_take;
@@ -141,7 +145,7 @@ module pcf_regs
   assign hit_time_set_high = address == REG_TIME_SET_HI;
   assign hit_time_low = address == REG_TIME_LO;
   assign hit_time_high = address == REG_TIME_HI;
-  assign hit_count = address >= REG_COUNT_ADMITTED && address <= REG_COUNT_CUT;
+  assign hit_count = address >= REG_COUNT_ADMITTED && address <= REG_COUNT_HELD;
   assign hit_program = address[11:9] == REG_PROGRAM[11:9];
   assign program_high = address[2];
 
@@ -151,6 +155,7 @@ module pcf_regs
       REG_COUNT_CAPTURED: count_value = counter[2];
       REG_COUNT_DROPPED: count_value = counter[3];
       REG_COUNT_CUT: count_value = counter[4];
+      REG_COUNT_HELD: count_value = counter[5];
       default: count_value = counter[0];
     endcase
   end
@@ -389,7 +394,7 @@ module pcf_regs
   // event counters, cleared by the core reset alone
   logic [COUNTERS-1:0] count_event;
 
-  assign count_event = {count_cut, count_dropped, count_captured, count_discarded, count_admitted};
+  assign count_event = {count_held, count_cut, count_dropped, count_captured, count_discarded, count_admitted};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        counter_clk;

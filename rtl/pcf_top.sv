@@ -166,6 +166,7 @@ module pcf_top
   logic                    count_admitted;
   logic                    count_discarded;
   logic                    count_cut;
+  logic                    count_held;
   logic                    front_busy;
 
   pcf_ingress u_ingress (
@@ -201,6 +202,7 @@ module pcf_top
     .count_admitted  (count_admitted),
     .count_discarded (count_discarded),
     .count_cut       (count_cut),
+    .count_held      (count_held),
     .front_busy      (front_busy)
   );
 
@@ -383,6 +385,7 @@ module pcf_top
     .count_captured     (count_captured),
     .count_dropped      (count_dropped),
     .count_cut          (count_cut),
+    .count_held         (count_held),
     .program_request    (program_request),
     .program_write      (program_write),
     .program_index      (program_index),
