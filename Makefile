@@ -6,11 +6,10 @@ SHELL := /bin/bash
 .SECONDARY:
 .DEFAULT_GOAL := all
 
-# Speed grades. GRADE=900mhz (the default) builds releases 1.0.1 and 1.1 into build/ from
-# the released sources, as signed off. GRADE=1ghz builds the 1 GHz grade (release 1.2)
-# into build/1ghz/ from release 1.1's sources, the RTL with the COUNT_HELD patch as
-# make eco-sources writes it, with the grade's constraints (constraints/LEVEL_1ghz.func.sdc),
-# flow settings (flow/LEVEL_1ghz.tcl) and sign-off configurations (signoff/LEVEL_1ghz.toml).
+# Speed grades. GRADE=900mhz (the default) builds release 1.3 into build/, GRADE=1ghz its
+# 1 GHz grade (release 1.4) into build/1ghz/, with the grade's constraints
+# (constraints/LEVEL_1ghz.func.sdc), flow settings (flow/LEVEL_1ghz.tcl) and sign-off
+# configurations (signoff/LEVEL_1ghz.toml). Both build from the same RTL.
 GRADE ?= 900mhz
 # GRADE given on make's command line would reach every recipe's environment, where the
 # layout scripts read it (flow/level.tcl); the grade's stages get it from GRADE_ENV alone.
@@ -32,15 +31,8 @@ comma := ,
 
 TILE_SOURCES := rtl/pcf_pkg.sv rtl/pcf_clock_gate.sv $(sort $(wildcard rtl/pcf_lane*.sv)) rtl/pcf_tile.sv
 TOP_SOURCES := rtl/pcf_pkg.sv $(sort $(filter-out rtl/pcf_pkg.sv,$(wildcard rtl/*.sv)))
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ifeq ($(GRADE),900mhz)
 TILE_RTL := $(TILE_SOURCES)
 TOP_RTL := $(TOP_SOURCES)
-else
-TILE_RTL := $(addprefix $(ECO_SRC)/,$(TILE_SOURCES))
-TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
-endif
 # each level's functional constraints, and the files that they read
 TILE_FUNC_SDC := constraints/pcf_tile$(GRADE_TAG).func.sdc
 TOP_FUNC_SDC := constraints/pcf_top$(GRADE_TAG).func.sdc
@@ -54,7 +46,6 @@ TILE_VIEWS := $(BUILD)/pcf_tile/views
 TILE_LEF := $(TILE_VIEWS)/pcf_tile.lef
 TILE_LIBS := $(TILE_VIEWS)/pcf_tile_slow.lib $(TILE_VIEWS)/pcf_tile_typical.lib $(TILE_VIEWS)/pcf_tile_fast.lib
 TILE_GDS := $(BUILD)/pcf_tile/final.gds
-ECO_LAYOUT := $(ECO_DIR)/layout
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 # the kit's sequential Liberty with the clock gates passing the clock unconditionally, for
@@ -206,7 +197,7 @@ $(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
 # The grade's views add one of each level for the shift mode (VIEW_MODE=shift), one
 # corner a session, which the tile view check and the hand-off read; release 1.1's views
 # cover the functional mode only.
-SHIFT_CORNERS := $(if $(GRADE_TAG),slow typical fast)
+SHIFT_CORNERS := slow typical fast
 TILE_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TILE_VIEWS)/pcf_tile_shift_$(corner).lib)
 
 $(TILE_VIEWS)/pcf_tile_shift_%.lib: $(BUILD)/pcf_tile/stamps/views.sum constraints/pcf_tile.shift.sdc
@@ -278,33 +269,15 @@ top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v $(TOP_SHIFT_LIBS)
 # views also read. The kit's rules hold one process corner, so one file serves sign-off's
 # SS, TT and FF. Each mode's constraints are written out by the timing tool on the
 # extracted layout, so that they stand alone.
-# HANDOFF_RELEASE chooses the top's layout: release 1.1 is the ECO on release 1.0.1's
-# routed top, and release 1.0.1 is that top itself. The tile is the same in both.
-# Release 1.2 is the 1 GHz grade (GRADE=1ghz), its top from its own flow; its views add
-# each level's shift-mode Liberty.
-HANDOFF_RELEASE ?= $(if $(GRADE_TAG),1.2,1.1)
+# Release 1.3 is the 900 MHz grade and release 1.4 its 1 GHz grade (GRADE=1ghz), each with
+# both levels from its own flow; both hand off a Liberty view of each level for each mode.
+# Earlier releases are built from their own commits (README).
+HANDOFF_RELEASE := $(if $(GRADE_TAG),1.4,1.3)
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
-ifneq ($(filter 1.2,$(HANDOFF_RELEASE)),$(if $(GRADE_TAG),1.2))
-$(error release 1.2 is built with GRADE=1ghz, releases 1.1 and 1.0.1 with GRADE=900mhz)
-endif
-ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_TOP_DIR := $(BUILD)/pcf_top
 HANDOFF_TOP_GDS := $(TOP_GDS)
 HANDOFF_TOP_TARGETS := top-views top-gds
-HANDOFF_NAME := 1.2, the 1 GHz grade of release 1.1 (GRADE=1ghz), pcf_top from its own flow
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_TOP_DIR := $(ECO_LAYOUT)
-HANDOFF_TOP_GDS := $(ECO_LAYOUT)/final.gds
-HANDOFF_TOP_TARGETS := eco-views eco-layout
-HANDOFF_NAME := 1.1, the COUNT_HELD ECO (flow/eco_change.tcl) on release 1.0.1's routed pcf_top
-else ifeq ($(HANDOFF_RELEASE),1.0.1)
-HANDOFF_TOP_DIR := $(BUILD)/pcf_top
-HANDOFF_TOP_GDS := $(TOP_GDS)
-HANDOFF_TOP_TARGETS := top-views top-gds
-HANDOFF_NAME := 1.0.1, pcf_top from its own flow
-else
-$(error HANDOFF_RELEASE is 1.2, 1.1 or 1.0.1)
-endif
+HANDOFF_NAME := $(HANDOFF_RELEASE), $(if $(GRADE_TAG),the 1 GHz grade of release 1.3 (GRADE=1ghz),the 900 MHz grade), both levels from their own flow
 HANDOFF_RC_CORNERS := SS TT FF
 HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v \
   $(notdir $(TILE_SHIFT_LIBS))
@@ -389,20 +362,20 @@ $(BUILD)/stamps/python-packages.sum: requirements.txt
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-tile-signoff: tile-final
+tile-signoff: tile-final bench-sources
 	signoff run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_tile/signoff
 
 # the top reads the tile's signed-off views and report
-top-signoff: top-final
+top-signoff: top-final bench-sources
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/pcf_top/signoff
 
 # release runs: every check and the release bars, with the figures compared against
 # runs/signoff.csv, which a sign-off run writes with --record
 .PHONY: release tile-release top-release
-tile-release: tile-final
+tile-release: tile-final bench-sources
 	signoff run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_tile/signoff
 
-top-release: top-final
+top-release: top-final bench-sources
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/pcf_top/signoff
 
 release: tile-release top-release
@@ -456,10 +429,10 @@ ci-drop-in:
 	python3 tests/drop_in_cases.py --out $(CI_DIR)/drop_in
 
 # The top's bench, with its coverage and mutants, tests the tile where it stands.
-ci-top-function:
+ci-top-function: bench-sources
 	signoff run $(TOP_CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top
 
-ci-tile-function:
+ci-tile-function: bench-sources
 	signoff run $(TILE_CONFIG) -j 1 --only lock,design --out $(CI_DIR)/tile
 
 # the tile to placement; its stages stop on what the constraints leave untimed or name
@@ -686,7 +659,7 @@ check-utilization:
 # (scripts/check_drop_in.py). Release 1.1's views are those of the default build folder,
 # which make signoff builds beside the grade; the check fails when they are missing.
 RELEASE_BUILD := build
-DROP_IN_TOP_REFERENCE := $(RELEASE_BUILD)/eco/layout/views/pcf_top.lef
+DROP_IN_TOP_REFERENCE := $(RELEASE_BUILD)/pcf_top/views/pcf_top.lef
 DROP_IN_TILE_REFERENCE := $(RELEASE_BUILD)/pcf_tile/views/pcf_tile.lef
 DROP_IN_TOP ?= $(TOP_LEF)
 DROP_IN_TILE ?= $(TILE_LEF)
@@ -701,178 +674,35 @@ check-drop-in:
 try-drop-in:
 	python3 tests/drop_in_cases.py --top-lef $(DROP_IN_TOP) --tile-lef $(DROP_IN_TILE) --out $(CHECK_DIR)/drop_in_cases
 
-# release 1.1: the COUNT_HELD ECO
-# The released sources stay as they are. The patches in eco/ are applied to a copy of
-# the RTL, bench, model and test cases, and the patched RTL is synthesized on its own. The
-# 1 GHz grade builds both its levels from that copy, in its own build folder.
-ECO_PATCHES := eco/count_held_rtl.patch eco/count_held_tests.patch
-ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+# the bench's sources
+# The locked bench files stay as they are. The bench's patches (eco/*_tests.patch), in
+# order, are applied to a copy of the bench, the model and the test cases in $(BUILD)/src,
+# which the sign-off configurations read; the RTL is read from rtl/.
+BENCH_PATCHES := eco/count_held_tests.patch
+BENCH_SRC := $(BUILD)/src
 
-.PHONY: eco-sources eco-synth
-$(ECO_DIR)/stamps/sources.sum: $(TOP_SOURCES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES) FORCE
+.PHONY: bench-sources
+$(BUILD)/stamps/bench_sources.sum: $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f) \
+  $(BENCH_PATCHES) FORCE
 	$(stamp)
 
-$(ECO_SRC)/patched: $(ECO_DIR)/stamps/sources.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -a rtl tb model tests $(ECO_SRC)/
-	cd $(ECO_SRC) && for patch in $(abspath $(ECO_PATCHES)); do patch -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+$(BENCH_SRC)/patched: $(BUILD)/stamps/bench_sources.sum
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -a tb model tests $(BENCH_SRC)/
+	cd $(BENCH_SRC) && for patch in $(abspath $(BENCH_PATCHES)); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
-$(ECO_TOP_RTL): $(ECO_SRC)/patched
-
-$(ECO_DIR)/stamps/synth.sum: $(ECO_TOP_RTL) tools/synth.tcl tools/tools.mk flow/asap7.tcl constraints/pcf_top.func.sdc $(TILE_LIBS) FORCE
-	$(stamp)
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
-	$(call run_step,eco,synth,$(SYNTHESIZE) pcf_top constraints/pcf_top.func.sdc $(ECO_DIR) \
-	  "$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" pcf_tile "$(TOP_UNITS)" $(ECO_TOP_RTL))
-
-eco-sources: $(ECO_SRC)/patched
-eco-synth: $(ECO_DIR)/synth.v
-
-# The ECO's plan: the routed top's netlist and the patched synthesis, simulated together,
-# give the endpoints that change, the new cells that change them and the old ones that
-# nothing reads any more (scripts/eco_cones.py). The scan outputs are left out, since
-# layout stitches them.
-ECO_PLAN := $(ECO_DIR)/plan/plan.txt
-ECO_START := $(BUILD)/pcf_top/final.odb
-ECO_CELL_LIBS := $(foreach vt,LVT SLVT RVT,$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-
-$(ECO_DIR)/stamps/plan.sum: scripts/eco_cones.py $(ECO_DIR)/synth.v $(ECO_START) $(TILE_LEF) FORCE
-	$(stamp)
-
-$(ECO_PLAN): $(ECO_DIR)/stamps/plan.sum
-	@mkdir -p $(dir $@)
-	$(call run_step,eco,plan,python3 scripts/eco_cones.py --routed $(BUILD)/pcf_top/final.v --new $(ECO_DIR)/synth.v \
-	  --liberty $(ECO_CELL_LIBS) --macro fakeram_256x128:$(KIT_DIR)/lef/fakeram_256x128.lef \
-	  fakeram7_64x28:$(KIT_DIR)/lef/fakeram7_64x28.lef pcf_tile:$(TILE_LEF) --ignore 'scan_out*' \
-	  --plan $@ --summary $(dir $@)summary.txt)
-
-# ECO stages on the routed top: the change placed (eco_placed), routed with its chain
-# report (fill), its new logic repaired (eco), then the release flow's final stage
-# LAYOUT STAGE, SCRIPT, INPUTS
-define eco_stage
-$(ECO_LAYOUT)/stamps/$(1).sum: flow/$(2).tcl flow/eco_common.tcl flow/pcf_top.tcl $(FLOW_COMMON) \
-  constraints/pcf_top.func.sdc constraints/pcf_top.shift.sdc $(TILE_LEF) $(TILE_LIBS) $(3) FORCE
-	$$(stamp)
-
-$(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/stamps/$(1).sum
-	$$(call run_step,eco/layout,$(1),LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) \
-	  ECO_CHAINS=$(BUILD)/pcf_top/reports/scan_chains.txt $$(LAYOUT) flow/$(2).tcl)
-endef
-
-# the top's chain report is written by its scan stitching stage
-$(BUILD)/pcf_top/reports/scan_chains.txt: $(BUILD)/pcf_top/scan_stitch.odb ;
-
-$(eval $(call eco_stage,eco_placed,eco_change,$(ECO_START) $(ECO_PLAN)))
-$(eval $(call eco_stage,fill,eco_route,$(ECO_LAYOUT)/eco_placed.odb $(BUILD)/pcf_top/reports/scan_chains.txt))
-$(eval $(call eco_stage,eco,eco_repair,$(ECO_LAYOUT)/fill.odb))
-$(eval $(call eco_stage,final,final,$(ECO_LAYOUT)/eco.odb))
-
-ECO_GDS := $(ECO_LAYOUT)/final.gds
-
-$(ECO_LAYOUT)/stamps/gds.sum: flow/gds.py $(ECO_LAYOUT)/final.odb $(TILE_GDS) FORCE
-	$(stamp)
-
-$(ECO_GDS): $(ECO_LAYOUT)/stamps/gds.sum
-	$(call run_step,eco/layout,gds,klayout -zz -r flow/gds.py -rd top=pcf_top \
-	  -rd layout_def=$(ECO_LAYOUT)/final.def -rd out=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_64x28.lef $(TILE_LEF)" \
-	  -rd blocks="$(TILE_GDS)" -rd black_boxes="fakeram*" \
-	  -rd layouts="$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)")
-
-runs/pcf_top_eco.png: $(ECO_LAYOUT)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) PICTURE=$@ openroad -no_init -exit flow/picture.tcl \
-	  > $(ECO_LAYOUT)/logs/picture.log 2>&1
-
-.PHONY: eco-plan eco-layout eco-picture eco-signoff eco-release
-eco-plan: $(ECO_PLAN)
-eco-layout: $(ECO_GDS) eco-sources
-eco-picture: runs/pcf_top_eco.png
-
-# the ECO's sign-off reads the tile's report and the patched sources
-eco-signoff: eco-layout tile-final
-	signoff run signoff/pcf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
-
-eco-release: eco-layout tile-final
-	signoff run signoff/pcf_top_eco.toml -j $(SIGNOFF_JOBS) --release --out $(ECO_DIR)/signoff
-
-# project checks on the ECO's layout, each into build/eco/checks
-ECO_CHECK_DIR := $(ECO_DIR)/checks
-ECO_CHECKS := eco-check-scan eco-check-reset-x eco-check-flat-timing eco-check-ir eco-check-slvt eco-check-equivalence
-ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff
-
-.PHONY: eco-checks $(ECO_CHECKS)
-eco-checks: python-packages
-	$(RUN_TARGETS) --log-dir $(ECO_CHECK_DIR)/logs --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(ECO_CHECKS))
-
-# every chain, the one with the new flip-flops at its new length from the ECO's chain report
-eco-check-scan:
-	python3 scripts/scan_shift.py --top pcf_top --layout $(ECO_LAYOUT)/final.def \
-	  --chains $(ECO_LAYOUT)/reports/scan_chains.txt --tile-layout $(CHECK_TILE_LAYOUT) \
-	  --tile-chains $(BUILD)/pcf_tile/reports/scan_chains.txt --tile-lef $(TILE_LEF) \
-	  --macro-lefs "$(CHECK_SRAM_LEFS)" --macro-models "$(CHECK_SRAM_MODELS)" \
-	  --kit-models $(CHECK_KIT_DIR)/verilog/stdcell --openroad "$(CHECK_OPENROAD)" \
-	  --simulate "$(CHECK_SIMULATE)" --out $(ECO_CHECK_DIR)/scan_top
-
-eco-check-reset-x: eco-sources
-	SIMULATE="$(CHECK_SIMULATE)" scripts/check_reset_x.sh $(ECO_CHECK_DIR)/reset_x $(ECO_TOP_RTL) $(CHECK_SRAM_MODELS) \
-	  $(wildcard model/cells/*.v) tests/pcf_reset_x_tb.sv
-
-eco-check-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
-
-eco-check-ir:
-	$(MAKE) --no-print-directory check-ir CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) CHECK_TOP_LAYOUT=$(ECO_LAYOUT)/final.def \
-	  CHECK_DIR=$(ECO_CHECK_DIR)
-
-eco-check-slvt:
-	python3 scripts/check_slvt.py --limit $(CHECK_SLVT_LIMIT) pcf_top=$(ECO_LAYOUT)/final.def
-
-# the ECO's netlist against the patched RTL, with the stages of both syntheses whose cells
-# it holds as hints
-eco-check-equivalence: $(ECO_LAYOUT)/final.odb eco-sources
-	EQUIV_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/pcf_tile_slow.lib" EQUIV_BLACKBOXES=pcf_tile EQUIV_BUDGET_S=1800 \
-	  $(PROVE_NETLIST) pcf_top "clk_core clk_lite clk_time" $(ECO_LAYOUT)/final.v "$(BUILD)/pcf_top/stages $(ECO_DIR)/stages" \
-	  $(ECO_CHECK_DIR)/equivalence_top $(ECO_TOP_RTL)
-
-# the ECO's extraction and timing views, as for the top
-$(ECO_LAYOUT)/stamps/extract.sum: flow/extract.tcl flow/pcf_top.tcl $(FLOW_COMMON) $(ECO_LAYOUT)/final.odb $(TILE_LEF) FORCE
-	$(stamp)
-
-$(ECO_LAYOUT)/extracted.spef: $(ECO_LAYOUT)/stamps/extract.sum
-	$(call run_step,eco/layout,extract,LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) SPEF=$@ $(EXTRACT_OPENROAD) flow/extract.tcl)
-
-$(ECO_LAYOUT)/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(FLOW_COMMON) constraints/pcf_top.func.sdc \
-  $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/extracted.spef $(TILE_LIBS) FORCE
-	$(stamp)
-
-$(ECO_LAYOUT)/views/pcf_top_%.lib: $(ECO_LAYOUT)/stamps/views.sum
-	$(call run_step,eco/layout,views_$*,LEVEL=pcf_top BUILD_DIR=$(ECO_LAYOUT) CORNER=$* $(LAYOUT) flow/views.tcl)
-
-$(ECO_LAYOUT)/views/pcf_top.lef $(ECO_LAYOUT)/views/pcf_top.v: $(ECO_LAYOUT)/views/pcf_top_slow.lib
-
-.PHONY: eco-views
-eco-views: $(addprefix $(ECO_LAYOUT)/views/,pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v)
+bench-sources: $(BENCH_SRC)/patched
 
 # make signoff builds and signs off both grades side by side, each in its own build folder
-# (SIGNOFF_GRADES limits it to one), then checks the 1 GHz grade's abstracts against
-# release 1.1's; it names each step that failed and then fails.
-# A grade's own sign-off (signoff-grade) takes every level from its sources to GDS, runs
-# the sign-off command on each in turn, and then the project's checks on its layouts:
-# for 900mhz release 1.0.1's tile and top and the ECO on the top (release 1.1), for 1ghz
-# the grade's tile and top (release 1.2).
+# (SIGNOFF_GRADES limits it to one), then checks the 1 GHz grade's abstracts against the
+# 900 MHz grade's; it names each step that failed and then fails.
+# A grade's own sign-off (signoff-grade) takes both levels from their sources to GDS, runs
+# the sign-off command on each in turn, and then the project's checks on its layouts.
 SIGNOFF_GRADES ?= 900mhz 1ghz
-ifeq ($(GRADE),900mhz)
-GRADE_SIGNOFF_PHASES := --phase 1:tile-signoff,top-signoff,eco-signoff \
-  --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS) $(ECO_CHECKS))
-else
 GRADE_SIGNOFF_PHASES := --phase 1:tile-signoff,top-signoff --phase $(CHECK_JOBS):$(subst $(space),$(comma),$(CHECKS))
-endif
 
 .PHONY: signoff signoff-grade $(addprefix signoff-,$(SIGNOFF_GRADES)) signoff-drop-in
 signoff-grade: python-packages
@@ -881,10 +711,10 @@ signoff-grade: python-packages
 $(addprefix signoff-,900mhz 1ghz): python-packages
 	$(MAKE) --no-print-directory GRADE=$(subst signoff-,,$@) signoff-grade
 
-# release 1.1's abstracts from the default build folder, the grade's from its own (its sign-off
-# builds its GDS but not its views), and the drop-in check
+# both grades' abstracts, each from its own build folder (a grade's sign-off builds its GDS
+# but not its views), and the drop-in check
 signoff-drop-in:
-	$(MAKE) --no-print-directory GRADE=900mhz eco-views tile-views
+	$(MAKE) --no-print-directory GRADE=900mhz tile-views top-views
 	$(MAKE) --no-print-directory GRADE=1ghz tile-views top-views
 	$(MAKE) --no-print-directory GRADE=1ghz check-drop-in
 
