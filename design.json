@@ -43,12 +43,12 @@
   "bench": {
     "top": "pcf_tb",
     "files": [
-      "tb/pcf_tb_pkg.sv",
-      "tb/pcf_tb.sv"
+      "build/src/tb/pcf_tb_pkg.sv",
+      "build/src/tb/pcf_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/pcf_model.py",
+  "model": "build/src/model/pcf_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x28",

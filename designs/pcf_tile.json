@@ -12,9 +12,9 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "pcf_tb",
-    "files": ["tb/pcf_tb_pkg.sv", "tb/pcf_tb.sv"],
+    "files": ["build/src/tb/pcf_tb_pkg.sv", "build/src/tb/pcf_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["build/src/tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile_w0",
     "timescale": "1ns/1ps",
@@ -25,7 +25,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/pcf_model.py",
+  "model": "build/src/model/pcf_model.py",
   "macros": ["fakeram_256x128", "fakeram7_64x28"],
   "platform": "asap7",
   "flow": {"config": "flow/pcf_tile.tcl", "sdc": ["constraints/pcf_tile.func.sdc"]},

@@ -1,9 +1,9 @@
 {
   "top": "pcf_tile",
   "files": [
-    "build/1ghz/eco/src/rtl/pcf_pkg.sv",
-    "build/1ghz/eco/src/rtl/pcf_[!p]*.sv",
-    "build/1ghz/eco/src/rtl/pcf_p[!k]*.sv"
+    "rtl/pcf_pkg.sv",
+    "rtl/pcf_[!p]*.sv",
+    "rtl/pcf_p[!k]*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -21,12 +21,12 @@
   "bench": {
     "top": "pcf_tb",
     "files": [
-      "build/1ghz/eco/src/tb/pcf_tb_pkg.sv",
-      "build/1ghz/eco/src/tb/pcf_tb.sv"
+      "build/1ghz/src/tb/pcf_tb_pkg.sv",
+      "build/1ghz/src/tb/pcf_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/1ghz/eco/src/tests/cases"
+      "build/1ghz/src/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_tile_w0",
@@ -47,7 +47,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/1ghz/eco/src/model/pcf_model.py",
+  "model": "build/1ghz/src/model/pcf_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x28"

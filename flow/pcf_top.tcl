@@ -41,11 +41,15 @@ set utilization_range {0.25 0.40}
 set tile_columns {w R0 e MY}
 set payload_cell fakeram_256x128
 set payload_pairs {{u_sram_2 u_sram_3} {u_sram_0 u_sram_1}}
-set payload_channel 16.0
-set payload_clearance 20.0
+# The payload pairs' shared channel is 18 um, and the lower pair stands 14 um above the
+# core's edge, so the gap between the pairs is 17.4 um: the ingress's data to the
+# payload's stage registers in the channel crosses the west SRAMs there and over them on
+# M6, and with 16 and 20 um the global route overflowed at the west pair's pin face.
+set payload_channel 18.0
+set payload_clearance 14.0
 set program_cell fakeram7_64x28
 set program_pair {u_sram_low u_sram_high}
-set program_channel 12.0
+set program_channel 14.0
 set macro_orientations {
   u_tile_w* R0 u_tile_e* MY
   u_payload.u_sram_0.* MY u_payload.u_sram_1.* R0 u_payload.u_sram_2.* MY u_payload.u_sram_3.* R0
@@ -128,9 +132,24 @@ set scan_ports {scan_in scan_out}
 set scan_first_port 32
 set scan_band 2.7
 set scan_gate_band 20.0
+# Each band of a chain's area is split at its own middle between the way out and the
+# way back, so that a chain that reaches into the spine turns there: split at the
+# middle of the whole area, the spine's groups fell in one half and two links ran
+# 510 um back to the hub from a lockup latch, with half a cycle. The lockup latches are
+# clocked from their launching flip-flops' leaves once the tree stands.
+set scan_split_by_band 1
+set lockups_after_tree 1
+# A run of one gate's flip-flops longer than 50 um goes out and back, so that the chain
+# leaves it where it entered.
+set scan_fold_runs_um 50
+# Each synchronizer's first stage is followed in its chain by its second stage, since a
+# chain that leaves a first stage for a lockup latch fails sign-off's crossing check.
+set scan_sync_pairs 1
 
 # placement
-set place_density 0.70
+# The hub's cells fill about a third of the area that the tiles and SRAMs leave them, and
+# a density of 0.70 packed them into the payload SRAMs' channel and the spine.
+set place_density 0.55
 # The placer's own buffering is left out: its buffers join no spine region, so the
 # regions would push those on spine nets into the hub. Repair at detailed placement
 # buffers instead, once the regions hold only their members.
@@ -177,6 +196,12 @@ set route_adjustment 0.25
 set route_iterations 100
 set route_bottom_layer M2
 set route_top_layer M7
+# The global route must end with no edge over its adjusted capacity. Its last few
+# overflowing gcells are cleared in rounds that pad the cells within reach of them and
+# route their nets again.
+set route_relief_rounds 8
+set route_relief_reach 2.0
+set route_relief_padding 2
 
 # ECO
 # The ECO times the routed top on sign-off's parasitics where a sign-off run read that

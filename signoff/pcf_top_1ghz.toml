@@ -100,10 +100,15 @@ scheme = "synchroniser"
 from = ["u_time_reset.sync_n", "u_lite_reset.sync_n"]
 reason = "each domain's reset status, taken by the other domains through synchronizers of their own"
 
+# Power comes from the workload run over the steady state of line-rate traffic that the
+# run reports, which is the peak that the IR limit is set for.
 # The package's bumps feed the M9 straps of their own rail; the points below are
 # written by scripts/bump_sources.py for the 160 x 720 um die.
 [power]
+workload = "test=workload,period_ns=1.0"
 mode = "func"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [
   ["M9", 14.0, 14.0], ["M9", 14.0, 20.0], ["M9", 14.0, 26.0], ["M9", 22.0, 14.0], ["M9", 22.0, 20.0], ["M9", 22.0, 26.0],
   ["M9", 94.0, 14.0], ["M9", 94.0, 20.0], ["M9", 94.0, 26.0], ["M9", 102.0, 14.0], ["M9", 102.0, 20.0], ["M9", 102.0, 26.0],
