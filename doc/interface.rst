@@ -241,9 +241,10 @@ Register map
 
 The AXI4-Lite slave serves one transaction at a time on ``clk_lite``. A write
 is ready to serve when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high;
-the slave then takes both in one cycle. When a write and a read are ready in
-the same cycle, the write is served first and the read returns the value after
-it. Address bits [1:0] are ignored. Responses are OKAY (0) or SLVERR (2).
+the slave then takes both in one cycle. When the slave is idle and a write and
+a read are both ready at the same ``clk_lite`` edge, the write is served first
+and the read returns the value after it. Address bits [1:0] are ignored.
+Responses are OKAY (0) or SLVERR (2).
 During ``rst_lite_n`` the slave takes nothing and raises no valid.
 
 .. list-table::
@@ -268,7 +269,7 @@ During ``rst_lite_n`` the slave takes nothing and raises no valid.
      - ``STATUS``
      - RO
      -
-     - [0] idle, [1] admitting, [2] core in reset, [3] time in reset, [4] program length copy stale
+     - [0] idle, [1] admitting: capture enabled and the program length copy not stale (the discard after a core reset is not shown), [2] core in reset, [3] time in reset, [4] program length copy stale
    * - 0x00C
      - ``PROG_LEN``
      - RW
@@ -303,12 +304,12 @@ During ``rst_lite_n`` the slave takes nothing and raises no valid.
      - ``COUNT_ADMITTED``
      - RO
      - 0
-     - packets admitted
+     - packets admitted, each counted three cycles after the cycle in which its first beat is accepted
    * - 0x034
      - ``COUNT_DISCARDED``
      - RO
      - 0
-     - packets not admitted
+     - packets not admitted, each counted three cycles after the cycle in which its first beat is accepted
    * - 0x038
      - ``COUNT_CAPTURED``
      - RO
@@ -323,7 +324,7 @@ During ``rst_lite_n`` the slave takes nothing and raises no valid.
      - ``COUNT_CUT``
      - RO
      - 0
-     - packets cut at 9,600 bytes
+     - admitted packets cut at 9,600 bytes
    * - 0x044
      - ``COUNT_HELD``
      - RO
@@ -341,8 +342,9 @@ During ``rst_lite_n`` the slave takes nothing and raises no valid.
      - [23:16] opcode, [15:8] jt, [7:0] jf of instruction ``i``
 
 Bytes of ``CONTROL``, ``PROG_LEN``, ``TIME_SET_LO`` and ``TIME_SET_HI`` with
-``s_axil_wstrb`` low are not written. ``TIME_INC`` and program writes need all
-four strobes. Counters are 32 bits, wrap, and are cleared by the core reset
+``s_axil_wstrb`` low are not written. Bits outside a register's fields read 0,
+and writes to them are ignored, apart from the ``PROG_LEN`` range check in the
+outcome table. Counters are 32 bits, wrap, and are cleared by the core reset
 alone.
 
 Outcomes of each access
@@ -357,15 +359,18 @@ Outcomes of each access
    * - any access to an unmapped offset, or a write to a RO register
      -
      - SLVERR, read data 0, nothing changes
+   * - ``TIME_INC``, ``PROG_LO[i]`` or ``PROG_HI[i]`` write
+     - without all four strobes
+     - SLVERR, nothing changes, the held low word included
    * - ``PROG_LEN`` write
-     - capture enabled, pipeline not idle, core in reset, or value 0 or above 64
+     - capture enabled, pipeline not idle, core in reset, or the written word, merged with the register under ``s_axil_wstrb``, is 0 or above 64 (all 32 bits are compared)
      - SLVERR, nothing changes
    * - ``PROG_LO[i]`` write
      - capture enabled, pipeline not idle, or core in reset
      - SLVERR, nothing changes
    * - ``PROG_LO[i]`` write
      - otherwise
-     - OKAY; the word is held for the next ``PROG_HI`` write
+     - OKAY; the word is held for the next ``PROG_HI`` write and for every later one, until the next ``PROG_LO`` write
    * - ``PROG_HI[i]`` write
      - capture enabled, pipeline not idle, or core in reset
      - SLVERR, nothing changes

@@ -584,8 +584,9 @@ the 512-beat ring. The length kept for a packet, and given by ``ld len`` and in
 the record header, is the stored length, at most 9,600.
 
 Each admitted packet is stamped with the core's copy of the time in the cycle
-its first beat is accepted. Its window is dispatched after its last beat, with
-its length.
+its first beat is accepted. Its window is dispatched with its length after its
+last beat, or for a cut packet after the beat that completes 9,600 bytes, so
+that its verdict and record may leave before the rest is discarded.
 
 From release 1.1, ``COUNT_HELD`` counts the cycles in which ingress holds back
 a valid beat. Release 1.0 answers a read of its offset, 0x044, with SLVERR.
@@ -718,7 +719,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - All packet state is cleared, the record in progress is cut, counters and the core's time copy are cleared, and the ``PROG_LEN`` copy is marked stale. Ingress is not ready during the reset, and after it until the first time value has crossed from the time domain. The parser then discards beats up to the next end of packet, because the MAC may be mid-packet. Lite registers and the program store keep their contents. AXI4-Lite accesses to core state get SLVERR during the reset.
+     - All packet state is cleared, the record in progress is cut, counters and the core's time copy are cleared, and the ``PROG_LEN`` copy is marked stale. Ingress is not ready during the reset, and after it until the first time value has crossed from the time domain. The parser then discards beats up to the next end of packet, because the MAC may be mid-packet. They are counted as one packet in ``COUNT_DISCARDED``, and if the MAC was between packets they are the whole next packet. Lite registers and the program store keep their contents. AXI4-Lite accesses to core state get SLVERR during the reset.
    * - ``rst_lite_n``
      - Registers return to their defaults, which clears capture enable. The core admits no new packet and drains those in flight. The time unit keeps its increment and value. AXI4-Lite returns no ready during the reset.
    * - ``rst_time_n``
