@@ -219,7 +219,7 @@ resolves the open window, reads the five counters and checks them against the
 packets sent since the last core reset, checks that every expected record has
 arrived whole, and checks the order of stamps. ``COUNT_DISCARDED`` is taken
 within one of the bench's count at the first checkpoint after a core reset,
-and exactly from then on (see "Interpretations").
+and exactly from then on (see "What is not covered").
 
 Runs
 ----
@@ -356,22 +356,15 @@ Interpretations
 
 Where the specifications leave a choice, the bench accepts each reading:
 
-* After a core reset the parser discards beats up to the next end of packet.
-  Whether that tail, or a whole packet discarded for it, is counted in
-  ``COUNT_DISCARDED`` is not stated, so the first count after a core reset may
-  differ from the bench's by one. Later counts must keep that difference.
 * The value of ``TIME_INC`` after a write answered SLVERR because the time
   domain entered reset first may be the old or the new one.
 * An access in the first cycle after a reset ends may find the domain still in
   its synchronizer. It may answer SLVERR (with read data 0) or OKAY, and an
   OKAY must have taken effect.
-* ``CONTROL`` and ``PROG_LEN`` read bits outside their fields as 0.
 * A program write or read whose address is taken just before ``rst_core_n``
   is asserted may answer SLVERR or OKAY. After SLVERR the word may hold the
   old or the new value, because the store can take the write before the reset
   reaches the register port. The design answers SLVERR and keeps the new word.
-* ``COUNT_CUT`` counts admitted packets only, since a discarded packet is not
-  stored.
 
 Coverage and mutants
 --------------------
@@ -466,8 +459,14 @@ What is not covered
   ring, each shadow half written once between swaps).
 * The upper bound on flush time (``FLUSH_CYCLES`` + 8) is not measured. A
   ring that never flushes fails at the next idle point.
-* ``TIME_INC`` and program writes without all four strobes, whose outcome the
-  interface specification does not give.
+* ``TIME_INC`` and program writes without all four strobes.
+* The discard after a core reset, counted as one packet in
+  ``COUNT_DISCARDED``. The bench takes the first count after a core reset
+  within one of its own.
+* The cycle in which a packet is counted in ``COUNT_ADMITTED`` or
+  ``COUNT_DISCARDED``. A ``COUNT_ADMITTED`` read while counting must include
+  every packet whose first beat was taken 16 cycles or more before the read
+  address, and none taken after the read data.
 * Counter wrap at 2^32, and stamps near 2^64 ns.
 * Scratch words kept across passes, which depend on the lane a packet lands
   in.
