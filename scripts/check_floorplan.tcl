@@ -237,6 +237,81 @@ if {[reached macros]} {
   lappend left_over "macro orientation and keep-out"
 }
 
+# channels between tiles
+# Two tiles face each other where they overlap along one axis with no third tile in the
+# channel between them: the pairs across the spine and each pair one above the other
+# within a column.
+# the specification's widest channel between tiles, in um
+set channel_limit 12.0
+proc boxes_overlap {a b} {
+  lassign $a a_west a_south a_east a_north
+  lassign $b b_west b_south b_east b_north
+  expr {min($a_east, $b_east) > max($a_west, $b_west) && min($a_north, $b_north) > max($a_south, $b_south)}
+}
+
+if {[info exists tile_cell] && [reached macros]} {
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_cell} continue
+    if {![$inst isPlaced]} {
+      fail "channels: [$inst getName] is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    lappend tiles [list [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  set channels {}
+  foreach first $tiles {
+    lassign $first first_name first_box
+    lassign $first_box first_west first_south first_east first_north
+    foreach second $tiles {
+      lassign $second second_name second_box
+      if {$second_name eq $first_name} continue
+      lassign $second_box second_west second_south second_east second_north
+      if {$second_west >= $first_east && min($first_north, $second_north) > max($first_south, $second_south)} {
+        set gap [list $first_east [expr {max($first_south, $second_south)}] \
+          $second_west [expr {min($first_north, $second_north)}]]
+        set width [expr {$second_west - $first_east}]
+      } elseif {$second_south >= $first_north && min($first_east, $second_east) > max($first_west, $second_west)} {
+        set gap [list [expr {max($first_west, $second_west)}] $first_north \
+          [expr {min($first_east, $second_east)}] $second_south]
+        set width [expr {$second_south - $first_north}]
+      } else {
+        if {[string compare $first_name $second_name] < 0 && [boxes_overlap $first_box $second_box]} {
+          fail "channels: $first_name overlaps $second_name"
+        }
+        continue
+      }
+      set clear 1
+      foreach other $tiles {
+        if {[lindex $other 0] ni [list $first_name $second_name] && [boxes_overlap [lindex $other 1] $gap]} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend channels [list $first_name $second_name $width]
+      }
+    }
+  }
+  if {[llength $tiles] < 2 || ![llength $channels]} {
+    fail "channels: [llength $tiles] tiles of $tile_cell and no two facing each other"
+  }
+  set widest 0
+  foreach channel $channels {
+    lassign $channel first_name second_name width
+    puts [format "check: channel between %s and %s, %.3f um" $first_name $second_name [microns $width]]
+    set widest [expr {max($widest, $width)}]
+    if {$width > round($channel_limit * $dbu)} {
+      fail [format "channels: %s to %s is %.3f um wide, above %.1f um" $first_name $second_name \
+        [microns $width] $channel_limit]
+    }
+  }
+  puts [format "check: %d channels between %d tiles, the widest %.3f um" [llength $channels] [llength $tiles] \
+    [microns $widest]]
+} elseif {[info exists tile_cell]} {
+  lappend left_over "channels between tiles"
+}
+
 # scan chains: from each scan input through SI and QN, past buffers, delay cells, inverters and lockup
 # latches, to its scan output
 set scan_masters [dict values $scan_equivalent]
