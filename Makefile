@@ -624,6 +624,26 @@ try-tile-model-optimistic-shift:
 	  echo "try-tile-model-optimistic-shift: FAIL: the check passed optimistic shift views"; exit 1; fi
 	@echo "try-tile-model-optimistic-shift: PASS: the check failed on the optimistic shift views"
 
+# the floorplan check tried on a copy of the top's floorplan with the east column of tiles
+# 4 um further east, which widens the spine from 12 to 16 um (tests/wide_channel.tcl); it
+# must fail on the channels across the spine
+WIDE_CHANNEL_SOURCE ?= $(BUILD)/pcf_top/taps.odb
+WIDE_CHANNEL_DIR := $(CHECK_DIR)/wide_channel
+
+.PHONY: try-floorplan-wide-channel
+try-floorplan-wide-channel:
+	@test -f $(WIDE_CHANNEL_SOURCE) || { echo "try-floorplan-wide-channel: FAIL: no floorplan $(WIDE_CHANNEL_SOURCE)"; exit 1; }
+	mkdir -p $(WIDE_CHANNEL_DIR)
+	SOURCE_DB=$(WIDE_CHANNEL_SOURCE) OUT_DB=$(WIDE_CHANNEL_DIR)/taps.odb WIDE_CHANNEL_UM=4 $(LAYOUT) tests/wide_channel.tcl
+	if CHECK_STAGE=taps LEVEL=pcf_top $(call GRADE_ENV,pcf_top) BUILD_DIR=$(WIDE_CHANNEL_DIR) FLOW_THREADS=1 \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(WIDE_CHANNEL_DIR)/check.log 2>&1; then \
+	  grep '^check:' $(WIDE_CHANNEL_DIR)/check.log; \
+	  echo "try-floorplan-wide-channel: FAIL: the check passed the widened spine"; exit 1; fi
+	grep -v '^check: chain ' $(WIDE_CHANNEL_DIR)/check.log | grep '^check:'
+	@grep -q '^check: channels: .* wide, above ' $(WIDE_CHANNEL_DIR)/check.log || { \
+	  echo "try-floorplan-wide-channel: FAIL: the check failed, but on no channel"; exit 1; }
+	@echo "try-floorplan-wide-channel: PASS: the check failed on the widened spine"
+
 check-ir:
 	python3 scripts/ir_copies.py --top-layout $(CHECK_IR_TOP_LAYOUT) --tile-layout $(CHECK_IR_TILE_LAYOUT) \
 	  --tile-lef $(TILE_LEF) --macro-lefs "$(CHECK_SRAM_LEFS)" --macro-libs "$(SRAM_LIBS)" \
