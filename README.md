@@ -263,6 +263,7 @@ every result and may be a link to a folder elsewhere.
 | `make eco-layout` | the release 1.1 top: the ECO's plan from release 1.0.1's routed top and the patched synthesis, then the change placed, routed, repaired, its final reports and GDS in `build/eco/layout` (`runs/eco-02-count-held-layout.rst`) |
 | `make eco-signoff`, `make eco-checks` | the sign-off command on the ECO's configuration (`signoff/pcf_top_eco.toml`), and the project's checks on the ECO's layout: scan shift, four-state reset, flat timing, IR of every tile copy, SLVT share, equivalence with the patched RTL |
 | `make try-tile-model-optimistic` | the view check tried on views made 6 ps optimistic; it passes when the check fails |
+| `make try-floorplan-wide-channel` | the floorplan check tried on a copy of the top's taps floorplan with the spine widened from 12 to 16 um; it passes when the check fails on the channels (`runs/check-floorplan-bad-input.rst`) |
 | `GRADE=1ghz` with any target above | the 1 GHz grade (release 1.2) in `build/1ghz`: `make GRADE=1ghz tile-final top-final`, `make GRADE=1ghz handoff` (into `build/1ghz/handoff/1.2`, with the shift-mode Liberty views), `make GRADE=1ghz checks`; `GRADE=900mhz` is the default |
 | `make GRADE=1ghz check-drop-in`, `make GRADE=1ghz try-drop-in` | the grade's top and tile abstracts against release 1.1's (outline, symmetry, every pin's direction, use, shapes and order along its edge), from the default build folder; and the check tried on the grade's own abstracts with one pin moved by a pitch, renamed or the outline widened, where it must fail (`tests/drop_in_cases.py`) |
 | `make GRADE=1ghz try-tile-model-optimistic-shift` | the view check tried on shift views made 6 ps optimistic; it passes when the check fails |
