@@ -61,8 +61,8 @@ $(CLOCK_GATE_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/clock_gate_liberty.py
 .PHONY: clock-gate-liberty
 clock-gate-liberty: $(CLOCK_GATE_LIBS)
 
-# the grade's flow reads them, so that its shift-mode hold repair sees the registers
-# behind the clock gates; release 1.1's flow reads the kit's files
+# the 1 GHz grade's flow reads them, so that its shift-mode hold repair sees the registers
+# behind the clock gates; the 900 MHz grade's flow reads the kit's files
 GRADE_LIBS := $(if $(GRADE_TAG),$(CLOCK_GATE_LIBS))
 
 TOP_UNITS := pcf_ingress pcf_payload pcf_meta_queue pcf_compactor pcf_egress pcf_regs pcf_program_store \
@@ -194,9 +194,8 @@ $(TILE_VIEWS)/pcf_tile_%.lib: $(BUILD)/pcf_tile/stamps/views.sum
 
 $(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
 
-# The grade's views add one of each level for the shift mode (VIEW_MODE=shift), one
-# corner a session, which the tile view check and the hand-off read; release 1.1's views
-# cover the functional mode only.
+# Each level also has a view for the shift mode (VIEW_MODE=shift), one corner a session,
+# which the tile view check and the hand-off read.
 SHIFT_CORNERS := slow typical fast
 TILE_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TILE_VIEWS)/pcf_tile_shift_$(corner).lib)
 
@@ -356,8 +355,8 @@ $(BUILD)/stamps/python-packages.sum: requirements.txt
 	sha256sum $< > $@
 
 # sign-off of the tile, one whole run at a time on this machine
-# A run empties its folder first, and the ECO's inputs name that folder's report, so the
-# tile's layout is not remade while a run is going.
+# A run empties its folder first, and the top's configuration names that folder's report,
+# so the tile's layout is not remade while a run is going.
 # SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -590,8 +589,8 @@ check-flat-timing: $(CLOCK_GATE_LIBS)
 CHECK_MODEL_TOLERANCE_PS := 5.0
 CHECK_MODEL_VIEWS ?= $(TILE_VIEWS)
 CHECK_MODEL_OUT ?= $(CHECK_DIR)/tile_model
-# the grade's shift mode is timed with the tile's shift views, which stand beside the others
-CHECK_MODEL_SHIFT_VIEWS ?= $(if $(GRADE_TAG),$(TILE_VIEWS))
+# the shift mode is timed with the tile's shift views, which stand beside the others
+CHECK_MODEL_SHIFT_VIEWS ?= $(TILE_VIEWS)
 
 check-tile-model: $(CLOCK_GATE_LIBS)
 	python3 scripts/check_tile_model.py --tile-views $(CHECK_MODEL_VIEWS) --tile-netlist $(CHECK_TILE_SIGNOFF)/layout/final.v \
@@ -674,10 +673,11 @@ check-utilization:
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl
 
 
-# The grade's top and tile against release 1.1's, which the grade replaces in the chip's
-# floorplan: outline, symmetry, every pin's direction, use, shapes and place along its edge
-# (scripts/check_drop_in.py). Release 1.1's views are those of the default build folder,
-# which make signoff builds beside the grade; the check fails when they are missing.
+# The 1 GHz grade's top and tile against the 900 MHz grade's, in whose place it drops into
+# the chip's floorplan: outline, symmetry, every pin's direction, use, shapes and place along
+# its edge (scripts/check_drop_in.py). The 900 MHz grade's views are those of the default
+# build folder, which make signoff builds beside the grade; the check fails when they are
+# missing.
 RELEASE_BUILD := build
 DROP_IN_TOP_REFERENCE := $(RELEASE_BUILD)/pcf_top/views/pcf_top.lef
 DROP_IN_TILE_REFERENCE := $(RELEASE_BUILD)/pcf_tile/views/pcf_tile.lef
