@@ -433,14 +433,15 @@ face the spine in the same bit order.
 
 The hub is sized by its SRAMs and its cells. The four payload SRAMs, 16.7 by
 84 um each, stand as two facing pairs one above the other at the east of the
-hub, near the egress pins, with a shared 16 um channel for their datapath.
-The program store's two SRAMs sit at the spine's root and face each other
-across it. The parser and ingress lie in the west of the hub near the ingress
+hub, near the egress pins, with a shared 18 um channel for their datapath,
+the lower pair 14 um above the core's edge. The program store's two SRAMs sit
+at the spine's root and face each other across a 14 um channel. The parser and ingress lie in the west of the hub near the ingress
 pins, and the register file and time unit by the west edge. The top's own
 cells cover about 14,800 um2 after routing, 34% of the core that the tiles
 and SRAMs leave free (the hub, the spine and the margins), and about 26% at
-placement. The floorplan check holds the placed top to 25 to 40%. Signals use M1 to
-M7, and M7 also runs over the tiles.
+placement. The floorplan check holds the placed top to 25 to 40%, and every
+channel between two facing tiles, across the spine or within a column, to at
+most 12 um. Signals use M1 to M7, and M7 also runs over the tiles.
 
 Power
 -----
