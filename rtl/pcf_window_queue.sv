@@ -26,10 +26,11 @@ module pcf_window_queue
   output logic                   window_port
 );
 
-  // five entries carry line rate: an entry is held from the first beat of
-  // its packet to the window's transfer, about ten cycles for two-beat
-  // packets, and ingress keeps two entries in hand for starts it cannot see
-  localparam int ENTRIES = 5;
+  // Six entries carry a start every 2 cycles. An entry is held from the
+  // first beat of its packet until the second window half is sent, which
+  // takes up to 11 cycles when half 0 waits for an even pass cycle after the
+  // first pass start.
+  localparam int ENTRIES = 6;
 
   logic [431:0]           head [ENTRIES];
   logic [79:0]            tail [ENTRIES];
