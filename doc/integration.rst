@@ -303,7 +303,11 @@ reset port drives only its domain's reset synchronizer, so it may be asserted
 and released at any time and in any order with respect to the others.
 
 Assertion is asynchronous into the synchronizer, and the domain reset follows
-at the second rising edge, through two plain flip-flops. Release passes the two-stage
+at the second rising edge, through two plain flip-flops. The last of these
+also gates ``s_axis_tready`` and the AXI4-Lite slave's ready and valid outputs,
+so from the third rising edge neither port takes a transfer until the domain
+leaves reset. An egress beat offered before the reset may still move at that
+edge. Release passes the two-stage
 synchronizer and then those two flip-flops, so the domain leaves reset four
 rising edges after the release. The clock must therefore run while a reset is
 applied. A pulse of any width above the synchronizer flip-flops' minimum then

@@ -244,7 +244,14 @@ is ready to serve when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high;
 the slave then takes both in one cycle. When a write and a read are ready in
 the same cycle, the write is served first and the read returns the value after
 it. Address bits [1:0] are ignored. Responses are OKAY (0) or SLVERR (2).
-During ``rst_lite_n`` the slave takes nothing and raises no valid.
+
+Count the rising edges of ``clk_lite`` after ``rst_lite_n`` falls as 1, 2, 3
+and so on. A handshake on any channel can still complete at edges 1 and 2.
+From edge 3 until the lite domain leaves reset, the slave takes nothing and
+holds ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` low. A fall within the synchronizer's
+setup time before an edge may be seen one edge later, which moves edges 2 and
+3 by one.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +403,9 @@ Outcomes of each access
    * - ``CONTROL`` write
      - any time
      - OKAY; capture enable changes admission at the next packet start
+   * - any access
+     - address taken at edge 2 of a lite reset or earlier, response not taken by edge 2
+     - SLVERR, read data 0, raised at the first edge after the lite domain leaves reset and before any new access is taken; a write may or may not have taken effect. If the core domain is also in reset in some cycle of the lite reset, as at power-up, no response is given
 
 ``CONTROL``, ``PROG_LEN`` and the program store are only read by the core. A
 program write while capture runs can never change the instructions of a pass.

@@ -720,7 +720,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n``
      - All packet state is cleared, the record in progress is cut, counters and the core's time copy are cleared, and the ``PROG_LEN`` copy is marked stale. Ingress is not ready during the reset, and after it until the first time value has crossed from the time domain. The parser then discards beats up to the next end of packet, because the MAC may be mid-packet. Lite registers and the program store keep their contents. AXI4-Lite accesses to core state get SLVERR during the reset.
    * - ``rst_lite_n``
-     - Registers return to their defaults, which clears capture enable. The core admits no new packet and drains those in flight. The time unit keeps its increment and value. AXI4-Lite returns no ready during the reset.
+     - Registers return to their defaults, which clears capture enable. The core admits no new packet and drains those in flight. The time unit keeps its increment and value. AXI4-Lite takes nothing and raises no valid while the domain is in reset.
    * - ``rst_time_n``
      - The counter restarts at 0 with the default increment until software writes the increment again. Stamps restart from 0, which breaks their monotonic order. AXI4-Lite accesses to time registers get SLVERR during the reset.
 

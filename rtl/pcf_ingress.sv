@@ -3,6 +3,7 @@ module pcf_ingress
 (
   input  logic                   clk_core,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
   input  logic                   scan_en,
 
   input  logic [255:0]           s_axis_tdata,
@@ -71,6 +72,7 @@ module pcf_ingress
   logic [LENGTH_BITS-1:0] length;
   logic [2:0]             entry;
 
+  logic                   ready;
   logic                   accept;
   logic                   start_now;
   logic                   start_next;
@@ -139,11 +141,15 @@ module pcf_ingress
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      s_axis_tready <= time_core_valid & ring_room & !one_beat_start & !(start_next & !room);
+      ready <= time_core_valid & ring_room & !one_beat_start & !(start_next & !room);
     end
   end
+
+  // The ready register clears only at the first edge in reset, so the port
+  // is also gated by the settled reset to take nothing at that edge.
+  assign s_axis_tready = ready & port_rst_n;
 
   // admission and framing; the enable comes from control and is taken a cycle early, so that a
   // start sees it from a register

@@ -3,6 +3,7 @@ module pcf_regs
 (
   input  logic                  clk_lite,
   input  logic                  rst_lite_n,
+  input  logic                  lite_port_rst_n,
   input  logic                  clk_core,
   input  logic                  rst_core_n,
   input  logic                  scan_en,
@@ -68,6 +69,10 @@ module pcf_regs
   logic read_take;
   logic program_wait;
   logic time_wait;
+  logic write_response;
+  logic read_response;
+  logic write_owed;
+  logic read_owed;
 
   logic [11:2] access_address;
   logic [31:0] access_data;
@@ -83,17 +88,48 @@ module pcf_regs
 
   logic [31:0] counter [COUNTERS];
 
+  logic core_in_reset;
+
+  assign core_in_reset = !rst_core_n;
+
+  logic busy;
   logic idle;
   logic accept_write;
   logic accept_read;
 
-  assign idle = !(write_take || read_take || program_wait || time_wait || s_axil_bvalid || s_axil_rvalid);
+  assign busy = write_take || read_take || program_wait || time_wait || write_response || read_response;
+  assign idle = !(busy || write_owed || read_owed) && lite_port_rst_n;
   assign accept_write = idle && s_axil_awvalid && s_axil_wvalid;
   assign accept_read = idle && s_axil_arvalid && !(s_axil_awvalid && s_axil_wvalid);
 
-  assign s_axil_awready = write_take;
-  assign s_axil_wready = write_take;
-  assign s_axil_arready = read_take;
+  // The take and response registers clear only at the first edge in reset,
+  // so the ports are also gated by the settled reset to move nothing there.
+  assign s_axil_awready = write_take && lite_port_rst_n;
+  assign s_axil_wready = write_take && lite_port_rst_n;
+  assign s_axil_arready = read_take && lite_port_rst_n;
+  assign s_axil_bvalid = write_response && lite_port_rst_n;
+  assign s_axil_rvalid = read_response && lite_port_rst_n;
+
+  // Accesses taken and not yet answered. The lite reset keeps them, so that
+  // each is answered once the domain leaves reset. Both domains in reset at
+  // once, as at power-up, clear them.
+  always_ff @(posedge clk_lite) begin
+    if (!rst_lite_n && core_in_reset) begin
+      write_owed <= 1'b0;
+      read_owed <= 1'b0;
+    end else begin
+      if (s_axil_awready) begin
+        write_owed <= 1'b1;
+      end else if (s_axil_bvalid && s_axil_bready) begin
+        write_owed <= 1'b0;
+      end
+      if (s_axil_arready) begin
+        read_owed <= 1'b1;
+      end else if (s_axil_rvalid && s_axil_rready) begin
+        read_owed <= 1'b0;
+      end
+    end
+  end
 
   // the handshake completes at the end of the take cycle, because the
   // master holds valid until ready
@@ -177,11 +213,9 @@ module pcf_regs
   assign length_out_of_range = length_merged == 32'd0 || length_merged > 32'(PROG_DEPTH);
 
   // conditions
-  logic core_in_reset;
   logic program_blocked;
   logic all_strobes;
 
-  assign core_in_reset = !rst_core_n;
   assign program_blocked = capture_enable || !pipeline_idle || core_in_reset;
   assign all_strobes = &access_strobe;
 
@@ -273,9 +307,9 @@ module pcf_regs
       time_wait <= 1'b0;
       time_write_inc <= 1'b0;
       time_write_set <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
       s_axil_bresp <= OKAY;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
       s_axil_rresp <= OKAY;
       s_axil_rdata <= 32'b0;
     end else begin
@@ -288,7 +322,7 @@ module pcf_regs
         end else if (start_time_inc || start_time_set) begin
           time_wait <= 1'b1;
         end else begin
-          s_axil_bvalid <= 1'b1;
+          write_response <= 1'b1;
           s_axil_bresp <= write_error ? SLVERR : OKAY;
         end
       end
@@ -297,7 +331,7 @@ module pcf_regs
         if (start_program_read) begin
           program_wait <= 1'b1;
         end else begin
-          s_axil_rvalid <= 1'b1;
+          read_response <= 1'b1;
           s_axil_rresp <= read_error ? SLVERR : OKAY;
           s_axil_rdata <= read_error ? 32'b0 : read_value;
         end
@@ -306,10 +340,10 @@ module pcf_regs
       if (program_done) begin
         program_wait <= 1'b0;
         if (access_write) begin
-          s_axil_bvalid <= 1'b1;
+          write_response <= 1'b1;
           s_axil_bresp <= program_failed ? SLVERR : OKAY;
         end else begin
-          s_axil_rvalid <= 1'b1;
+          read_response <= 1'b1;
           s_axil_rresp <= program_failed ? SLVERR : OKAY;
           s_axil_rdata <= program_failed ? 32'b0 : program_read_value;
         end
@@ -317,15 +351,26 @@ module pcf_regs
 
       if (time_wait && (time_write_done || time_write_error)) begin
         time_wait <= 1'b0;
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
         s_axil_bresp <= time_write_error ? SLVERR : OKAY;
       end
 
+      // an access taken before the lite reset and not yet answered
+      if (write_owed && !busy) begin
+        write_response <= 1'b1;
+        s_axil_bresp <= SLVERR;
+      end
+      if (read_owed && !busy) begin
+        read_response <= 1'b1;
+        s_axil_rresp <= SLVERR;
+        s_axil_rdata <= 32'b0;
+      end
+
       if (s_axil_bvalid && s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
       if (s_axil_rvalid && s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end

@@ -3,6 +3,7 @@ module pcf_reset_sync (
   input  logic rst_async_n,
   input  logic test_mode,
   output logic rst_n,
+  output logic port_rst_n,
   output logic status_n
 );
 
@@ -28,6 +29,10 @@ module pcf_reset_sync (
     delay_n <= sync_n;
     settled_n <= delay_n;
   end
+
+  // port handshake gate, from the settled flip-flop itself so that the
+  // boundary paths stay short and carry no asynchronous input
+  assign port_rst_n = settled_n;
 
   // The test bypass is built from kit gates. Synthesis otherwise folds the
   // select into a consensus form, in which rst_async_n still reaches the

@@ -55,6 +55,8 @@ module pcf_top
   logic rst_core_sync_n;
   logic rst_lite_sync_n;
   logic rst_time_sync_n;
+  logic core_port_rst_n;
+  logic lite_port_rst_n;
   logic lite_status_n;
   logic time_status_n;
 
@@ -62,11 +64,15 @@ module pcf_top
   // early status has no reader
   logic core_status_n;
 
+  // the time domain has no port handshake to gate
+  logic time_port_rst_n;
+
   pcf_reset_sync u_core_reset (
     .clk        (clk_core),
     .rst_async_n(rst_core_n),
     .test_mode  (test_mode),
     .rst_n      (rst_core_sync_n),
+    .port_rst_n (core_port_rst_n),
     .status_n   (core_status_n)
   );
 
@@ -75,6 +81,7 @@ module pcf_top
     .rst_async_n(rst_lite_n),
     .test_mode  (test_mode),
     .rst_n      (rst_lite_sync_n),
+    .port_rst_n (lite_port_rst_n),
     .status_n   (lite_status_n)
   );
 
@@ -83,6 +90,7 @@ module pcf_top
     .rst_async_n(rst_time_n),
     .test_mode  (test_mode),
     .rst_n      (rst_time_sync_n),
+    .port_rst_n (time_port_rst_n),
     .status_n   (time_status_n)
   );
 
@@ -172,6 +180,7 @@ module pcf_top
   pcf_ingress u_ingress (
     .clk_core        (clk_core),
     .rst_n           (rst_core_sync_n),
+    .port_rst_n      (core_port_rst_n),
     .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tkeep    (s_axis_tkeep),
@@ -354,6 +363,7 @@ module pcf_top
   pcf_regs u_regs (
     .clk_lite           (clk_lite),
     .rst_lite_n         (rst_lite_sync_n),
+    .lite_port_rst_n    (lite_port_rst_n),
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
     .scan_en            (scan_en),
