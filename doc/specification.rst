@@ -405,9 +405,10 @@ register and is no longer stale. A lite reset or a register write therefore
 never changes a pass in progress, and packets admitted after a stop always run
 with the length that software set.
 
-The pipeline is idle when no packet is being received, no window waits or
-executes, the payload ring and the metadata queue are empty, and every ring
-accumulator has been flushed. ``STATUS.IDLE`` shows it.
+The pipeline is idle when no admitted packet is being received, no window
+waits or executes, the payload ring and the metadata queue are empty, and every
+ring accumulator has been flushed. A packet that is not admitted is discarded
+as it arrives and never makes the pipeline busy. ``STATUS.IDLE`` shows it.
 
 Floorplan
 ---------

@@ -289,9 +289,9 @@ module pcf_ingress
     .window_port   (window_port)
   );
 
-  // busy while an admitted packet is open, a start may be admitted, or a
+  // busy while an admitted packet is open, a start is being admitted, or a
   // window waits
-  assign front_busy = packet_admitted | (start_pending & !recovering) | !windows_empty;
+  assign front_busy = packet_admitted | (start_pending & !recovering & admit_sampled) | !windows_empty;
 
   // Checks start once the reset has been low for several cycles in a row,
   // longer than a random start state can hold its register chain low.
