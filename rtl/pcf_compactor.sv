@@ -167,12 +167,13 @@ module pcf_compactor
   logic         current_pure_tail;
   logic [127:0] held;
 
-  // stall
+  // stall; a beat waiting in the second register goes out first
   logic         out_pending;
+  logic         second_valid;
   logic         stall;
   logic         advance;
 
-  assign stall = out_pending & ~record_ready;
+  assign stall = out_pending & (second_valid | ~record_ready);
   assign advance = ~stall;
 
   logic                  marker_due;
@@ -181,11 +182,11 @@ module pcf_compactor
   logic [1:0]            flush_ring;
   logic                  current_last;
   logic [5:0]            current_size;
-  logic                  current_needs_beat;
   logic [4:0]            current_fill;
   logic [5:0]            current_sum;
   logic                  current_completes;
   logic                  tail_alone;
+  logic                  tail_completes;
   logic [5:0]            head_size;
   logic [4:0]            head_fill;
   logic [5:0]            head_sum;
@@ -217,15 +218,14 @@ module pcf_compactor
 
   assign current_last = current_left == 9'd1;
   assign current_size = current_last ? 6'(current_last_size) + 6'd1 : 6'd32;
-  assign current_needs_beat = ~(current_last & current_pure_tail);
   assign current_fill = fill[current_ring];
   assign current_sum = 6'(current_fill) + current_size;
   assign current_completes = current_sum[5];
 
-  // a last chunk without a beat that leaves its accumulator partly filled
-  // goes out beside the next record's first chunk, so records pack without
-  // a spare cycle
-  assign tail_alone = current_active & current_last & current_pure_tail & ~current_completes;
+  // A last chunk without a beat goes out beside the next record's first
+  // chunk, so records pack without a spare cycle. When both complete a beat,
+  // the chunk's beat follows from the second register.
+  assign tail_alone = current_active & current_last & current_pure_tail;
 
   assign head_size = (head_chunks == 9'd0) ? 6'(head_last_size) + 6'd1 : 6'd32;
   assign head_fill = (tail_alone & (head_ring == current_ring)) ? current_sum[4:0] : fill[head_ring];
@@ -236,7 +236,7 @@ module pcf_compactor
   assign issue_marker = advance & marker_due;
   assign issue_flush = advance & ~marker_due & flush_any;
   assign issue_tail = records_open & tail_alone;
-  assign issue_current = records_open & current_active & ~tail_alone & (beat_valid | ~current_needs_beat);
+  assign issue_current = records_open & current_active & ~tail_alone & beat_valid;
   assign issue_head = records_open & head_valid & beat_valid & (~current_active | tail_alone);
   assign issue_chunk = issue_current | issue_head;
 
@@ -244,8 +244,9 @@ module pcf_compactor
   assign chunk_fill = issue_head ? head_fill : current_fill;
   assign chunk_sum = issue_head ? head_sum[4:0] : current_sum[4:0];
   assign chunk_completes = issue_head ? head_completes : current_completes;
+  assign tail_completes = issue_tail & current_completes;
 
-  assign beat_take = issue_head | (issue_current & current_needs_beat);
+  assign beat_take = issue_head | issue_current;
   assign descriptor_pop = issue_head;
 
   always_ff @(posedge clk_core) begin
@@ -316,6 +317,7 @@ module pcf_compactor
   logic [HOST_RINGS-1:0] tail_ring;
   logic [4:0]            tail_shift;
   logic [30:0]           tail_mask;
+  logic                  tail_full;
   logic [127:0]          tail_data;
   logic                  chunk_valid;
   logic [HOST_RINGS-1:0] chunk_ring_select;
@@ -327,9 +329,12 @@ module pcf_compactor
   logic                  out_last;
   logic [31:0]           out_keep;
   logic [31:0]           out_from_chunk;
-  logic [30:0]           out_from_tail;
+  logic [31:0]           out_from_tail;
+  logic                  out_second;
+  logic [1:0]            second_ring;
+  logic                  second_from_tail;
   logic [31:0]           fill_mask;
-  logic [30:0]           tail_fill_mask;
+  logic [31:0]           tail_fill_mask;
   logic [31:0]           flush_keep;
   logic                  tail_shares_ring;
   logic                  tail_clk;
@@ -337,7 +342,7 @@ module pcf_compactor
 
   // lanes at and above an offset
   assign fill_mask = 32'hffff_ffff << chunk_fill;
-  assign tail_fill_mask = 31'h7fff_ffff << current_fill;
+  assign tail_fill_mask = 32'hffff_ffff << current_fill;
   assign flush_keep = ~(32'hffff_ffff << fill[flush_ring]);
 
   assign tail_shares_ring = issue_tail & issue_head & (head_ring == current_ring);
@@ -347,10 +352,12 @@ module pcf_compactor
       tail_valid <= 1'b0;
       chunk_valid <= 1'b0;
       out_pending <= 1'b0;
+      out_second <= 1'b0;
     end else if (advance) begin
       tail_valid <= issue_tail;
       chunk_valid <= issue_chunk;
-      out_pending <= issue_marker | issue_flush | (issue_chunk & chunk_completes);
+      out_pending <= issue_marker | issue_flush | (issue_chunk & chunk_completes) | tail_completes;
+      out_second <= issue_chunk & chunk_completes & tail_completes;
     end
   end
 
@@ -358,16 +365,19 @@ module pcf_compactor
     if (advance) begin
       tail_ring <= HOST_RINGS'(1) << current_ring;
       tail_shift <= current_fill;
+      tail_full <= current_completes;
       chunk_ring_select <= HOST_RINGS'(1) << chunk_ring;
       chunk_rotate <= chunk_fill;
       chunk_mask <= fill_mask[30:0];
       chunk_full <= chunk_completes;
-      out_ring <= issue_marker ? marker_count[1:0] : issue_flush ? flush_ring : chunk_ring;
+      out_ring <= issue_marker ? marker_count[1:0] : issue_flush ? flush_ring : tail_completes ? current_ring : chunk_ring;
       out_last <= issue_marker | issue_flush;
       out_keep <= issue_marker ? 32'd0 : issue_flush ? flush_keep : '1;
-      out_from_chunk <= (issue_chunk & chunk_completes) ? fill_mask : 32'd0;
-      out_from_tail <= (tail_shares_ring & chunk_completes) ? tail_fill_mask : 31'd0;
-      tail_mask <= tail_fill_mask;
+      out_from_chunk <= (issue_chunk & chunk_completes & ~tail_completes) ? fill_mask : 32'd0;
+      out_from_tail <= (tail_completes | (tail_shares_ring & chunk_completes)) ? tail_fill_mask : 32'd0;
+      tail_mask <= tail_fill_mask[30:0];
+      second_ring <= chunk_ring;
+      second_from_tail <= tail_shares_ring;
     end
   end
 
@@ -395,7 +405,7 @@ module pcf_compactor
 
   // merge stage
   logic [255:0] chunk_rotated;
-  logic [247:0] tail_shifted;
+  logic [255:0] tail_rotated;
 
   always_comb begin
     chunk_rotated = chunk_data;
@@ -406,11 +416,12 @@ module pcf_compactor
     end
   end
 
+  // a tail that completes its beat wraps into the accumulator's low lanes
   always_comb begin
-    tail_shifted = 248'(tail_data);
+    tail_rotated = 256'(tail_data);
     for (int step = 0; step < 5; step++) begin
       if (tail_shift[step]) begin
-        tail_shifted = tail_shifted << (8 << step);
+        tail_rotated = (tail_rotated << (8 << step)) | (tail_rotated >> (256 - (8 << step)));
       end
     end
   end
@@ -433,8 +444,8 @@ module pcf_compactor
       always_comb begin
         if (chunk_here && (chunk_full || chunk_mask[lane])) begin
           accumulator_next[8*lane +: 8] = chunk_rotated[8*lane +: 8];
-        end else if (tail_here && tail_mask[lane]) begin
-          accumulator_next[8*lane +: 8] = tail_shifted[8*lane +: 8];
+        end else if (tail_here && (tail_full || tail_mask[lane])) begin
+          accumulator_next[8*lane +: 8] = tail_rotated[8*lane +: 8];
         end else begin
           accumulator_next[8*lane +: 8] = accumulator_word[8*lane +: 8];
         end
@@ -456,30 +467,83 @@ module pcf_compactor
   end
 
   // egress beat
+  logic [255:0] out_data;
+
   assign out_accumulator = accumulator[out_ring];
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_out_lane
     if (lane < 31) begin : g_stored
       always_comb begin
         if (out_from_chunk[lane]) begin
-          record_data[8*lane +: 8] = chunk_rotated[8*lane +: 8];
+          out_data[8*lane +: 8] = chunk_rotated[8*lane +: 8];
         end else if (out_from_tail[lane]) begin
-          record_data[8*lane +: 8] = tail_shifted[8*lane +: 8];
+          out_data[8*lane +: 8] = tail_rotated[8*lane +: 8];
         end else if (out_keep[lane]) begin
-          record_data[8*lane +: 8] = out_accumulator[8*lane +: 8];
+          out_data[8*lane +: 8] = out_accumulator[8*lane +: 8];
         end else begin
-          record_data[8*lane +: 8] = 8'd0;
+          out_data[8*lane +: 8] = 8'd0;
         end
       end
     end else begin : g_top
-      assign record_data[8*lane +: 8] = out_from_chunk[lane] ? chunk_rotated[8*lane +: 8] : 8'd0;
+      assign out_data[8*lane +: 8] = out_from_chunk[lane] ? chunk_rotated[8*lane +: 8]
+                                   : out_from_tail[lane] ? tail_rotated[8*lane +: 8] : 8'd0;
     end
   end
 
-  assign record_valid = out_pending;
-  assign record_keep = out_keep;
-  assign record_dest = out_ring;
-  assign record_last = out_last;
+  // second beat, the chunk's, when a tail completes a beat in the same cycle
+  logic [247:0] second_accumulator;
+  logic [255:0] second_next;
+  logic [255:0] second_data;
+  logic [1:0]   second_dest;
+  logic         second_load;
+  logic         second_clk;
+
+  assign second_accumulator = accumulator[second_ring];
+  assign second_load = advance & out_second;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_second_lane
+    if (lane < 31) begin : g_stored
+      always_comb begin
+        if (chunk_mask[lane]) begin
+          second_next[8*lane +: 8] = chunk_rotated[8*lane +: 8];
+        end else if (second_from_tail) begin
+          second_next[8*lane +: 8] = tail_rotated[8*lane +: 8];
+        end else begin
+          second_next[8*lane +: 8] = second_accumulator[8*lane +: 8];
+        end
+      end
+    end else begin : g_top
+      assign second_next[8*lane +: 8] = chunk_rotated[8*lane +: 8];
+    end
+  end
+
+  pcf_clock_gate u_second_gate (
+    .clk      (clk_core),
+    .enable   (second_load),
+    .scan_en  (scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_data <= second_next;
+    second_dest <= second_ring;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else if (second_load) begin
+      second_valid <= 1'b1;
+    end else if (record_ready) begin
+      second_valid <= 1'b0;
+    end
+  end
+
+  assign record_valid = second_valid | out_pending;
+  assign record_data = second_valid ? second_data : out_data;
+  assign record_keep = second_valid ? 32'hffff_ffff : out_keep;
+  assign record_dest = second_valid ? second_dest : out_ring;
+  assign record_last = ~second_valid & out_last;
 
   // busy
   logic accumulators_filled;
@@ -499,6 +563,7 @@ module pcf_compactor
                  | tail_valid
                  | chunk_valid
                  | out_pending
+                 | second_valid
                  | accumulators_filled
                  | marker_due;
     end
