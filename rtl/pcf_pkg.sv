@@ -16,7 +16,7 @@ package pcf_pkg;
   // packets and rings
   localparam int MAX_STORED_LENGTH = 9600;
   localparam int RING_BEATS = 512;
-  localparam int META_ENTRIES = 105;
+  localparam int META_ENTRIES = 106;
   localparam int HOST_RINGS = 4;
   localparam int FLUSH_CYCLES = 32;
 
