@@ -53,7 +53,7 @@ Units
    * - Metadata queue
      - top
      - core
-     - stamp, length, port, flags and verdict of each packet in flight, 105 entries
+     - stamp, length, port, flags and verdict of each packet in flight, 106 entries
    * - Compactor
      - top
      - core
@@ -613,12 +613,14 @@ Its depth follows from that stall:
    * - Entries
      - For
    * - 71
-     - packets in flight at line rate with egress keeping up: two batches of 32 and those being parsed (the queue's peak count in the workload and program length runs)
+     - packets in flight at line rate with egress keeping up: two batches of 32 and those being parsed (the queue's peak count in the workload and program length runs, and before the stall in each burst of the backpressure run)
    * - 32
      - packets that arrive during the 64-cycle stall
+   * - 1
+     - the packet that stays in flight a cycle longer after the stall at two of the four phases of the pass, because a line-rate stream does not fall into step with the pass at the start of a burst (peak count 104 against 71 + 32)
    * - 2
      - what the ingress stop rule keeps back: one start in the boundary registers or being opened (starts are two cycles apart, so never both), and the start that the next ready can admit
-   * - 105
+   * - 106
      - depth (``META_ENTRIES``)
 
 With captured minimum-size packets the compactor takes no more than one packet
@@ -626,10 +628,14 @@ every 2 cycles, which is the line rate (32 every 64 cycles after a stall in the
 backpressure run), so the packets of a stall stay queued until ingress
 pauses. The stalls within one burst of line-rate traffic therefore add
 up, and 64 stall cycles in all are absorbed. A longer stall holds ingress and
-loses no packet. The payload ring is not the limit here, because 103 packets of
-two beats fill 206 of its 512 beats. Each entry costs about 150 cells. The top
-synthesized to 47,862 cells with 76 entries and to 52,165 with 105 (run
-``top-14``), about 148 cells an entry.
+loses no packet. The depth has no margin at the two phases that reach a count
+of 104, and 1 or 2 entries at the other two. At 105 entries the same stall
+holds ingress for one cycle at those two phases. The counts are the same at
+both speed grades. The payload ring is not the limit here, because 104 packets
+of two beats fill 208 of its 512 beats. Each entry costs about 150 cells. The
+top synthesized to 47,862 cells with 76 entries and to 52,165 with 105 (run
+``top-14``), about 148 cells an entry. It has not been synthesized with 106,
+which is estimated at about 52,300.
 
 The compactor takes packets in arrival order. It skips a dropped packet
 without reading its beats. For a captured packet it reads the first
