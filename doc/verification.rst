@@ -322,10 +322,12 @@ Queue depth
 
 The bursts of ``backpressure`` with one egress stall each check the depth that
 the specification derives for the metadata queue. The queue's count cannot be
-seen at the ports, so its peaks below were read in a separate simulation of
-the same run (seed 1) with a monitor bound to the queue, outside sign-off. The
-cycles without ready are the bench's own figures. The last column is the same
-run on the queue's former depth of 76, where the check fails as it should.
+seen at the ports, so its peaks below were read in separate simulations of the
+workload, program length and backpressure runs (seed 1) with a monitor bound to
+the queue, outside sign-off. The cycles without ready are the bench's own
+figures. The runs at the 1.111 ns and the 1.000 ns core period gave the same
+counts and the same cycles. The last column is the same run
+on the former depth of 105, where the check fails as it should.
 
 .. list-table::
    :header-rows: 1
@@ -333,23 +335,25 @@ run on the queue's former depth of 76, where the check fails as it should.
    * - Traffic
      - Peak queue count
      - Cycles without ``s_axis_tready``
-     - Same, with 76 entries
-   * - line rate, egress never stalled (``workload``)
+     - Same, with 105 entries
+   * - line rate, egress never stalled (``workload``, ``proglen``)
      - 71
      - not counted
      - not counted (peak count 71)
    * - 64-cycle stall after 300, 308, 316 and 324 packets
-     - 103, 102, 103, 102
+     - 104, 102, 103, 104 (71 before each stall)
      - none
-     - 58, 56, 58 and 56
+     - 1, 0, 0 and 1
    * - 500-cycle stall
-     - 105 (full)
-     - 436
-     - 494
+     - 106 (full)
+     - 435
+     - 437
 
 After each 64-cycle stall the count stays about 32 above its line-rate level
 until the burst ends, because the compactor then takes exactly 32 packets
-every 64 cycles, as many as arrive.
+every 64 cycles, as many as arrive. In the first and last bursts the count is
+101 when egress resumes and peaks at 104, one above 71 + 32, 206 and 128 cycles
+after the stall ends. In the other two it peaks within 5 cycles of the end.
 
 Interpretations
 ~~~~~~~~~~~~~~~
