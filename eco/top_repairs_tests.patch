@@ -1,0 +1,273 @@
+--- a/tb/pcf_tb.sv
++++ b/tb/pcf_tb.sv
+@@ -282,6 +282,16 @@
+   int core_first_reads = 0;
+   int lite_first_reads = 0;
+ 
++  // start spacing at line rate, checked while the ring and the queue have room
++  bit spacing_check = 1'b0;
++  string spacing_what = "";
++  longint spacing_first_cycle = -1;
++  int spacing_held = 0;
++  int mac_idle = 0;
++
++  // egress beats up to each packet start
++  longint sent_start_beats [SENT_MAX];
++
+   function automatic longint now_ps();
+     return longint'($realtime * 1000.0);
+   endfunction
+@@ -1390,6 +1400,31 @@
+     sent_start_cycle[i] = core_cycle;
+     sent_epoch[i] = core_epoch;
+     sent_lost[i] = core_reset_window;
++    sent_start_beats[i] = egress_beats;
++    if (spacing_check && spacing_first_cycle < 0) begin
++      spacing_first_cycle = core_cycle;
++    end
++  endfunction
++
++  // While the ring and the queue have room, ingress holds a beat only when it
++  // is a packet start in the cycle after the previous start. Edges are counted
++  // from the burst's first start, edge n.
++  function automatic void check_spacing();
++    string at;
++    at = (spacing_first_cycle < 0) ? "before the first start"
++                                   : $sformatf("at edge n+%0d", core_cycle - spacing_first_cycle);
++    if (mac_beat != 0) begin
++      spacing_held++;
++      if (spacing_held == 1) begin
++        fail($sformatf("%s: ingress held beat %0d of a packet %s", spacing_what, mac_beat, at));
++      end
++    end else if (core_cycle - last_start_cycle >= 2) begin
++      spacing_held++;
++      if (spacing_held == 1) begin
++        fail($sformatf("%s: s_axis_tready low while a packet start waits %s, %0d cycles after the previous start",
++                       spacing_what, at, core_cycle - last_start_cycle));
++      end
++    end
+   endfunction
+ 
+   always @(posedge clk_core) begin : mac
+@@ -1399,6 +1434,9 @@
+       mac_seeded = 1'b1;
+     end
+     moved = s_axis_tvalid && s_axis_tready;
++    if (spacing_check && s_axis_tvalid && !s_axis_tready && rst_core_n) begin
++      check_spacing();
++    end
+     if (!s_axis_tready && rst_core_n) begin
+       ingress_ready_low++;
+     end
+@@ -1421,6 +1459,15 @@
+     if (moved || !s_axis_tvalid) begin
+       bit gap;
+       gap = (mac_gap_percent != 0) && ($urandom_range(99) < mac_gap_percent);
++
++      // a negative entry of the queue is that many idle cycles between packets
++      if (mac_sent < 0 && mac_idle == 0 && mac_queue.size() != 0 && mac_queue[0] < 0 && !mac_pause) begin
++        mac_idle = -mac_queue.pop_front();
++      end
++      if (mac_sent < 0 && mac_idle > 0) begin
++        mac_idle--;
++        gap = 1'b1;
++      end
+       if (mac_sent < 0 && mac_queue.size() != 0 && !mac_pause && !gap) begin
+         if (sent_count >= SENT_MAX) begin
+           stop_run("bench: sent table full");
+@@ -2201,6 +2248,29 @@
+       end
+     endtask
+ 
++    // A line-rate burst in which no beat may wait, and after which COUNT_HELD
++    // must read as it stood before. The count before is the bench's own, which
++    // every checkpoint holds the register to, so that the burst starts without
++    // a read in front of it.
++    task automatic spacing_begin(input string what, output int held);
++      held = int'(held_count);
++      spacing_what = what;
++      spacing_first_cycle = -1;
++      spacing_held = 0;
++      spacing_check = 1'b1;
++    endtask
++
++    task automatic spacing_end(input int held_before);
++      int held_after;
++      spacing_check = 1'b0;
++      read_held({spacing_what, ": after the burst"}, 1'b0, held_after);
++      $display("%0d ps %s: %0d held cycles, COUNT_HELD %0d before the burst and %0d after", now_ps(),
++               spacing_what, spacing_held, held_before, held_after);
++      if (held_after != held_before) begin
++        fail($sformatf("%s: COUNT_HELD rose by %0d over a line-rate burst", spacing_what, held_after - held_before));
++      end
++    endtask
++
+     // idle point: traffic stopped, pipeline idle, every expected record arrived whole
+     task automatic settle(input string what);
+       if (mac_sent >= 0 || (mac_queue.size() != 0 && !mac_pause)) begin
+@@ -2556,13 +2626,20 @@
+ 
+     // one segment of a case at line rate: load, enable, send, stop, check
+     task automatic run_segment(input int slot, input int segment, input int words, input bit counters,
+-                               output int rate);
++                               output int rate, input bit spacing = 1'b0);
+       int first_sent;
++      int held_before;
+       load_program(slot, segment, words);
+       start_capture(1'b0);
++      if (spacing) begin
++        spacing_begin($sformatf("%s segment %0d (PROG_LEN %0d)", case_names[slot], segment, words), held_before);
++      end
+       first_sent = sent_count;
+       queue_packets(segment_first(slot, segment), segment_count(slot, segment));
+       wait_sent();
++      if (spacing) begin
++        spacing_end(held_before);
++      end
+       rate = rate_per_kcycle(first_sent, sent_count);
+       stop_capture(1'b0);
+       if (counters) begin
+@@ -2577,7 +2654,8 @@
+       int lowest;
+       lowest = 1000;
+       for (int s = 0; s < case_segments(slot); s++) begin
+-        run_segment(slot, s, segment_prog_len(slot, s), s == case_segments(slot) - 1 || s % 8 == 7, rate);
++        run_segment(slot, s, segment_prog_len(slot, s), s == case_segments(slot) - 1 || s % 8 == 7, rate,
++                    need_rate && segment_count(slot, s) >= 64);
+         if (segment_count(slot, s) >= 64) begin
+           if (rate < lowest) begin
+             lowest = rate;
+@@ -2711,13 +2789,16 @@
+       int slot;
+       int first_sent;
+       int rate;
++      int held_before;
+       slot = load_case("workload");
+       settle_parser();
+       load_program(slot, 0, 64);
+       start_capture(1'b0);
++      spacing_begin("workload", held_before);
+       first_sent = sent_count;
+       queue_packets(segment_first(slot, 0), segment_count(slot, 0));
+       wait_sent();
++      spacing_end(held_before);
+       rate = rate_per_kcycle(first_sent, sent_count);
+       $display("FIGURE packets_per_kcycle %0d", rate);
+ 
+@@ -2729,6 +2810,47 @@
+       end
+       stop_capture(1'b0);
+       checkpoint("workload");
++      odd_spacing(slot);
++    endtask
++
++    // The bench's own packets at line rate with the workload's program. An
++    // idle span before a packet, or a packet of 3 beats or more, comes once
++    // every five packets, and an odd span or beat count shifts the later
++    // starts by one cycle.
++    task automatic odd_spacing(input int slot);
++      int idle_spans [6] = '{1, 3, 5, 2, 4, 6};
++      int beat_counts [6] = '{3, 5, 7, 4, 6, 3};
++      int first;
++      int count;
++      int held_before;
++      int order [$];
++      first = BUILT_SLOT*CASE_PACKETS + built_count;
++      count = 240;
++      for (int n = 0; n < count; n++) begin
++        int kind;
++        int size;
++        kind = (n % 5 == 4) ? (n / 5) % 12 : -1;
++        size = 64;
++        if (kind >= 0 && kind % 2 == 0) begin
++          order.push_back(-idle_spans[kind / 2]);
++        end else if (kind >= 0) begin
++          size = 32*(beat_counts[kind / 2] - 1) + $urandom_range(1, 32);
++        end
++        build_header($urandom_range(255), $urandom_range(1), 0, 16'h8847, 4, 0, 5, ($urandom_range(1) == 0) ? 6 : 17,
++                     -1, size);
++        order.push_back(add_built(1'($urandom_range(1))));
++      end
++      take_program(slot, 0);
++      predict_built(first, count);
++      start_capture(1'b0);
++      spacing_begin("odd start spacing", held_before);
++      foreach (order[k]) begin
++        mac_queue.push_back(order[k]);
++      end
++      wait_sent();
++      spacing_end(held_before);
++      stop_capture(1'b0);
++      checkpoint("odd start spacing");
+     endtask
+ 
+     // the bench's own header layers: IPv4 and IPv6 at each of the seven
+@@ -2842,6 +2964,59 @@
+       run_all_segments(slot, need_rate);
+     endtask
+ 
++    task automatic test_proglen();
++      test_case_segments("proglen", 1'b1);
++      unequal_records(40, 56, 400);
++      unequal_records(33, 63, 400);
++    endtask
++
++    // 64-byte packets at line rate whose capture lengths alternate between two
++    // values on ring 0, by bit 0 of byte 0. With records of 32 bytes on average,
++    // egress must move one beat in every cycle of the burst's middle half, to
++    // within one pair of records at the ends, and ingress must never wait.
++    task automatic unequal_records(input int short_capture, input int long_capture, input int packets);
++      string what;
++      int first;
++      int first_sent;
++      int held_before;
++      int a;
++      int b;
++      longint cycles;
++      longint beats;
++      what = $sformatf("records of %0d and %0d bytes", RECORD_HEADER + short_capture, RECORD_HEADER + long_capture);
++      lane_program[0] = instruction(8'h30, 0);
++      lane_program[1] = {8'h45, 8'd0, 8'd1, 32'd1};
++      lane_program[2] = instruction(8'h06, long_capture);
++      lane_program[3] = instruction(8'h06, short_capture);
++      lane_length = 4;
++      load_words(0, 3);
++      write_expect(REG_PROG_LEN, 32'd4, 4'hf, OKAY, "program length");
++      first = BUILT_SLOT*CASE_PACKETS + built_count;
++      for (int n = 0; n < packets; n++) begin
++        build_header(n % 2, $urandom_range(1), 0, 16'h8847, 4, 0, 5, 17, -1, 64);
++        void'(add_built(1'($urandom_range(1))));
++      end
++      predict_built(first, packets);
++      start_capture(1'b0);
++      spacing_begin(what, held_before);
++      first_sent = sent_count;
++      queue_packets(first, packets);
++      wait_sent();
++      spacing_end(held_before);
++      a = first_sent + packets / 4;
++      b = first_sent + 3*packets / 4;
++      cycles = sent_start_cycle[b] - sent_start_cycle[a];
++      beats = sent_start_beats[b] - sent_start_beats[a];
++      $display("%0d ps %s: %0d egress beats in the %0d cycles of the burst's middle half", now_ps(), what, beats,
++               cycles);
++      if (beats < cycles - 4) begin
++        fail($sformatf("%s: egress moved %0d beats in %0d cycles at line rate (%0d a 1,000 cycles), one a cycle expected",
++                       what, beats, cycles, (beats * 1000) / cycles));
++      end
++      stop_capture(1'b0);
++      checkpoint(what);
++    endtask
++
+     // egress held until ingress stops, then released; every record checked
+     task automatic fill_and_release(input int slot, input int packets, input string what);
+       int first_sent;
+@@ -3751,7 +3926,7 @@
+       "workload": seq.test_workload();
+       "headers": seq.test_headers();
+       "opcodes": seq.test_opcodes();
+-      "proglen": seq.test_case_segments("proglen", 1'b1);
++      "proglen": seq.test_proglen();
+       "limits": seq.test_limits();
+       "backpressure": seq.test_backpressure();
+       "reset_core": seq.test_reset_core();
