@@ -262,7 +262,121 @@
      // egress held until ingress stops, then released; every record checked
      task automatic fill_and_release(input int slot, input int packets, input string what);
        int first_sent;
-@@ -3751,7 +3926,7 @@
+@@ -3258,6 +3433,105 @@
+       check_store("program store after the stops");
+     endtask
+ 
++    // Capture disabled and the pipeline idle, then 64-byte packets back to
++    // back, which are only discarded. Program and PROG_LEN writes and program
++    // reads at random moments of the stream must be taken, and STATUS must
++    // show the pipeline idle and not admitting. Starts fall on every second
++    // clk_core edge, so the stream keeps its phase against clk_lite, and one
++    // idle cycle after every 40 packets turns it over.
++    task automatic program_writes_under_traffic(input int slot);
++      string what;
++      int first_sent;
++      int writes;
++      int reads;
++      int program_reads;
++      int refused;
++      int busy;
++      int wrong;
++      string first_refusal;
++      string first_busy;
++      string first_wrong;
++      what = "capture disabled under line-rate traffic";
++      read_expect(REG_STATUS, OKAY, 32'h0000_0001, 32'h0000_001f, {"STATUS before ", what});
++      write_expect(prog_lo(5), $urandom, 4'hf, OKAY, {"PROG_LO[5] write before ", what});
++      first_sent = sent_count;
++      for (int k = 0; k < 1500; k++) begin
++        if (k % 40 == 39) begin
++          mac_queue.push_back(-1);
++        end
++        mac_queue.push_back(segment_first(slot, 0) + k);
++      end
++      while (sent_count == first_sent || !sent_started[first_sent]) begin
++        @(posedge clk_core);
++      end
++      writes = 0;
++      reads = 0;
++      program_reads = 0;
++      refused = 0;
++      busy = 0;
++      wrong = 0;
++      while (writes < 40 || reads < 20 || program_reads < 10) begin
++        logic [1:0] response;
++        logic [31:0] data;
++        logic [11:0] address;
++        int pick;
++        repeat ($urandom_range(0, 7)) @(posedge clk_core);
++        pick = $urandom_range((40 - writes) + (20 - reads) + (10 - program_reads) - 1);
++        if (pick >= (40 - writes) + (20 - reads)) begin
++          read_reg(prog_hi(5), data, response);
++          program_reads++;
++          if (response !== OKAY || data !== {8'h00, store_mirror[5][55:32]}) begin
++            wrong++;
++            if (wrong == 1) begin
++              first_wrong = $sformatf("%s 0x%08h against 0x%08h", response_name(response), data,
++                                      {8'h00, store_mirror[5][55:32]});
++            end
++          end
++        end else if (pick < 40 - writes) begin
++          address = ($urandom_range(1) == 0) ? REG_PROG_LEN : prog_hi(5);
++          data = (address == REG_PROG_LEN) ? 32'($urandom_range(1, 64)) : {8'h00, 24'($urandom)};
++          write_reg(address, data, 4'hf, response);
++          writes++;
++          if (response !== OKAY) begin
++            refused++;
++            if (refused == 1) begin
++              first_refusal = $sformatf("0x%08h to 0x%03h answered %s", data, address, response_name(response));
++            end
++          end
++        end else begin
++          read_reg(REG_STATUS, data, response);
++          reads++;
++          if (response !== OKAY || (data & 32'h0000_001f) !== 32'h0000_0001) begin
++            busy++;
++            if (busy == 1) begin
++              first_busy = $sformatf("%s 0x%08h", response_name(response), data);
++            end
++          end
++        end
++      end
++      if (mac_queue.size() == 0 && mac_sent < 0) begin
++        fail($sformatf("%s: the stream ended before the last access", what));
++      end
++      $display("%0d ps %s: %0d of %0d writes refused, %0d of %0d STATUS reads not 0x01, %0d of %0d PROG_HI[5] reads wrong",
++               now_ps(), what, refused, writes, busy, reads, wrong, program_reads);
++      if (refused != 0) begin
++        fail($sformatf("%s: %0d of %0d PROG_LEN and PROG_HI[5] writes refused, the first write %s", what, refused,
++                       writes, first_refusal));
++      end
++      if (busy != 0) begin
++        fail($sformatf("%s: %0d of %0d STATUS reads not 0x01 under mask 0x1f, the first %s", what, busy, reads,
++                       first_busy));
++      end
++      if (wrong != 0) begin
++        fail($sformatf("%s: %0d of %0d PROG_HI[5] reads refused or wrong, the first %s", what, wrong, program_reads,
++                       first_wrong));
++      end
++      stop_traffic();
++      checkpoint(what);
++      read_expect(REG_PROG_LEN, OKAY, {25'b0, reg_prog_len}, 32'hffff_ffff, {"PROG_LEN after ", what});
++      check_store({"program store after ", what});
++    endtask
++
+     task automatic test_registers();
+       int slot;
+       logic [31:0] data;
+@@ -3460,6 +3734,7 @@
+       checkpoint("counting");
+       check_store("program store after refused writes");
+       read_expect(REG_PROG_LEN, OKAY, 32'd64, 32'hffff_ffff, "PROG_LEN after refused writes");
++      program_writes_under_traffic(slot);
+ 
+       // a long core reset: core state refuses, CONTROL still answers
+       core_reset_begin();
+@@ -3751,7 +4026,7 @@
        "workload": seq.test_workload();
        "headers": seq.test_headers();
        "opcodes": seq.test_opcodes();
