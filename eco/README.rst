@@ -29,7 +29,7 @@ Patches
      - The model gains ``core_in_reset`` (the core's reset from the port through the synchronizer) and ``held_count``, with four known-answer tests. The testbench counts the same way at the ports and checks every ``COUNT_HELD`` read against that count, over the cycles from just before the address is taken to the data.
    * - ``top_repairs_tests.patch``
      - ``tb/pcf_tb.sv``
-     - Applied after ``count_held_tests.patch``. In line-rate bursts with room in the ring and the queue, ingress may hold a beat only when it is a packet start in the cycle after the previous one, and ``COUNT_HELD`` must read after the burst as before it: the workload, every segment of the program length run, and 240 of the bench's own packets with idle spans of 1 to 6 cycles and packets of 3 to 7 beats. In the program length run, 400 packets of 64 bytes with records of 56 and 72 bytes in turn on one ring, and again with 49 and 79, must leave egress one beat a cycle over the burst's middle half, to within 4 beats. In the register run, with capture disabled and the pipeline idle, 40 ``PROG_LEN`` and ``PROG_HI[5]`` writes, 20 ``STATUS`` reads and 10 ``PROG_HI[5]`` reads at random moments of a stream of 64-byte packets back to back must answer OKAY, with ``STATUS`` 0x01 under mask 0x1f.
+     - Applied after ``count_held_tests.patch``. In line-rate bursts with room in the ring and the queue, ingress may hold a beat only when it is a packet start in the cycle after the previous one, and ``COUNT_HELD`` must read after the burst as before it: the workload, every segment of the program length run, and 240 of the bench's own packets with idle spans of 1 to 6 cycles and packets of 3 to 7 beats. In the program length run, 400 packets of 64 bytes with records of 56 and 72 bytes in turn on one ring, and again with 49 and 79, must leave egress one beat a cycle over the burst's middle half, to within 4 beats. In the register run, with capture disabled and the pipeline idle, 40 ``PROG_LEN`` and ``PROG_HI[5]`` writes, 20 ``STATUS`` reads and 10 ``PROG_HI[5]`` reads at random moments of a stream of 64-byte packets back to back must answer OKAY, with ``STATUS`` 0x01 under mask 0x1f. In every run, the bench follows each reset port through a model of the synchronizer and its two flip-flops, and ``s_axis_tready`` or the register port's readies and valids may not be high at an edge that the domain takes in reset, from the third edge after the port falls to the fourth after it rises. The core reset run adds four core resets at line rate with egress always ready, and the register run eight accesses across a lite reset, raised after its first edge or taken by its second edge, with the outcomes of the interface specification's register map.
 
 The offset is kept in ``pcf_regs`` and in the testbench package, not in
 ``pcf_pkg``, because ``pcf_pkg`` is also a source of the hardened tile, whose

@@ -1,6 +1,6 @@
 --- a/tb/pcf_tb.sv
 +++ b/tb/pcf_tb.sv
-@@ -282,6 +282,16 @@
+@@ -282,6 +282,21 @@
    int core_first_reads = 0;
    int lite_first_reads = 0;
  
@@ -11,13 +11,18 @@
 +  int spacing_held = 0;
 +  int mac_idle = 0;
 +
++  // edges of each reset's own clock since its port fell
++  int core_fall_edges = -1;
++  int lite_fall_edges = -1;
++  int core_fall_offered = 0;
++
 +  // egress beats up to each packet start
 +  longint sent_start_beats [SENT_MAX];
 +
    function automatic longint now_ps();
      return longint'($realtime * 1000.0);
    endfunction
-@@ -1390,6 +1400,31 @@
+@@ -1390,6 +1405,31 @@
      sent_start_cycle[i] = core_cycle;
      sent_epoch[i] = core_epoch;
      sent_lost[i] = core_reset_window;
@@ -49,7 +54,7 @@
    endfunction
  
    always @(posedge clk_core) begin : mac
-@@ -1399,6 +1434,9 @@
+@@ -1399,6 +1439,9 @@
        mac_seeded = 1'b1;
      end
      moved = s_axis_tvalid && s_axis_tready;
@@ -59,7 +64,7 @@
      if (!s_axis_tready && rst_core_n) begin
        ingress_ready_low++;
      end
-@@ -1421,6 +1459,15 @@
+@@ -1421,6 +1464,15 @@
      if (moved || !s_axis_tvalid) begin
        bit gap;
        gap = (mac_gap_percent != 0) && ($urandom_range(99) < mac_gap_percent);
@@ -75,7 +80,82 @@
        if (mac_sent < 0 && mac_queue.size() != 0 && !mac_pause && !gap) begin
          if (sent_count >= SENT_MAX) begin
            stop_run("bench: sent table full");
-@@ -2201,6 +2248,29 @@
+@@ -1775,6 +1827,74 @@
+     end
+   end
+ 
++  // The domain's reset follows its port through a synchronizer and two more
++  // flip-flops, so logic sees it from the third edge of its clock after the
++  // port falls to the fourth edge after the port rises. No port may be ready
++  // at those edges. Each model gives, at an edge, whether the logic in the
++  // domain takes the edge in reset, and the edges since the port fell.
++  bit core_port_dropped = 1'b0;
++  bit [3:0] core_reset_chain = '1;
++  bit lite_port_dropped = 1'b0;
++  bit [3:0] lite_reset_chain = '1;
++
++  always @(negedge rst_core_n) begin
++    core_port_dropped = 1'b1;
++    core_fall_edges = 0;
++  end
++
++  always @(negedge rst_lite_n) begin
++    lite_port_dropped = 1'b1;
++    lite_fall_edges = 0;
++  end
++
++  // chain bits, first to last: synchronizer stages 1 and 2, then the two flip-flops
++  function automatic bit reset_chain_edge(ref bit [3:0] chain, ref bit dropped, input logic port);
++    bit in_force;
++    if (dropped || !port) begin
++      chain[1:0] = 2'b00;
++    end
++    in_force = !chain[3];
++    chain = {chain[2:0], port === 1'b1};
++    dropped = 1'b0;
++    return in_force;
++  endfunction
++
++  always @(posedge clk_core) begin : core_reset_ready
++    bit in_force;
++    in_force = reset_chain_edge(core_reset_chain, core_port_dropped, rst_core_n);
++    if (core_fall_edges >= 0) begin
++      core_fall_edges++;
++      if (core_fall_edges == 3 && s_axis_tvalid) begin
++        core_fall_offered++;
++      end
++      if (in_force && !test_mode && s_axis_tready !== 1'b0) begin
++        fail($sformatf("s_axis_tready high at clk_core edge %0d after rst_core_n fell, with the core's reset in force",
++                       core_fall_edges));
++      end
++      if (!in_force && core_fall_edges > 2) begin
++        core_fall_edges = -1;
++      end
++    end
++  end
++
++  always @(posedge clk_lite) begin : lite_reset_ready
++    bit in_force;
++    in_force = reset_chain_edge(lite_reset_chain, lite_port_dropped, rst_lite_n);
++    if (lite_fall_edges >= 0) begin
++      lite_fall_edges++;
++      if (in_force && !test_mode &&
++          (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
++           s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
++        fail($sformatf("register port ready or valid at clk_lite edge %0d after rst_lite_n fell, with the lite reset in force (awready %b wready %b arready %b bvalid %b rvalid %b)",
++                       lite_fall_edges, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
++                       s_axil_rvalid));
++      end
++      if (!in_force && lite_fall_edges > 2) begin
++        lite_fall_edges = -1;
++      end
++    end
++  end
++
+   // counts since the core reset, as the bench knows them
+   function automatic void tally(int e, output int admitted, output int discarded, output int captured,
+                                 output int dropped, output int cut);
+@@ -2201,6 +2321,29 @@
        end
      endtask
  
@@ -105,7 +185,7 @@
      // idle point: traffic stopped, pipeline idle, every expected record arrived whole
      task automatic settle(input string what);
        if (mac_sent >= 0 || (mac_queue.size() != 0 && !mac_pause)) begin
-@@ -2556,13 +2626,20 @@
+@@ -2556,13 +2699,20 @@
  
      // one segment of a case at line rate: load, enable, send, stop, check
      task automatic run_segment(input int slot, input int segment, input int words, input bit counters,
@@ -127,7 +207,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        stop_capture(1'b0);
        if (counters) begin
-@@ -2577,7 +2654,8 @@
+@@ -2577,7 +2727,8 @@
        int lowest;
        lowest = 1000;
        for (int s = 0; s < case_segments(slot); s++) begin
@@ -137,7 +217,7 @@
          if (segment_count(slot, s) >= 64) begin
            if (rate < lowest) begin
              lowest = rate;
-@@ -2711,13 +2789,16 @@
+@@ -2711,13 +2862,16 @@
        int slot;
        int first_sent;
        int rate;
@@ -154,7 +234,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        $display("FIGURE packets_per_kcycle %0d", rate);
  
-@@ -2729,6 +2810,47 @@
+@@ -2729,6 +2883,47 @@
        end
        stop_capture(1'b0);
        checkpoint("workload");
@@ -202,7 +282,7 @@
      endtask
  
      // the bench's own header layers: IPv4 and IPv6 at each of the seven
-@@ -2842,6 +2964,59 @@
+@@ -2842,6 +3037,59 @@
        run_all_segments(slot, need_rate);
      endtask
  
@@ -262,7 +342,32 @@
      // egress held until ingress stops, then released; every record checked
      task automatic fill_and_release(input int slot, input int packets, input string what);
        int first_sent;
-@@ -3258,6 +3433,105 @@
+@@ -3031,6 +3279,24 @@
+       stop_traffic();
+       checkpoint("core reset with ingress held");
+ 
++      // core resets at line rate with egress always ready, so that a beat
++      // waits at the third clk_core edge after the port falls
++      dma_mode = DMA_READY;
++      for (int k = 0; k < 4; k++) begin
++        int offered;
++        offered = core_fall_offered;
++        resume_traffic(3000);
++        repeat ($urandom_range(200, 400)) @(posedge clk_core);
++        pulse_core_reset($urandom_range(1, 20), 1'b1);
++        repeat (400) @(posedge clk_core);
++        stop_traffic();
++        checkpoint($sformatf("core reset %0d at line rate", k));
++        if (core_fall_offered == offered) begin
++          fail($sformatf("core reset %0d at line rate: no beat waited at the third edge", k));
++        end
++      end
++      dma_mode = DMA_RANDOM;
++
+       stop_capture(1'b0);
+       checkpoint("end of core resets");
+       check_store("program store after core resets");
+@@ -3258,6 +3524,297 @@
        check_store("program store after the stops");
      endtask
  
@@ -365,10 +470,202 @@
 +      check_store({"program store after ", what});
 +    endtask
 +
++    // A host that the lite reset does not reach makes one access across the
++    // reset, a TIME_SET_LO write or an ID read. Counting the clk_lite edges
++    // after rst_lite_n falls as 1, 2, 3, the slave takes nothing and raises no
++    // valid from edge 3 until the domain leaves reset, at the fourth edge after
++    // the release. A late access is raised after edge 1 with its response
++    // ready high. An early one is raised before the fall, so that its address
++    // is taken by edge 2, and the host holds its response ready low until the
++    // release. Such an access must get SLVERR, read data 0, at the first edge
++    // after the domain leaves reset (edge R+5 or R+6, R the release), before
++    // an ID read raised at the release is taken.
++    task automatic lite_reset_access(input bit write, input bit early, input int length);
++      string what;
++      int lite_edge;
++      int release_edge;
++      int taken_edge;
++      int answered_edge;
++      int seen_edge;
++      int next_taken_edge;
++      int next_answered_edge;
++      bit next_raised;
++      logic [31:0] value;
++      logic [31:0] data;
++      logic [31:0] next_data;
++      logic [1:0] response;
++      logic [1:0] next_response;
++      what = write ? "TIME_SET_LO write" : "ID read";
++      if (early) begin
++        what = {"early ", what, " raised before the fall of rst_lite_n"};
++      end else begin
++        what = {"late ", what, " raised after the fall of rst_lite_n"};
++      end
++      value = $urandom;
++      release_edge = 2 + length;
++      taken_edge = -100;
++      answered_edge = -100;
++      seen_edge = -100;
++      next_taken_edge = -100;
++      next_answered_edge = -100;
++      next_raised = 1'b0;
++      @(posedge clk_lite);
++      lite_edge = early ? -1 : 0;
++      if (early) begin
++        lite_raise(write, value, 1'b0);
++        @(posedge clk_lite);
++        lite_edge = 0;
++        lite_take(write, lite_edge, taken_edge);
++      end
++      assert_async(2*core_period_ps);
++      drive_rst_lite_n = 1'b0;
++      -> drive_inputs;
++      while (lite_edge < release_edge + 40 && (answered_edge < 0 || (next_raised && next_answered_edge < 0))) begin
++        @(posedge clk_lite);
++        lite_edge++;
++
++        // responses, then addresses, as the slave presents them at this edge
++        if (taken_edge != -100 && answered_edge < 0) begin
++          if (seen_edge < 0 && lite_edge > release_edge + 4 && (write ? s_axil_bvalid : s_axil_rvalid) === 1'b1) begin
++            seen_edge = lite_edge;
++          end
++          if ((write ? (s_axil_bvalid && s_axil_bready) : (s_axil_rvalid && s_axil_rready)) === 1'b1) begin
++            answered_edge = lite_edge;
++            response = write ? s_axil_bresp : s_axil_rresp;
++            data = s_axil_rdata;
++            if (write) begin
++              drive_bready = 1'b0;
++            end else if (!next_raised) begin
++              drive_rready = 1'b0;
++            end
++            -> drive_inputs;
++          end
++        end else if (next_taken_edge >= 0 && next_answered_edge < 0 && (s_axil_rvalid && s_axil_rready) === 1'b1) begin
++          next_answered_edge = lite_edge;
++          next_response = s_axil_rresp;
++          next_data = s_axil_rdata;
++          drive_rready = 1'b0;
++          -> drive_inputs;
++        end
++        if (taken_edge == -100) begin
++          lite_take(write, lite_edge, taken_edge);
++        end else if (next_raised && next_taken_edge < 0 && (s_axil_arvalid && s_axil_arready) === 1'b1) begin
++          next_taken_edge = lite_edge;
++          drive_arvalid = 1'b0;
++          -> drive_inputs;
++        end
++
++        // the late access goes up after edge 1, the release at edge R
++        if (!early && lite_edge == 1) begin
++          lite_raise(write, value, 1'b1);
++        end
++        if (lite_edge == release_edge) begin
++          drive_rst_lite_n = 1'b1;
++          mirror_lite_reset();
++          if (early) begin
++            drive_bready = 1'b1;
++            drive_rready = 1'b1;
++            if (taken_edge != -100 && taken_edge <= 2) begin
++              drive_araddr = REG_ID;
++              drive_arvalid = 1'b1;
++              next_raised = 1'b1;
++            end
++          end
++          -> drive_inputs;
++        end
++      end
++      drive_awvalid = 1'b0;
++      drive_wvalid = 1'b0;
++      drive_arvalid = 1'b0;
++      drive_bready = 1'b0;
++      drive_rready = 1'b0;
++      -> drive_inputs;
++      $display("%0d ps %s: released at clk_lite edge %0d, taken at %s, response raised after the reset at %s and taken at %s",
++               now_ps(), what, release_edge, edge_name(taken_edge), edge_name(seen_edge), edge_name(answered_edge));
++
++      // outcome
++      if (taken_edge == -100) begin
++        fail($sformatf("%s: not taken by clk_lite edge %0d, released at %0d", what, lite_edge, release_edge));
++        return;
++      end
++      if (taken_edge >= 3 && taken_edge <= release_edge + 4) begin
++        fail($sformatf("%s: taken at clk_lite edge %0d after rst_lite_n fell, with the lite reset in force", what,
++                       taken_edge));
++      end
++      if (answered_edge < 0) begin
++        fail($sformatf("%s: taken at clk_lite edge %0d after rst_lite_n fell and never answered", what, taken_edge));
++        return;
++      end
++      if (taken_edge <= 2 && answered_edge > 2) begin
++        if (response !== SLVERR || (!write && data !== 32'd0)) begin
++          fail($sformatf("%s: taken at clk_lite edge %0d and answered %s 0x%08h after the reset, SLVERR with data 0 expected",
++                         what, taken_edge, response_name(response), data));
++        end
++        if (seen_edge != release_edge + 5 && seen_edge != release_edge + 6) begin
++          fail($sformatf("%s: response raised after the reset at clk_lite edge %s, released at edge %0d", what,
++                         edge_name(seen_edge), release_edge));
++        end
++        if (next_raised && (next_taken_edge < seen_edge || next_answered_edge < 0 || next_response !== OKAY ||
++                            next_data !== ID_VALUE)) begin
++          fail($sformatf("%s: the next ID read was taken at clk_lite edge %s with the response raised at %s, and answered %s 0x%08h",
++                         what, edge_name(next_taken_edge), edge_name(seen_edge), response_name(next_response),
++                         next_data));
++        end
++        if (write) begin
++          logic [1:0] read_response;
++          read_reg(REG_TIME_SET_LO, data, read_response);
++          if (data !== 32'd0 && data !== value) begin
++            fail($sformatf("%s: TIME_SET_LO 0x%08h, 0 or 0x%08h expected", what, data, value));
++          end
++          reg_time_set_lo = data;
++        end
++      end else if (response !== OKAY || (!write && data !== ID_VALUE)) begin
++        fail($sformatf("%s: taken at clk_lite edge %0d and answered %s 0x%08h", what, taken_edge,
++                       response_name(response), data));
++      end else if (write) begin
++        note_write(REG_TIME_SET_LO, value, 4'hf, response, 0, 0);
++      end
++    endtask
++
++    function automatic string edge_name(int lite_edge);
++      return (lite_edge == -100) ? "none" : $sformatf("%0d", lite_edge);
++    endfunction
++
++    // an access of lite_reset_access goes up, with its response ready
++    task automatic lite_raise(input bit write, input logic [31:0] value, input bit ready);
++      if (write) begin
++        drive_awaddr = REG_TIME_SET_LO;
++        drive_wdata = value;
++        drive_wstrb = 4'hf;
++        drive_awvalid = 1'b1;
++        drive_wvalid = 1'b1;
++        drive_bready = ready;
++      end else begin
++        drive_araddr = REG_ID;
++        drive_arvalid = 1'b1;
++        drive_rready = ready;
++      end
++      -> drive_inputs;
++    endtask
++
++    // the address of an access of lite_reset_access taken at this edge
++    task automatic lite_take(input bit write, input int lite_edge, inout int taken_edge);
++      if (write && (s_axil_awvalid && s_axil_awready) !== (s_axil_wvalid && s_axil_wready)) begin
++        fail("register write across a lite reset: address and data taken in different cycles");
++      end
++      if ((write ? (s_axil_awvalid && s_axil_awready) : (s_axil_arvalid && s_axil_arready)) === 1'b1) begin
++        taken_edge = lite_edge;
++        drive_awvalid = 1'b0;
++        drive_wvalid = 1'b0;
++        drive_arvalid = 1'b0;
++        -> drive_inputs;
++      end
++    endtask
++
      task automatic test_registers();
        int slot;
        logic [31:0] data;
-@@ -3460,6 +3734,7 @@
+@@ -3460,6 +4017,7 @@
        checkpoint("counting");
        check_store("program store after refused writes");
        read_expect(REG_PROG_LEN, OKAY, 32'd64, 32'hffff_ffff, "PROG_LEN after refused writes");
@@ -376,7 +673,20 @@
  
        // a long core reset: core state refuses, CONTROL still answers
        core_reset_begin();
-@@ -3751,7 +4026,7 @@
+@@ -3518,6 +4076,12 @@
+       check_lite_defaults("registers after a lite reset");
+       check_store("program store after a lite reset");
+ 
++      // accesses across a lite reset, raised after its fall or taken before edge 3
++      for (int k = 0; k < 8; k++) begin
++        lite_reset_access(k % 2 == 0, k >= 4, $urandom_range(4, 20));
++        check_mirror("registers after an access across a lite reset");
++      end
++
+       // A core reset that lands while a program write or read waits for the
+       // core answers SLVERR, or OKAY if the access finished first. After
+       // SLVERR the word may hold either value, since the write can reach the
+@@ -3751,7 +4315,7 @@
        "workload": seq.test_workload();
        "headers": seq.test_headers();
        "opcodes": seq.test_opcodes();
