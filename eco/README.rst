@@ -247,6 +247,106 @@ current one, the model's tests were run again in the copy
 (``taskset -c 11,12 python3 -m pytest -q model/test_model.py``, 165 passed).
 The sign-off command's own mutant check was not run again.
 
+Tests of the top's repairs
+--------------------------
+
+``top_repairs_tests.patch`` tests four rules at the ports of ``pcf_top``
+that the RTL before the repairs breaks. The checks follow the specification and
+the interface specification, and the AXI4-Lite outcomes across a lite reset
+follow the register map as it stands with the repairs. The bench already has
+the twelve runs that the sign-off command allows, so the patch adds no run and
+puts each check into the run whose subject it is. Edges are counted as in the
+specifications: from a burst's first packet start (edge n), and from the fall
+of a reset port (edge 1 is the first edge of the domain's clock after it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Runs
+     - Check
+   * - packet starts at line rate (Admission and ingress flow control)
+     - ``workload``, ``proglen``
+     - While the ring and the queue have room, no beat waits except a packet start in the cycle after the previous start, and ``COUNT_HELD`` reads after the burst as before it. Checked over the workload, each program length segment, and 240 of the bench's own packets with idle spans of 1 to 6 cycles and packets of 3 to 7 beats once every five packets
+   * - egress capacity (Pass schedule and throughput)
+     - ``proglen``
+     - 400 packets of 64 bytes at line rate on one ring, with records of 56 and 72 bytes in turn, then of 49 and 79 bytes. Over the middle half of the burst egress moves at least one beat a cycle, less 4, and ingress never waits
+   * - program loads with capture stopped (Program length, outcome table)
+     - ``registers``
+     - Capture disabled and the pipeline idle, then 64-byte packets back to back with one idle cycle after every 40, which turns the stream's phase against ``clk_lite``. 40 ``PROG_LEN`` and ``PROG_HI[5]`` writes, 20 ``STATUS`` reads and 10 ``PROG_HI[5]`` reads at random moments answer OKAY, ``STATUS`` reads 0x01 under mask 0x1f, and the program reads give the stored word
+   * - no transfer in a domain reset (Clocks, resets and modes; Register map)
+     - every run, with four core resets at line rate in ``reset_core`` and eight accesses across a lite reset in ``registers``
+     - The bench follows each reset port through a model of the synchronizer and its two flip-flops. At an edge that the domain takes in reset, from edge 3 to the fourth edge after the port rises, ``s_axis_tready`` is low, and so are the register port's readies and valids. An access raised after edge 1 is taken after the reset and answered. An access taken by edge 2 whose response the host holds back gets SLVERR (read data 0) at the fifth or sixth edge after the release, before an ID read raised at the release is taken, and a write may or may not have taken effect
+
+The patch was applied to a copy as above, after ``count_held_tests.patch``,
+and the bench was run through the sign-off command, pinned to two cores::
+
+   patch -p1 --fuzz=0 < eco/count_held_tests.patch
+   patch -p1 --fuzz=0 < eco/top_repairs_tests.patch
+   taskset -c 11,12 signoff run signoff/pcf_top.toml -j 2 --only lock,design,bench --out OUT
+
+The repaired RTL is ``rtl/`` and ``doc/`` of commit 2482825, put into a second
+copy. For the 1 GHz grade the copy's ``designs/pcf_top_1ghz.json`` reads the
+copy's own ``rtl/``, ``tb/``, ``tests/cases`` and model, and the same command
+runs ``signoff/pcf_top_1ghz.toml``.
+
+On the RTL before the repairs (``rtl/`` of commit 432d894), four runs fail,
+each at a new check::
+
+   FAIL  bench        13 of 17 items passed, 101 s
+           fail run/test=workload: BENCH FAIL, after: 1589000 ps ERROR workload: s_axis_tready low while a packet start waits at edge n+10, 2 cycles after the previous start
+           fail run/test=proglen: BENCH FAIL, after: 189000 ps ERROR proglen segment 0 (PROG_LEN 1): s_axis_tready low while a packet start waits at edge n+10, 2 cycles after the previous start
+           fail run/test=reset_core: BENCH FAIL, after: 1938000 ps ERROR s_axis_tready high at clk_core edge 3 after rst_core_n fell, with the core's reset in force
+           fail run/test=registers: BENCH FAIL, after: 13867000 ps ERROR capture disabled under line-rate traffic: 26 of 40 PROG_LEN and PROG_HI[5] writes refused, the first write 0x0028868a to 0x42c answered SLVERR
+
+Further lines of the same runs::
+
+   ERROR odd start spacing: s_axis_tready low while a packet start waits at edge n+98, 2 cycles after the previous start
+   ERROR records of 56 and 72 bytes: egress moved 320 beats in 400 cycles at line rate (800 a 1,000 cycles), one a cycle expected
+   ERROR capture disabled under line-rate traffic: 11 of 20 STATUS reads not 0x01 under mask 0x1f, the first OKAY 0x00000000
+   ERROR late TIME_SET_LO write raised after the fall of rst_lite_n: taken at clk_lite edge 3 after rst_lite_n fell and never answered
+   ERROR early ID read raised before the fall of rst_lite_n: taken at clk_lite edge 1 and answered OKAY 0x50434601 after the reset, SLVERR with data 0 expected
+
+On the repaired RTL every new check passes at both periods::
+
+   records of 56 and 72 bytes: 400 egress beats in the 400 cycles of the burst's middle half
+   capture disabled under line-rate traffic: 0 of 40 writes refused, 0 of 20 STATUS reads not 0x01, 0 of 10 PROG_HI[5] reads wrong
+   early TIME_SET_LO write raised before the fall of rst_lite_n: released at clk_lite edge 18, taken at 1, response raised after the reset at 24 and taken at 24
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - RTL before the repairs, 1.111 ns
+     - Repaired RTL, 1.111 ns
+     - Repaired RTL, 1.000 ns
+   * - ``workload``, ``proglen``, ``reset_core``, ``registers``
+     - FAIL
+     - PASS
+     - PASS
+   * - ``backpressure``
+     - PASS
+     - FAIL
+     - FAIL
+   * - the other seven
+     - PASS
+     - PASS
+     - PASS
+   * - simulation, all twelve runs
+     - 13.9 s, ``registers`` stopped at its twentieth failure
+     - 19.7 s
+     - 15.2 s
+
+The ``backpressure`` run fails on the repaired RTL at an existing check, not a
+new one: two of the four 64-cycle egress stalls at line rate now hold ingress
+for one cycle, which the specification's queue depth rules out
+(``egress stall of 64 cycles after 300 packets: ingress held for 1 cycles by a
+64-cycle egress stall at line rate``, and the same after 324 packets). The
+bench without this patch fails there in the same way on the repaired RTL. The
+patch adds about 7,500 ``clk_core`` cycles over the four runs (``registers``
+3,252, ``proglen`` 1,986, ``reset_core`` 1,442, ``workload`` 864). The model
+is unchanged, so its tests were not run again.
+
 Not run or not done
 -------------------
 
@@ -263,3 +363,17 @@ Not run or not done
   describe the new model functions and checks.
 * The ``ID`` register keeps its value, so software can tell release 1.1 from
   1.0 only by the SLVERR that release 1.0 gives at 0x044.
+* The sign-off command's coverage, mutant and gate-level checks were not
+  run with ``top_repairs_tests.patch``, and no mutant of the repairs was
+  tried.
+* The make rule that applies the bench's patches to the build's copy lists
+  ``count_held_tests.patch`` alone, so the build's own bench does not yet run
+  the new checks.
+* The testbench document does not yet describe the new checks.
+* The egress check allows 4 beats fewer than cycles over a window of 400
+  cycles, so a loss below 1% at one record pair would pass.
+* The outcome of an access across a lite reset while the core domain is also
+  in reset (no response) is not tested, and every early access was taken at
+  edge 1, none at edge 2. A lite reset's fall close before an edge, which the
+  register map allows to be seen one edge later, cannot arise in RTL
+  simulation.
