@@ -698,7 +698,7 @@ try-drop-in:
 # The locked bench files stay as they are. The bench's patches (eco/*_tests.patch), in
 # order, are applied to a copy of the bench, the model and the test cases in $(BUILD)/src,
 # which the sign-off configurations read; the RTL is read from rtl/.
-BENCH_PATCHES := eco/count_held_tests.patch
+BENCH_PATCHES := eco/count_held_tests.patch eco/top_repairs_tests.patch
 BENCH_SRC := $(BUILD)/src
 
 .PHONY: bench-sources
