@@ -16,3 +16,10 @@ source scripts/timing_libs.tcl
 
 # Repair behind the tree keeps 25 ps of setup in hand.
 set setup_margin 25.0
+
+# floorplan
+# The spine is 16 um wide, above the 12 um that the requirements allow between tiles:
+# at 12 um the global route of the grade's top ended with 2 to 11 gcell edges over
+# capacity at the upper west payload SRAMs' pin face after every relief tried, and at
+# 16 um with none (runs/repairs-02-grade-spine.rst).
+set spine_width 16.0
