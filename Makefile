@@ -689,6 +689,18 @@ check-drop-in:
 	python3 scripts/check_drop_in.py --reference $(DROP_IN_TOP_REFERENCE) --candidate $(DROP_IN_TOP) --macro pcf_top
 	python3 scripts/check_drop_in.py --reference $(DROP_IN_TILE_REFERENCE) --candidate $(DROP_IN_TILE) --macro pcf_tile
 
+# either grade's abstracts against release 1.1's, which both replace in the chip's
+# floorplan, from a build folder of release 1.1 that its own commit made (make eco-views
+# tile-views at 2c131ae) and RELEASE_1_1_BUILD names
+RELEASE_1_1_BUILD ?=
+.PHONY: check-drop-in-1.1
+check-drop-in-1.1:
+	@test -n "$(RELEASE_1_1_BUILD)" || { echo "check-drop-in-1.1: FAIL: give RELEASE_1_1_BUILD"; exit 1; }
+	python3 scripts/check_drop_in.py --reference $(RELEASE_1_1_BUILD)/eco/layout/views/pcf_top.lef \
+	  --candidate $(TOP_LEF) --macro pcf_top
+	python3 scripts/check_drop_in.py --reference $(RELEASE_1_1_BUILD)/pcf_tile/views/pcf_tile.lef \
+	  --candidate $(TILE_LEF) --macro pcf_tile
+
 # the check tried on the grade's own abstracts with one pin moved, renamed or resized,
 # and on small cases of its own (tests/drop_in_cases.py); each must give its verdict
 try-drop-in:
