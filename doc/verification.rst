@@ -20,6 +20,13 @@ filter lane, written from the specification, give the window and the verdict.
    * - ``tb/pcf_tb_pkg.sv``
      - constants, types and the record class
 
+The bench files in ``tb/`` stay as they are. The build copies ``tb/``,
+``model/`` and ``tests/`` to ``build/src`` (``build/1ghz/src`` for the 1 GHz
+grade) and applies ``eco/count_held_tests.patch`` and then
+``eco/top_repairs_tests.patch``, and the sign-off configurations read the
+bench from that copy. This document describes the bench with both patches
+applied.
+
 The runs are methods of a class declared inside the module, so that the
 simulator compiles each sequence once instead of once for every call. They set
 the design's inputs through one process of the module, because a write from a
@@ -31,7 +38,8 @@ Running the bench
 
 The bench is compiled with ``rtl/pcf_pkg.sv``, the other ``rtl/*.sv`` files,
 ``model/fakeram_256x128.v``, ``model/fakeram7_64x28.v``, the clock gate cell
-model in ``model/cells``, ``tb/pcf_tb_pkg.sv`` and ``tb/pcf_tb.sv``. The bench
+model in ``model/cells``, and the patched ``tb/pcf_tb_pkg.sv`` and
+``tb/pcf_tb.sv`` of the build's copy. The bench
 files set their own time unit of 1 ns and precision of 1 ps. It runs from the
 repository's root.
 
@@ -78,11 +86,19 @@ cycle as the register access that must follow them, and ``rst_time_n`` is
 released at a random time with the access at the next edge of ``clk_lite``.
 Reset lengths are drawn from 1 to 20 cycles of the reset's own clock.
 
-During each reset the bench checks that no port accepts a transfer while the
-logic behind it is in reset: from the fifth cycle of a held ``rst_core_n``,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and from the fifth cycle of a
-held ``rst_lite_n`` the register port raises no ready and no valid. Control
-outputs must never be unknown once the resets have acted.
+Edges after a reset port falls are counted as 1, 2, 3 and so on, edge 1
+being the first edge of the domain's clock after the fall. In every run the
+bench follows ``rst_core_n`` and ``rst_lite_n`` through a model of the
+synchronizer and the two flip-flops behind it, which puts the domain in reset
+from edge 3 to the fourth edge after the port rises. At each of those edges
+``s_axis_tready`` must be low, and so must ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid``. This check is left out while ``test_mode`` is high. In
+addition, from the fifth cycle of a held ``rst_core_n`` ``s_axis_tready`` and
+``m_axis_tvalid`` must be low, and from the fifth cycle of a held
+``rst_lite_n`` the register port must raise no ready and no valid, with
+``test_mode`` high or low. Control outputs must never be unknown once the
+resets have acted.
 
 Models
 ------
@@ -108,9 +124,17 @@ in 32-byte beats, byte 0 first, with ``s_axis_tkeep`` all ones except on the
 last beat, where the ones are contiguous from bit 0, and ``s_axis_tuser`` set
 to the packet's port on every beat. Bytes that ``s_axis_tkeep`` leaves out are
 random. At line rate ``s_axis_tvalid`` is never low between beats or packets.
-Otherwise a share of cycles drawn by the run is left idle. A beat is held until
+Otherwise a share of cycles drawn by the run is left idle, and a run can also
+queue a set number of idle cycles before a packet. A beat is held until
 ``s_axis_tready`` takes it, and the bench fails if ingress takes packet starts
 in two consecutive cycles.
+
+In the bursts that the runs' table names as checked for start spacing, the
+ring and the queue always have room, so ingress may hold only a packet start,
+and only in the cycle after the previous start. A start still waiting two
+cycles or more after the previous one fails, and so does any other beat that
+waits. Cycles of such a burst are counted from its first packet start (edge
+n). ``COUNT_HELD`` must read the same after the burst as before it.
 
 Egress DMA model
 ~~~~~~~~~~~~~~~~
@@ -131,7 +155,9 @@ The model walks the byte stream of each ring by record header and checks:
   ``FLUSH_CYCLES`` - 8 cycles after the ring's previous beat.
 
 A marker discards the ring's bytes since its last flush, as the DMA engine
-does. Every completed record goes to the scoreboard.
+does. Every completed record goes to the scoreboard. The model also counts
+egress beats, so that a run can compare the beats between two packet starts
+with the cycles between them.
 
 Scoreboard
 ----------
@@ -168,6 +194,15 @@ is 0, and otherwise a record on ring verdict[17:16] with:
 
 Stamps must not fall in admission order, except across a time reset or a
 counter set.
+
+The bench keeps its own ``COUNT_HELD``, as the reference model counts it. It
+adds one for every ``clk_core`` cycle with ``s_axis_tvalid`` high and
+``s_axis_tready`` low, and clears the count in every cycle in which the core's
+reset is in force, which is when ``rst_core_n`` was low in any of the two to
+four cycles before, or with ``test_mode`` high when the port is low. A
+``COUNT_HELD`` read must give the count of some cycle from the one before the
+address is taken to the data, because the register is two cycles behind the
+port.
 
 Time counter model
 ~~~~~~~~~~~~~~~~~~
@@ -215,8 +250,9 @@ Checkpoints
 ~~~~~~~~~~~
 
 A run stops its traffic at intervals and waits for ``STATUS.IDLE``. It then
-resolves the open window, reads the five counters and checks them against the
-packets sent since the last core reset, checks that every expected record has
+resolves the open window, reads the six counters and checks them against the
+packets sent since the last core reset and the bench's ``COUNT_HELD``, checks
+that every expected record has
 arrived whole, and checks the order of stamps. ``COUNT_DISCARDED`` is taken
 within one of the bench's count at the first checkpoint after a core reset,
 and exactly from then on (see "What is not covered").
@@ -238,8 +274,8 @@ packet after a core reset.
      - Specification sections and design review rows
    * - ``+test=workload``
      - workload
-     - 64-instruction program, 4,000 minimum-size packets at line rate, egress never stalled. Prints ``FIGURE packets_per_kcycle N`` from the packet starts of the middle half of the run, and fails below 500, and prints that half's bounds as ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns`` for the power window.
-     - Pass schedule and throughput, Record format, and the lane count row (figure)
+     - 64-instruction program, 4,000 minimum-size packets at line rate, egress never stalled. Prints ``FIGURE packets_per_kcycle N`` from the packet starts of the middle half of the run, and fails below 500, and prints that half's bounds as ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns`` for the power window. Start spacing is checked over the burst. Then, with the same program, 240 of the bench's own packets at line rate with start spacing checked, of 64 bytes except every fifth, which has 3 to 7 beats or an idle span of 1 to 6 cycles before it, so that the later starts shift by one cycle at each odd count (odd start spacing)
+     - Pass schedule and throughput, Record format, Admission and ingress flow control, and the lane count row (figure)
    * - ``+test=headers``
      - headers
      - every segment at line rate, window digest programs. The first, fifth and seventh digests also run on 300 of the bench's own packets: IPv4 and IPv6 at each of the seven network header starts that tags and labels give, with each bit of both fragment offsets, IPv4 header lengths 4 to 6, every IPv6 extension header and a non-IP type, and both MPLS types behind 0 to 2 tags
@@ -250,27 +286,27 @@ packet after a core reset.
      - Filter instruction set, Lockstep execution, and the rows on X at instruction 0 and on the program counter
    * - ``+test=proglen``
      - proglen
-     - segments of 1, 2, 3, 63 and 64 instructions at line rate, each at least 500 packets per 1,000 cycles
-     - Pass schedule and throughput, and the odd program length row
+     - segments of 1, 2, 3, 63 and 64 instructions at line rate, each at least 500 packets per 1,000 cycles, with start spacing checked in every segment of 64 packets or more. Then two bursts of 400 of the bench's own 64-byte packets on ring 0 under a 4-instruction program, with records of 56 and 72 bytes in turn and then of 49 and 79 bytes, and start spacing checked. Between the starts of packets 100 and 300 of each burst egress must move no fewer beats than there are cycles, less 4
+     - Pass schedule and throughput, Admission and ingress flow control, and the odd program length row
    * - ``+test=limits``
      - limits
      - packets of 1 to 12,000 bytes, capture lengths 0 to 0xffff, at line rate, then the packets of 9,599 bytes and more with 30% idle cycles between beats, and those above 9,600 bytes again with capture disabled, where they are discarded and not counted as cut
      - Admission and ingress flow control (cut at 9,600) and Record format
    * - ``+test=backpressure``
      - mixed, workload
-     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked. Then the workload's program and packets at line rate in five bursts, each with one egress stall after 300 to 324 packets and 400 packets behind it: four of 64 cycles at four phases of the pass, where ``s_axis_tready`` must never fall from the stall to the end of the burst, and one of 500 cycles, which must hold ingress, each burst followed by a checkpoint. Last, random egress stalls at line rate
+     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked, with ``COUNT_HELD`` at least 400 while ingress is held. Then the workload's program and packets at line rate in five bursts, each with one egress stall after 300 to 324 packets and 400 packets behind it: four of 64 cycles at four phases of the pass, where ``s_axis_tready`` must never fall from the stall to the end of the burst, and one of 500 cycles, which must hold ingress. ``COUNT_HELD`` is read before each of these bursts, at its stall and after it, and must not rise over a 64-cycle stall and must rise over the 500-cycle one. Each burst is followed by a checkpoint. Last, random egress stalls at line rate
      - Admission and ingress flow control, Payload buffer and compactor (queue depth), and the ingress overrun row
    * - ``+test=reset_core``
      - mixed
-     - four core resets at random points of line-rate traffic with random egress stalls, capture left enabled, the third held while core state is accessed, a counter read in the first cycle after each, and registers and program store checked afterwards
-     - Reset table (``rst_core_n``), the rows on cut records, accesses in reset and the first stamp, and the first and third rows of the second reading
+     - four core resets at random points of line-rate traffic with random egress stalls, capture left enabled, the third held while core state is accessed. Then ingress held for 200 cycles by an egress stall and a core reset with records in flight and the MAC between packets, after which ``COUNT_HELD`` reads 0, and a core reset while ingress is held and the MAC is in mid-packet. Last, four core resets of 1 to 20 cycles at line rate with egress always ready, each of which must find a beat offered at edge 3. A ``COUNT_ADMITTED`` or ``COUNT_HELD`` read, in turn, comes in the first cycle after each reset, and registers and program store are checked afterwards
+     - Reset table (``rst_core_n``), Clocks, resets and modes (no transfer in reset), the rows on cut records, accesses in reset and the first stamp, and the first and third rows of the second reading
    * - ``+test=reset_lite``
      - mixed
-     - four lite resets in traffic after one or two increment and set writes, a ``CONTROL`` read in the first cycle after each, register defaults, the drain of the packets in flight, time read across the reset. In two rounds capture is enabled again before the drain ends and the next packets run with ``PROG_LEN`` 1
+     - four lite resets in traffic after one or two increment and set writes, a ``CONTROL`` or ``COUNT_HELD`` read, in turn, in the first cycle after each, register defaults, the drain of the packets in flight, time read across the reset. In two rounds capture is enabled again before the drain ends and the next packets run with ``PROG_LEN`` 1
      - Reset table (``rst_lite_n``), Program length, the rows on crossing resets and ``PROG_LEN``, and the second and third rows of the second reading
    * - ``+test=reset_time``
      - mixed
-     - four time resets in traffic after one or two increment and set writes, a ``TIME_SET_HI`` write or ``TIME_LO`` read in the first cycle after each, one held reset with time accesses inside it, one that comes while a ``TIME_INC`` write waits, and the writes again afterwards
+     - five time resets in traffic after one or two increment and set writes, a ``TIME_SET_HI`` write or ``TIME_LO`` read in the first cycle after each of the first four and a ``COUNT_HELD`` read after the fifth, one held reset with time accesses inside it, one that comes while a ``TIME_INC`` write waits, and the writes again afterwards
      - Reset table (``rst_time_n``), Crossings, the rows on crossing resets and accesses in reset, and the second row of the second reading
    * - ``+test=capture_stop``
      - workload, proglen
@@ -278,8 +314,8 @@ packet after a core reset.
      - Pass schedule, Program length, the outcome table, and the rows on capture stop, ``PROG_LEN`` and program reads
    * - ``+test=registers``
      - workload
-     - reset values, ignored address bits, unmapped offsets, writes to read-only registers, write strobes, ``PROG_LEN`` limits, time reads across the low half's wrap and with a fractional increment, a write and a read in the same cycle, skewed address and data, slow ready, program store write and read-back, the held low word, refusals with capture enabled and with the pipeline busy (with ``STATUS`` showing the stale program length copy), ``COUNT_ADMITTED`` while counting, held core, time and lite resets, a program write and a program read with a core reset asserted as their address is taken, and a core, a time and a lite reset with ``test_mode`` high, each with an access in the first cycle after it
-     - Register map, the outcome table, the accesses in reset row, and the reset rows of Clocks, resets and modes
+     - reset values, ignored address bits, unmapped offsets, writes to read-only registers, write strobes, ``PROG_LEN`` limits, time reads across the low half's wrap and with a fractional increment, a write and a read in the same cycle, skewed address and data, slow ready, program store write and read-back, the held low word, refusals with capture enabled and with the pipeline busy (with ``STATUS`` showing the stale program length copy), ``COUNT_ADMITTED`` while counting, held core, time and lite resets, a program write and a program read with a core reset asserted as their address is taken, and a core, a time and a lite reset with ``test_mode`` high, each with an access in the first cycle after it (``COUNT_HELD`` after the held time reset). With capture disabled and the pipeline idle, 64-byte packets back to back with one idle cycle after every 40, which turns the stream's phase against ``clk_lite``, and at random moments of the stream 40 ``PROG_LEN`` and ``PROG_HI[5]`` writes, 20 ``STATUS`` reads and 10 ``PROG_HI[5]`` reads, which must answer OKAY, with ``STATUS`` 0x01 under mask 0x1f and the stored word. Eight accesses across a lite reset released at edge 6 to 22, ``TIME_SET_LO`` writes and ``ID`` reads in turn: four raised after edge 1, which must be taken after the reset and answered, and four raised before the fall and taken by edge 2, whose response the host holds back until the release. These must get SLVERR (read data 0) at the fifth or sixth edge after the release, before an ``ID`` read raised at the release is taken, and the write may or may not have taken effect
+     - Register map (edges of a lite reset), the outcome table, the accesses in reset row, and the reset rows of Clocks, resets and modes
    * - ``+test=random +seed=N``
      - mixed
      - ten steps, each a burst with random idle cycles and egress stalls and one of: core reset, lite reset, time reset with writes after it, capture stop, time read, ``STATUS`` read
@@ -327,7 +363,7 @@ workload, program length and backpressure runs (seed 1) with a monitor bound to
 the queue, outside sign-off. The cycles without ready are the bench's own
 figures. The runs at the 1.111 ns and the 1.000 ns core period gave the same
 counts and the same cycles. The last column is the same run
-on the former depth of 105, where the check fails as it should.
+at a depth of 105, where the check fails as it should.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +412,10 @@ Coverage and mutants
 The sign-off command's coverage and mutant checks run the twelve runs on the
 RTL, for ``pcf_top`` and for ``pcf_tile`` where it stands as ``u_tile_w0``.
 The table gives the partial sign-off runs of lock, design, bench, coverage and
-mutants at each level with the 105-entry queue and the stamp timing check.
+mutants at each level on the RTL without ``COUNT_HELD`` and the four repairs
+(105-entry queue), with the bench before both patches
+(``runs/top-09-queue-depth-and-stamp-timing.rst``). Coverage and mutants have
+not been run on the current RTL with the patched bench.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +436,7 @@ mutants at each level with the 105-entry queue and the stamp timing check.
      - 29 of 30
      - 20 of 20
 
-At the top, ``u_time_to_core.toggle_seen`` inverted survived until the
+At the top, ``u_time_to_core.toggle_seen`` inverted is caught only by the
 stamp timing check (see "Stamp timing"). It makes the core load the held time
 in every cycle except the one after the synchronized toggle moves, so the copy
 changes one or two cycles early. The mutant check's run caught it
@@ -482,3 +521,23 @@ What is not covered
   tell apart.
 * The queue's occupancy. The bench sees only whether ingress is held, and the
   peak counts in "Queue depth" were read in a separate simulation.
+* Start spacing outside the bursts named in the runs' table. The odd start
+  spacing burst follows one fixed pattern of idle spans and packet lengths.
+* Egress capacity beyond two pairs of record lengths on one ring. The check
+  allows 4 beats fewer than cycles over about 400 cycles, so a loss below 1%
+  passes.
+* Program and ``PROG_LEN`` writes under traffic with capture disabled use
+  64-byte packets only, and write and read word 5 alone. ``PROG_LO`` is
+  written before the stream, not during it.
+* A domain reset that lasts beyond the fourth edge after the release. The
+  ready check ends at that edge, so a port that stays silent longer passes
+  it. The check is not made while ``test_mode`` is high.
+* A response across a lite reset raised one edge late, because SLVERR is
+  accepted at the fifth or the sixth edge after the release.
+* An early access across a lite reset taken at edge 2. Every early access of
+  the recorded runs was taken at edge 1.
+* An access across a lite reset while the core domain is also in reset, which
+  gets no response.
+* A lite reset's fall within the synchronizer's setup time before an edge,
+  which moves edges 2 and 3 by one and cannot arise in RTL simulation.
+* Across a lite reset only ``TIME_SET_LO`` writes and ``ID`` reads.
