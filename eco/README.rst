@@ -1,16 +1,26 @@
-COUNT_HELD change of release 1.1
-================================
+COUNT_HELD change and bench patches
+===================================
 
-Release 1.1 adds the read-only register ``COUNT_HELD`` at offset 0x044: the
+Release 1.1 added the read-only register ``COUNT_HELD`` at offset 0x044: the
 ``clk_core`` cycles in which ``s_axis_tvalid`` is high and ``s_axis_tready``
-low, 32 bits, wrapping, and cleared by the core reset alone. The released RTL,
-tests and flow scripts stay as they are. The change is made to a copy of the
-sources from the patches in this folder, and the layout is changed by an ECO
-on the released database.
+low, 32 bits, wrapping, and cleared by the core reset alone. Its logic is part
+of ``rtl/``. ``count_held_rtl.patch`` is the change as the release 1.1
+ECO made it, and the build does not apply it.
 
-The layout ECO is made by ``make eco-layout`` from the patched synthesis and
-release 1.0.1's routed top, signed off by ``signoff/pcf_top_eco.toml``, and
-recorded in ``runs/eco-02-count-held-layout.rst``.
+The locked bench files stay as they are. The build copies ``tb/``, ``model/``
+and ``tests/`` to ``build/src`` (``build/1ghz/src`` for the 1 GHz grade) and
+applies ``count_held_tests.patch`` and then ``top_repairs_tests.patch``
+(``BENCH_PATCHES`` in the Makefile). The sign-off configurations read the
+bench from that copy, and the testbench document describes it.
+
+The release 1.1 layout ECO and its scripts (``flow/eco_change.tcl``,
+``flow/eco_route.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_common.tcl``,
+``scripts/eco_cones.py``, ``signoff/pcf_top_eco.toml``,
+``designs/pcf_top_eco.json`` and ``count_held_rtl.patch``) are not part of the
+build. They run at commit 2c131ae, the commit of releases 1.1 and 1.2, where
+``make eco-layout`` builds release 1.1 from the patched synthesis and release
+1.0.1's routed top. Its sign-off is recorded in
+``runs/eco-02-count-held-layout.rst``.
 
 Patches
 -------
@@ -29,49 +39,35 @@ Patches
      - The model gains ``core_in_reset`` (the core's reset from the port through the synchronizer) and ``held_count``, with four known-answer tests. The testbench counts the same way at the ports and checks every ``COUNT_HELD`` read against that count, over the cycles from just before the address is taken to the data.
    * - ``top_repairs_tests.patch``
      - ``tb/pcf_tb.sv``
-     - Applied after ``count_held_tests.patch``. In line-rate bursts with room in the ring and the queue, ingress may hold a beat only when it is a packet start in the cycle after the previous one, and ``COUNT_HELD`` must read after the burst as before it: the workload, every segment of the program length run, and 240 of the bench's own packets with idle spans of 1 to 6 cycles and packets of 3 to 7 beats. In the program length run, 400 packets of 64 bytes with records of 56 and 72 bytes in turn on one ring, and again with 49 and 79, must leave egress one beat a cycle over the burst's middle half, to within 4 beats. In the register run, with capture disabled and the pipeline idle, 40 ``PROG_LEN`` and ``PROG_HI[5]`` writes, 20 ``STATUS`` reads and 10 ``PROG_HI[5]`` reads at random moments of a stream of 64-byte packets back to back must answer OKAY, with ``STATUS`` 0x01 under mask 0x1f. In every run, the bench follows each reset port through a model of the synchronizer and its two flip-flops, and ``s_axis_tready`` or the register port's readies and valids may not be high at an edge that the domain takes in reset, from the third edge after the port falls to the fourth after it rises. The core reset run adds four core resets at line rate with egress always ready, and the register run eight accesses across a lite reset, raised after its first edge or taken by its second edge, with the outcomes of the interface specification's register map.
+     - Applied after ``count_held_tests.patch``. Checks of start spacing at line rate (workload and program length runs), egress at one beat a cycle for records of unequal length (program length run), program and ``PROG_LEN`` writes with capture disabled under traffic and accesses across a lite reset (register run), four core resets at line rate (core reset run), and no ready or valid at an edge that a domain takes in reset (every run).
 
 The offset is kept in ``pcf_regs`` and in the testbench package, not in
 ``pcf_pkg``, because ``pcf_pkg`` is also a source of the hardened tile, whose
-sources must not change. ``pcf_tile`` and every other file are untouched. The
-new logic is 33 flip-flops, one clock gate, a 32-bit incrementer and a wider
-read select, all in ``pcf_top``. The pulse's flip-flop belongs beside the
-ingress boundary registers, since it reads the ``s_axis_tvalid`` port as
-``beat_valid`` does.
-
-The bench reads ``COUNT_HELD`` at every checkpoint of every run and in these
-places:
-
-* ring and queue fill (backpressure run): while ingress is held, at least 400,
-* each egress stall at line rate: before the burst, at the stall and after the
-  burst, with no rise over a 64-cycle stall and a rise over the 500-cycle one,
-* in the first cycle after a core reset (every second core reset, the others
-  keep the ``COUNT_ADMITTED`` read), after a lite reset (every second one,
-  the others keep the ``CONTROL`` read) and after a time reset (a fifth round
-  of the time reset run, and the long time reset of the register run),
-* during a held core reset (SLVERR with data 0),
-* ingress held by an egress stall (at least 200), then a core reset with
-  records in flight and the MAC between packets, after which it must read 0,
-* a core reset while ingress is held and the MAC is in mid-packet, after which
-  the count at the next idle point must equal the bench's count,
-* in the register run: reset value 0, a write answers SLVERR, and 0x048
-  replaces 0x044 among the unmapped offsets.
+sources must not change. The change touches no file of ``pcf_tile``. The new
+logic is 33 flip-flops, one clock gate, a 32-bit incrementer and a wider read
+select, all in ``pcf_top``. The pulse's flip-flop belongs beside the ingress
+boundary registers, since it reads the ``s_axis_tvalid`` port as
+``beat_valid`` does. The places where the bench reads ``COUNT_HELD`` are given
+in the testbench document (Runs).
 
 The bench takes no generated input for this check, so the generated cases in
 ``tests/cases`` are unchanged and the model's check of the committed cases
 still passes. ``tests/cases/eco_mutants`` holds the mutants of the new logic,
-which the bench does not read.
+which the bench does not read. Each applies with ``patch -p1 --fuzz=0`` to
+``rtl/``.
 
 Applying the patches
 --------------------
 
-From the repository root, into a copy::
+For release 1.1, from the repository root of a checkout of a commit whose
+``rtl/`` has no ``COUNT_HELD`` (such as 2c131ae), into a scratch copy::
 
+   root=$(pwd)
    mkdir -p /var/cache/eco-work
    cp -a rtl tb model tests signoff tools Makefile design.json constraints scripts flow doc designs requirements.txt /var/cache/eco-work/
    cd /var/cache/eco-work
-   patch -p1 < /work/main/eco/count_held_rtl.patch
-   patch -p1 < /work/main/eco/count_held_tests.patch
+   patch -p1 < "$root/eco/count_held_rtl.patch"
+   patch -p1 < "$root/eco/count_held_tests.patch"
 
 Both patches were applied this way to a clean copy of the commit's ``rtl``,
 ``tb`` and ``model``, and gave files identical to those simulated.
@@ -149,7 +145,8 @@ Ten mutants of the new logic are kept as patches in
 ``tests/cases/eco_mutants``, each applying with ``patch -p1 --fuzz=0`` to the
 patched copy. Every one changes a line that the RTL patch adds or changes, or
 the new counter's own clock gate. The results below are those of the bench
-with the current test patch.
+with ``count_held_tests.patch`` as committed and without
+``top_repairs_tests.patch``, on the RTL before the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +207,20 @@ which the next checkpoint finds. The RTL patch was not changed.
 Each run used its own copy of the sources with both patches applied, and one
 mutant patch for a mutant run::
 
+   root=$(pwd)
    mkdir -p /var/cache/eco-mutants/base
    cp -a rtl tb model tests signoff tools Makefile design.json designs constraints scripts flow doc requirements.txt /var/cache/eco-mutants/base/
    cd /var/cache/eco-mutants/base
-   patch -p1 --fuzz=0 < /work/main/eco/count_held_rtl.patch
-   patch -p1 --fuzz=0 < /work/main/eco/count_held_tests.patch
+   patch -p1 --fuzz=0 < "$root/eco/count_held_rtl.patch"
+   patch -p1 --fuzz=0 < "$root/eco/count_held_tests.patch"
    cp -a /var/cache/eco-mutants/base /var/cache/eco-mutants/runs/NAME
    cd /var/cache/eco-mutants/runs/NAME
-   patch -p1 --fuzz=0 < /work/main/tests/cases/eco_mutants/NAME.patch
+   patch -p1 --fuzz=0 < "$root/tests/cases/eco_mutants/NAME.patch"
    taskset -c 11,12 signoff run signoff/pcf_top.toml -j 2 --only lock,design,bench --out /var/cache/eco-mutants/runs/NAME/out-bench
 
-For the current test patch the base copy was the first one with the bench
-edited. Both current patches applied to the commit's ``rtl``, ``tb`` and
-``model`` give files identical to it.
+For the committed test patch the base copy was the first one with the bench
+edited. Both patches applied to that commit's ``rtl``, ``tb`` and ``model``
+gave files identical to it.
 
 Two runs went side by side, one on cores 11 and 12 and one on cores 13 and
 14. All ten mutants were run with the first test patch and again with the
@@ -251,32 +249,14 @@ Tests of the top's repairs
 --------------------------
 
 ``top_repairs_tests.patch`` tests four rules at the ports of ``pcf_top``
-that the RTL before the repairs breaks. The checks follow the specification and
-the interface specification, and the AXI4-Lite outcomes across a lite reset
-follow the register map as it stands with the repairs. The bench already has
-the twelve runs that the sign-off command allows, so the patch adds no run and
-puts each check into the run whose subject it is. Edges are counted as in the
-specifications: from a burst's first packet start (edge n), and from the fall
-of a reset port (edge 1 is the first edge of the domain's clock after it).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rule
-     - Runs
-     - Check
-   * - packet starts at line rate (Admission and ingress flow control)
-     - ``workload``, ``proglen``
-     - While the ring and the queue have room, no beat waits except a packet start in the cycle after the previous start, and ``COUNT_HELD`` reads after the burst as before it. Checked over the workload, each program length segment, and 240 of the bench's own packets with idle spans of 1 to 6 cycles and packets of 3 to 7 beats once every five packets
-   * - egress capacity (Pass schedule and throughput)
-     - ``proglen``
-     - 400 packets of 64 bytes at line rate on one ring, with records of 56 and 72 bytes in turn, then of 49 and 79 bytes. Over the middle half of the burst egress moves at least one beat a cycle, less 4, and ingress never waits
-   * - program loads with capture stopped (Program length, outcome table)
-     - ``registers``
-     - Capture disabled and the pipeline idle, then 64-byte packets back to back with one idle cycle after every 40, which turns the stream's phase against ``clk_lite``. 40 ``PROG_LEN`` and ``PROG_HI[5]`` writes, 20 ``STATUS`` reads and 10 ``PROG_HI[5]`` reads at random moments answer OKAY, ``STATUS`` reads 0x01 under mask 0x1f, and the program reads give the stored word
-   * - no transfer in a domain reset (Clocks, resets and modes; Register map)
-     - every run, with four core resets at line rate in ``reset_core`` and eight accesses across a lite reset in ``registers``
-     - The bench follows each reset port through a model of the synchronizer and its two flip-flops. At an edge that the domain takes in reset, from edge 3 to the fourth edge after the port rises, ``s_axis_tready`` is low, and so are the register port's readies and valids. An access raised after edge 1 is taken after the reset and answered. An access taken by edge 2 whose response the host holds back gets SLVERR (read data 0) at the fifth or sixth edge after the release, before an ID read raised at the release is taken, and a write may or may not have taken effect
+that the RTL before the repairs breaks: packet starts at line rate, egress
+capacity, program loads with capture disabled under traffic, and no transfer
+in a domain reset. The checks follow the specification and the interface
+specification, with the AXI4-Lite outcomes across a lite reset as the
+register map gives them. The bench already has the twelve runs that the
+sign-off command allows, so the patch adds no run and puts each check into
+the run whose subject it is. The testbench document describes the checks,
+their edge counts and their weaknesses.
 
 The patch was applied to a copy as above, after ``count_held_tests.patch``,
 and the bench was run through the sign-off command, pinned to two cores::
@@ -318,8 +298,8 @@ On the repaired RTL every new check passes at both periods::
 
    * - Runs
      - RTL before the repairs, 1.111 ns
-     - Repaired RTL, 1.111 ns
-     - Repaired RTL, 1.000 ns
+     - RTL of 2482825, 1.111 ns
+     - RTL of 2482825, 1.000 ns
    * - ``workload``, ``proglen``, ``reset_core``, ``registers``
      - FAIL
      - PASS
@@ -337,12 +317,16 @@ On the repaired RTL every new check passes at both periods::
      - 19.7 s
      - 15.2 s
 
-The ``backpressure`` run fails on the repaired RTL at an existing check, not a
-new one: two of the four 64-cycle egress stalls at line rate now hold ingress
-for one cycle, which the specification's queue depth rules out
+The ``backpressure`` run fails on the repaired RTL of 2482825 at an existing
+check, not a new one: two of the four 64-cycle egress stalls at line rate hold
+ingress for one cycle, which the specification's queue depth rules out
 (``egress stall of 64 cycles after 300 packets: ingress held for 1 cycles by a
 64-cycle egress stall at line rate``, and the same after 324 packets). The
-bench without this patch fails there in the same way on the repaired RTL. The
+bench without this patch fails there in the same way on that RTL. With the
+metadata queue at 106 entries (commit 25a1220) the workload, program length
+and backpressure runs (seed 1) pass at both periods with the bench's test
+patch (``runs/queue-01-depth-after-window-queue.rst``). The other nine runs
+were not run on that RTL. The
 patch adds about 7,500 ``clk_core`` cycles over the four runs (``registers``
 3,252, ``proglen`` 1,986, ``reset_core`` 1,442, ``workload`` 864). The model
 is unchanged, so its tests were not run again.
@@ -350,30 +334,20 @@ is unchanged, so its tests were not run again.
 Not run or not done
 -------------------
 
-* Before the layout ECO, gate-level runs, coverage and every later check were
-  not run, because the released netlists lack the new register. The ECO's
-  sign-off runs them on its own netlist (``runs/eco-02-count-held-layout.rst``).
+* Before the release 1.1 layout ECO, gate-level runs, coverage and every later
+  check were not run, because the released netlists lacked the new register.
+  The ECO's sign-off ran them on its own netlist
+  (``runs/eco-02-count-held-layout.rst``).
 * The count's wrap at 2^32 is shown by the model's tests alone. The bench
   never reaches it, as for the other counters.
 * In the lite and time reset runs ingress is never held, so the reads there,
   the first-cycle reads among them, find a count of 0. Non-zero counts are
   read after a lite reset only in the capture stop run.
 * The reference model document (Scope, which leaves counters to the bench)
-  and the testbench document (the reset and register runs) do not yet
-  describe the new model functions and checks.
+  does not describe the model's ``core_in_reset`` and ``held_count``, which
+  exist only in the build's patched copy of ``model/``.
 * The ``ID`` register keeps its value, so software can tell release 1.1 from
   1.0 only by the SLVERR that release 1.0 gives at 0x044.
 * The sign-off command's coverage, mutant and gate-level checks were not
-  run with ``top_repairs_tests.patch``, and no mutant of the repairs was
-  tried.
-* The make rule that applies the bench's patches to the build's copy lists
-  ``count_held_tests.patch`` alone, so the build's own bench does not yet run
-  the new checks.
-* The testbench document does not yet describe the new checks.
-* The egress check allows 4 beats fewer than cycles over a window of 400
-  cycles, so a loss below 1% at one record pair would pass.
-* The outcome of an access across a lite reset while the core domain is also
-  in reset (no response) is not tested, and every early access was taken at
-  edge 1, none at edge 2. A lite reset's fall close before an edge, which the
-  register map allows to be seen one edge later, cannot arise in RTL
-  simulation.
+  run with ``top_repairs_tests.patch``, nor on the current RTL, and no mutant
+  of the repairs was tried.
