@@ -44,7 +44,7 @@ flow run that covers it. Bench runs are named by their plusargs.
      - ``test=reset_core`` (core reset alone, 1 to 20 cycles, at random points, four rings, a DMA model that walks every ring by header).
    * - The metadata queue for every packet in flight does not fit the top's first estimate or hub.
      - serious
-     - The queue has a row of its own in the hub, and the top's estimate is raised. Its depth of 105 entries holds the 71 packets in flight at line rate, the 32 that arrive in a 64-cycle egress stall and the 2 that the ingress stop rule keeps back.
+     - The queue has a row of its own in the hub, and the top's estimate is raised. Its depth of 106 entries holds the 71 packets in flight at line rate, the 32 that arrive in a 64-cycle egress stall, one more that stays in flight at two stall phases, and the 2 that the ingress stop rule keeps back (specification, Payload buffer and compactor).
      - First synthesis of ``pcf_top`` with cell counts per unit, and the placed hub's density and overflow (run records).
    * - Choosing the lane count nearest 224,000 placed instances can pick 3 lanes, which give 24 windows a pass.
      - serious
