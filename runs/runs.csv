@@ -57,3 +57,5 @@ tile-1ghz-04-clean-release,signoff,0.0,0.0,7.7,0,0,4265.9
 top-1ghz-05-clean-release,signoff,0.0,0.0,7.7,0,0,14395.7
 tile-1ghz-03-clean-release,signoff,0.0,0.0,7.7,0,0,4265.9
 top-1ghz-04-clean-release,signoff,0.0,0.0,7.7,0,0,14395.7
+tile-11-signoff-1.3,signoff,0.0,0.0,8.2,0,0,4267.9
+top-16-signoff-1.3,signoff,0.0,0.0,7.4,0,0,15160

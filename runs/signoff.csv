@@ -1,7 +1,7 @@
 name,figure,value
 pcf_tile,bench_packets_per_kcycle,500
-pcf_tile,bench_steady_from_ns,3792
-pcf_tile,bench_steady_to_ns,8236
+pcf_tile,bench_steady_from_ns,3800
+pcf_tile,bench_steady_to_ns,8244
 pcf_tile,cell_area_um2,4267.93
 pcf_tile,core_area_um2,7565.97
 pcf_tile,die_area_um2,7969.31
@@ -9,7 +9,7 @@ pcf_tile,excepted_endpoints,0
 pcf_tile,exceptions,4
 pcf_tile,hold_slack_ns,0.008222
 pcf_tile,period_ns,1.111
-pcf_tile,power_mw,4.1954
+pcf_tile,power_mw,4.19567
 pcf_tile,setup_slack_ns,0.053918
 pcf_tile,synth_cells,17871
 pcf_tile,timed_endpoints,29268
@@ -30,21 +30,21 @@ pcf_tile_1ghz,synth_cells,17900
 pcf_tile_1ghz,timed_endpoints,29268
 pcf_tile_1ghz,wire_length_um,175302
 pcf_top,bench_packets_per_kcycle,500
-pcf_top,bench_steady_from_ns,3792
-pcf_top,bench_steady_to_ns,8236
-pcf_top,cell_area_um2,14258
+pcf_top,bench_steady_from_ns,3800
+pcf_top,bench_steady_to_ns,8244
+pcf_top,cell_area_um2,15160.4
 pcf_top,core_area_um2,113238
 pcf_top,die_area_um2,115200
 pcf_top,excepted_endpoints,1048
 pcf_top,exceptions,44
-pcf_top,hold_slack_ns,0.007635
+pcf_top,hold_slack_ns,0.007381
 pcf_top,max_delays_ns,17.333
 pcf_top,period_ns,1.111
-pcf_top,power_mw,105.141
-pcf_top,setup_slack_ns,0.058738
-pcf_top,synth_cells,52165
-pcf_top,timed_endpoints,101340
-pcf_top,wire_length_um,795848
+pcf_top,power_mw,109.312
+pcf_top,setup_slack_ns,0.129633
+pcf_top,synth_cells,54954
+pcf_top,timed_endpoints,105076
+pcf_top,wire_length_um,914377
 pcf_top_1ghz,bench_packets_per_kcycle,500
 pcf_top_1ghz,bench_steady_from_ns,3424
 pcf_top_1ghz,bench_steady_to_ns,7424
