@@ -199,8 +199,9 @@ $(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
 SHIFT_CORNERS := slow typical fast
 TILE_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TILE_VIEWS)/pcf_tile_shift_$(corner).lib)
 
-$(TILE_VIEWS)/pcf_tile_shift_%.lib: $(BUILD)/pcf_tile/stamps/views.sum constraints/pcf_tile.shift.sdc
+$(TILE_VIEWS)/pcf_tile_shift_%.lib: $(BUILD)/pcf_tile/stamps/views.sum constraints/pcf_tile.shift.sdc $(CLOCK_GATE_LIBS)
 	$(call run_step,pcf_tile,views_shift_$*,LEVEL=pcf_tile $(call GRADE_ENV,pcf_tile) VIEW_MODE=shift CORNER=$* \
+	  CLOCK_GATE_LIBERTY_DIR=$(CLOCK_GATE_LIB_DIR) \
 	  $(LAYOUT) flow/views.tcl)
 
 tile-views: $(TILE_LEF) $(TILE_LIBS) $(TILE_VIEWS)/pcf_tile.v $(TILE_SHIFT_LIBS)
@@ -255,9 +256,10 @@ $(TOP_LEF) $(TOP_VIEWS)/pcf_top.v: $(TOP_VIEWS)/pcf_top_slow.lib
 
 TOP_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TOP_VIEWS)/pcf_top_shift_$(corner).lib)
 
-$(TOP_VIEWS)/pcf_top_shift_%.lib: $(BUILD)/pcf_top/stamps/views.sum constraints/pcf_top.shift.sdc \
+$(TOP_VIEWS)/pcf_top_shift_%.lib: $(BUILD)/pcf_top/stamps/views.sum constraints/pcf_top.shift.sdc $(CLOCK_GATE_LIBS) \
   $(TILE_VIEWS)/pcf_tile_shift_%.lib
 	$(call run_step,pcf_top,views_shift_$*,LEVEL=pcf_top $(call GRADE_ENV,pcf_top) VIEW_MODE=shift CORNER=$* \
+	  CLOCK_GATE_LIBERTY_DIR=$(CLOCK_GATE_LIB_DIR) \
 	  $(LAYOUT) flow/views.tcl)
 
 .PHONY: top-views handoff

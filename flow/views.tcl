@@ -32,6 +32,11 @@ if {$view_mode ne "func"} {
     regsub "^(.*/\\w+)_$corner\\.lib\$" $lib "\\1_${view_mode}_$corner.lib"
   }]
 }
+# A shift view reads the clock gate Liberty copies, in which the gates pass the clock
+# with their enables held at 1, so that it times the registers behind the gates.
+if {$view_mode ne "func"} {
+  source scripts/timing_libs.tcl
+}
 foreach lib [concat $corner_libs($corner) $level_views] {
   read_liberty $lib
 }

@@ -5,9 +5,9 @@
 if {![info exists ::env(CLOCK_GATE_LIBERTY_DIR)] || $::env(CLOCK_GATE_LIBERTY_DIR) eq ""} {
   error "timing libs: CLOCK_GATE_LIBERTY_DIR names no folder of clock gate Liberty copies"
 }
-foreach corner [array names corner_libs] {
+foreach lib_corner [array names corner_libs] {
   set libs {}
-  foreach lib $corner_libs($corner) {
+  foreach lib $corner_libs($lib_corner) {
     if {[string match */asap7sc7p5t_SEQ_* $lib]} {
       set lib $::env(CLOCK_GATE_LIBERTY_DIR)/[file tail $lib]
       if {![file isfile $lib]} {
@@ -16,5 +16,5 @@ foreach corner [array names corner_libs] {
     }
     lappend libs $lib
   }
-  set corner_libs($corner) $libs
+  set corner_libs($lib_corner) $libs
 }
