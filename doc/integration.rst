@@ -9,15 +9,16 @@ to M7. The ports, registers and their outcomes are in the Derwent-PCF
 interface specification, and the floorplan, clocking and power are derived in
 the Derwent-PCF specification.
 
-Figures below name the run that gave them: ``tile-09`` and ``top-14`` are the
-release runs of the tile and the top at commit a0018bb (release 1.0.1), on
-layouts built from that commit. Pin positions are read from the ``top-14``
-layout and follow the pin plan of the top's flow settings.
+The block is built in two speed grades from one RTL: release 1.3 runs
+``clk_core`` at 900 MHz and release 1.4 at 1.0 GHz. Both replace releases
+1.0.1, 1.1 and 1.2 and drop in where release 1.1 stood, since ``make
+check-drop-in-1.1`` found the outline and all 781 pins of the top, and the
+outline and all 431 pins of the tile, equal to release 1.1's in direction,
+shape and place along the edge at both grades.
 
-Release 1.1 changes only the top's logic, by an ECO that adds the
-``COUNT_HELD`` register, and keeps its ports, pins, outline and placement. Its
-sign-off runs are ``eco-02`` and ``eco-03``. Where a figure of release 1.1
-differs from release 1.0.1, this document gives both.
+The figures below are release 1.3's, and the last section gives those of
+release 1.4 that differ. Each figure names the run that gave it: ``tile-11``
+and ``top-16`` are the sign-off runs of release 1.3's tile and top.
 
 Placement
 ---------
@@ -30,7 +31,8 @@ and VSS bumps.
 
 No placement, routing or fill of the chip may enter the block. M8 and M9 over
 the block belong to its supply grid, and the chip's routing reaches the block
-only at its pins.
+only at its pins. Inside the block the tiles stand in two mirrored columns of
+four, 12 um apart across the spine, above the hub that holds the SRAMs.
 
 Pins
 ----
@@ -202,46 +204,46 @@ Clocks
    * - ``clk_core``
      - 1.111 ns
      - 10 ns
-     - 432 ps
-     - 320 ps
-     - 257 ps
+     - 470 ps
+     - 342 ps
+     - 271 ps
      - reference
    * - ``clk_lite``
      - 2.222 ns
      - 10 ns
-     - 449 ps
-     - 332 ps
-     - 264 ps
+     - 482 ps
+     - 357 ps
+     - 284 ps
      - ``clk_core`` divided by 2, synchronous
    * - ``clk_time``
      - 4.000 ns
      - 10 ns
-     - 190 ps
-     - 142 ps
-     - 116 ps
+     - 175 ps
+     - 134 ps
+     - 110 ps
      - asynchronous to both
 
 The latency is the mean clock arrival at the top's own registers, from the
-clock pin, in ``top-14``. The chip's clock tree should treat each clock pin as
+clock pin, in ``top-16``. The chip's clock tree should treat each clock pin as
 a sink with that insertion delay. In the functional mode the skew at the top's
-port registers was at most 8.6 ps on ``clk_core`` at every corner.
+port registers is at most 9.8 ps on ``clk_core`` at every corner.
 
 ``clk_core`` enters the west edge between tile rows 0 and 1 (y = 331.8 um),
 level with the root of the block's tree, and ``clk_lite`` lies beside the hub
 near the south-west corner, about 330 um away. ``clk_lite`` must be divided
 from ``clk_core`` outside the block, and both must reach their pins with
-rising edges aligned: every rising edge of
-``clk_lite`` falls on a rising edge of ``clk_core``, and ``clk_lite`` is high
-for the first core period of its own. Paths between the two domains are timed
-as synchronous, with no synchronizer, and the block's constraints count no skew
-between the two pins beyond the 35 ps setup and 8 ps hold uncertainty. The top
-delays the root of its ``clk_lite`` tree to the core tree's mean arrival, so
-the two latencies above differ by 16 ps at SS. Any skew that the chip leaves
-between the two pins comes out of the margins of the paths that cross between
-the domains. ``clk_time`` needs no relation to the other two.
+rising edges aligned: every rising edge of ``clk_lite`` falls on a rising edge
+of ``clk_core``, and ``clk_lite`` is high for the first core period of its
+own. Paths between the two domains are timed as synchronous, with no
+synchronizer, and the block's constraints count no skew between the two pins
+beyond the 35 ps setup and 8 ps hold uncertainty. The top delays the root of
+its ``clk_lite`` tree to the core tree's mean arrival, so the two latencies
+above differ by 12 ps at SS. Any skew that the chip leaves between the two
+pins comes out of the margins of the paths that cross between the domains.
+``clk_time`` needs no relation to the other two.
 
 Each tile has its own clock tree behind its ``clk_core`` pin. Its insertion
-delay target is 250 ps with a tolerance of 40 ps at SS, and ``tile-09``
+delay target is 250 ps with a tolerance of 40 ps at SS, and ``tile-11``
 measured 214 ps at SS, 159 ps at TT and 128 ps at FF. The top's tree balances
 the tiles' clock pins against its own registers by that delay, which the chip
 need not see.
@@ -354,31 +356,42 @@ The chip's own drop, from the package to the bumps, is outside both shares.
      - VDD
      - VSS
      - Run
-   * - Top, at workload power (105.1 mW)
+   * - Top, at workload power (109.3 mW)
      - 1.8%
-     - 1.06%
-     - 1.40%, at the program store's SRAMs
-     - ``top-14``
+     - 1.09%
+     - 1.46%
+     - ``top-16``
    * - Tile alone, at workload power (4.20 mW)
      - 0.6%
      - 0.16%
      - 0.16%
-     - ``tile-09``
+     - ``tile-11``
    * - Worst tile copy at 1.25 times peak, the top's drop at its pins included
      - 3%
      - 0.50% (``u_tile_e0``)
      - 0.46% (``u_tile_e0``)
-     - ``make check-ir`` on ``tile-09`` and ``top-14``
-   * - Top's own cells and SRAMs at 1.25 times peak
+     - ``make check-ir`` on ``tile-11`` and ``top-16``
+   * - Top's own cells at 1.25 times peak
      - 3%
-     - 1.24% (SRAMs), own cells 1.02%
-     - 1.46% (SRAMs), own cells 1.07%
-     - ``make check-ir`` on ``tile-09`` and ``top-14``
+     - 0.92%
+     - 0.90%
+     - ``make check-ir`` on ``tile-11`` and ``top-16``
+   * - Top's SRAMs at 1.25 times peak
+     - 3%
+     - 1.28%
+     - 1.54%
+     - ``make check-ir`` on ``tile-11`` and ``top-16``
 
-Percentages are of the 0.7 V typical supply. The power of the workload run
-includes 8 mW for each payload SRAM and 1.5 mW for each program store SRAM,
-the figures that the specification states, because the SRAM models carry no
-power.
+In ``top-16`` the top's worst drop at workload power lies at the program store's
+SRAMs on both rails. The IR check analyses each tile copy against the feed
+points of its own position and orientation.
+
+The power of both levels is averaged over the workload run's steady window, from
+3,800 to 8,244 ns of its 11,657 ns in ``tile-11`` and ``top-16``, and the top
+counts each tile copy at the tile's own 4.20 mW. Percentages are of the 0.7 V
+typical supply. The power of the workload run includes 8 mW for each payload
+SRAM and 1.5 mW for each program store SRAM, the figures that the specification
+states, because the SRAM models carry no power.
 
 Scan and test
 -------------
@@ -399,56 +412,57 @@ through the top's own flip-flops. Every chain stays in one clock domain.
      - ``u_tile_w0``
      - ``clk_core``
      - 1,799, 1,799, 1,799, 1,800
-     - ``tile-09``
+     - ``tile-11``
    * - 4 to 7
      - ``u_tile_e0``
      - ``clk_core``
      - the same
-     - ``tile-09``
+     - ``tile-11``
    * - 8 to 15
      - ``u_tile_w1``, ``u_tile_e1``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-09``
+     - ``tile-11``
    * - 16 to 23
      - ``u_tile_w2``, ``u_tile_e2``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-09``
+     - ``tile-11``
    * - 24 to 31
      - ``u_tile_w3``, ``u_tile_e3``
      - ``clk_core``
      - the same, four to a tile
-     - ``tile-09``
+     - ``tile-11``
    * - 32 to 37
      - top
      - ``clk_core``
-     - 3,772 or 3,773
-     - ``top-14``
+     - 3,927 each
+     - ``top-16``
    * - 38
      - top
      - ``clk_lite``
-     - 342
-     - ``top-14``
+     - 344
+     - ``top-16``
    * - 39
      - top
      - ``clk_time``
      - 193
-     - ``top-14``
+     - ``top-16``
 
 The chains are stitched after the first global placement, so their order
 changes with every layout. The rule that holds is this: the flip-flops behind
 one clock gate are consecutive, the gate groups follow one another in order of
 place, and each domain is cut into that domain's chains, of equal length within
-one flip-flop; where a chain passes from one gate group to the next, a ``DLLx1``
-lockup latch, clocked with the launching flip-flop and open while its clock is
-low, hands the bit on (80 in each tile, 271 in the top); the reset synchronizers are left out, since ``test_mode``
-bypasses them; no chain ends on a synchronizer's first stage; and the port
-numbers and domains are those in the table. Test patterns must take the order
-from the delivered netlist, and the build's ``reports/scan_chains.txt`` names
-each chain's domain, length and end flip-flops. The scan flip-flops (SDFH) have
-only an inverted output, so the data may come out inverted, by the number of
-inversions along the chain.
+one flip-flop. Where a chain passes from one gate group to the next, a
+``DLLx1`` lockup latch, clocked with the launching flip-flop and open while its
+clock is low, hands the bit on (80 in each tile in ``tile-11``, 278 in the top
+in ``top-16``). The reset synchronizers are left out, since ``test_mode``
+bypasses them, and no chain ends on a synchronizer's first stage. Test patterns
+must take the order from the delivered netlist. The build's
+``reports/scan_chains.txt``, from which the lengths above are read, names each
+chain's domain, length, lockup latches and end flip-flops. The scan flip-flops
+(SDFH) have only an inverted output, so the data may come out inverted, by the
+number of inversions along the chain.
 
 ``scan_en`` high selects the scan input of every flip-flop and opens every
 clock gate. ``test_mode`` high makes each reset port drive its domain reset
@@ -480,10 +494,9 @@ Corners
 Both levels are signed off in the functional and shift modes at all three
 corners, with 5% on-chip variation on cells and wires, 35 ps setup and 8 ps
 hold uncertainty, and parasitics from one extraction corner, since the kit's
-rules hold one. The thinnest margins are +58.7 ps of setup at SS and +7.6 ps
-of hold at FF in ``top-14``, and +53.9 ps of setup at SS and +8.2 ps of hold at
-FF in ``tile-09``. Release 1.1's top keeps +58.7 ps of setup, and its hold at
-FF is +7.0 ps in ``eco-02``.
+rules hold one. The thinnest margins are +129.6 ps of setup at SS and
++7.4 ps of hold at FF in ``top-16``, and +53.9 ps of setup at SS and
++8.2 ps of hold at FF in ``tile-11``.
 
 Estimates
 ---------
@@ -500,12 +513,10 @@ memories.
 Views
 -----
 
-``make handoff`` builds every view of release 1.1 from a clean checkout into
-``build/handoff/1.1``, rebuilding both levels and the ECO where they are not
-built, and writes ``manifest.tsv`` with the release, each file's size, sha256,
-level, corner or mode and the commit. The top's views come from the ECO's
-layout. ``make handoff HANDOFF_RELEASE=1.0.1`` builds release 1.0.1's views into
-``build/handoff/1.0.1``.
+``make handoff`` builds every view of release 1.3 from a clean checkout into
+``build/handoff/1.3``, rebuilding both levels where they are not built, and
+writes ``manifest.tsv`` with the release, each file's size, sha256, level,
+corner or mode and the commit.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +527,12 @@ layout. ``make handoff HANDOFF_RELEASE=1.0.1`` builds release 1.0.1's views into
    * - tile layout and abstract
      - ``pcf_tile.gds``, ``pcf_tile.lef``
      - the tile's final layout (``make tile-gds``, ``make tile-views``)
-   * - tile timing
+   * - tile timing, functional
      - ``pcf_tile_slow.lib``, ``pcf_tile_typical.lib``, ``pcf_tile_fast.lib``
      - the final layout as sign-off extracts it, one corner a session
+   * - tile timing, shift
+     - ``pcf_tile_shift_slow.lib``, ``pcf_tile_shift_typical.lib``, ``pcf_tile_shift_fast.lib``
+     - the same, on the shift constraints
    * - tile netlist and parasitics
      - ``pcf_tile.v``, ``pcf_tile.spef``
      - the final layout, extracted with the kit's rules
@@ -528,10 +542,14 @@ layout. ``make handoff HANDOFF_RELEASE=1.0.1`` builds release 1.0.1's views into
    * - top layout and abstract
      - ``pcf_top.gds``, ``pcf_top.lef``
      - the top's final layout, with the tile's GDS in its eight places
-   * - top timing
+   * - top timing, functional
      - ``pcf_top_slow.lib``, ``pcf_top_typical.lib``, ``pcf_top_fast.lib``
      - the top's final layout as sign-off extracts it, with the tile's view of the
        same corner
+   * - top timing, shift
+     - ``pcf_top_shift_slow.lib``, ``pcf_top_shift_typical.lib``, ``pcf_top_shift_fast.lib``
+     - the same, on the shift constraints, with the tile's shift view of the same
+       corner
    * - top netlist and parasitics
      - ``pcf_top.v``, ``pcf_top.spef``
      - the final layout, extracted with the kit's rules
@@ -541,46 +559,48 @@ layout. ``make handoff HANDOFF_RELEASE=1.0.1`` builds release 1.0.1's views into
 
 Each level's Liberty views are written on the level's final layout as sign-off
 extracts it (the same extraction as the hand-off SPEF), from constraints without
-a driving cell on the clock port, one corner a session, so the fast view keeps the
-fast clock-to-output. A view is timed with its level's own clock tree in it, so the
-top's Liberty arcs include the latencies given under Clocks. The views cover the
-functional mode only: ``scan_en`` and ``test_mode`` are held at 0 and have no
-arcs, and the chip times either level's shift mode with its netlist, SPEF and
-shift SDC.
+a driving cell, one corner a session, so the fast view keeps the fast
+clock-to-output. A view is timed with its level's own clock tree in it, so the
+top's Liberty arcs include the latencies given under Clocks. The functional
+views hold ``scan_en`` and ``test_mode`` at 0, so these ports have no arcs
+there. The shift views hold both at 1 and time the three clocks at 10 ns, so
+the chip can time either level's shift mode with them or with the level's
+netlist, SPEF and shift SDC.
 
-Against flat timing with the tile's netlist and parasitics in every copy, both
-timed against the same port budget reference, the tile's views read from 0.4 ps
-less to 0.2 ps more slack than the tile on the worst path of every group of its
-ports, each way, at setup and hold at the slow and fast corners, in both modes
-(``make check-tile-model``; the run record "Tile timing view against flat
-timing", section "Release 1.0.1: one reference, every group of ports").
+Against flat timing, in which the tile's netlist and parasitics stand in every
+copy and both are timed against the same port budget reference, the tile's
+views read from 0.4 ps less to 0.2 ps more slack on the worst path of every
+group of the tile's ports, each way, at setup and hold at the slow and fast
+corners, in both modes (``make check-tile-model`` on the layouts of ``tile-11``
+and ``top-16``, 48 rows).
 
 The top's Liberty leaves out the path exceptions given with ``-to`` or
 ``-through``, as the timing tool warns: in the functional constraints these are
 the 18 bounds and hold false paths of the crossings between the core, lite and
 time domains. None of them covers a path from or to a port, so the view does
-not need them; left out, they make the model tighter inside the block only. Of
+not need them. Left out, they make the model tighter inside the block only. Of
 the exceptions that touch a port, the case analysis on ``scan_en`` and
-``test_mode`` is what makes the view functional, and the reset ports' hold false
-paths leave those ports without a hold arc, as in the top. The reset ports'
-bounds (``set_max_delay`` of one period of the port's clock,
-``-ignore_clock_latency``) the model cannot hold: it gave each port a setup arc
-that counts the capture registers' clock arrival, which asked that much less of
-the port than the top does. Each such arc is raised by that arrival, at slow,
-typical and fast: ``rst_core_n`` by 353.6, 269.9 and 222.5 ps, ``rst_lite_n`` by
-407.6, 303.0 and 242.4 ps, ``rst_time_n`` by 165.6, 125.9 and 103.3 ps. The arc
-then asks what the bound asks: data and recovery within the period. Where the
-chip drives a reset port from a register on the same clock, the view is
-tighter than flat timing by the same amounts, since flat timing would credit
-the capture register's clock (the run record "The top's Liberty view and the
-top's exceptions").
+``test_mode`` is what makes a view functional or shift, and the reset ports'
+hold false paths leave those ports without a hold arc, as in the top. The reset
+ports' bounds (``set_max_delay`` of one period of the port's clock,
+``-ignore_clock_latency``) the model cannot hold: it gives each port a setup
+arc that counts the capture registers' clock arrival, which asks that much less
+of the port than the top does. Each such arc of the functional views is raised
+by that arrival. In release 1.3's views, written on the layout that ``top-16``
+signed off, the raise at slow, typical and fast is 385.7, 288.5 and 233.7 ps
+for ``rst_core_n``, 438.5, 325.9 and 260.2 ps for ``rst_lite_n``, and 149.4,
+116.0 and 97.0 ps for ``rst_time_n``. The arc then asks what the bound asks:
+data and recovery within the period. Where the chip drives a reset port from a
+register on the same clock, the view is tighter than flat timing by the same
+amounts, since flat timing would credit the capture register's clock (the run
+record "The top's Liberty view and the top's exceptions").
 
 The SPEF comes from the extraction that sign-off runs, with the kit's rules
 and via resistances. The kit's rules hold one process corner, so one file
 serves the SS, TT and FF corners. Each SDC is the mode's constraints as
 OpenSTA wrote them after reading them on the extracted layout with the slow and
 the fast corner loaded, so that each port budget names the register nearest the
-mean clock arrival at both; it sources no other file. Read alone at SS and at
+mean clock arrival at both. It sources no other file. Read alone at SS and at
 FF, each file gives the worst setup and hold slack of the project's constraints
 at that corner within 1 ps, or ``make handoff`` stops. The shift files need a
 timer that passes the clock through a clock gate whose SE is held at 1: the
@@ -590,107 +610,52 @@ leaving every register behind a gate untimed. The hand-off's own timing reads
 the kit's sequential Liberty with that condition removed
 (``scripts/clock_gate_liberty.py``). Times are in ps and capacitances in fF.
 
-Release 1.2, the 1 GHz grade
+Release 1.4, the 1 GHz grade
 ----------------------------
 
-Release 1.2 is a second speed grade of release 1.1: the same function (the RTL
-with the ``COUNT_HELD`` patch), the same outline, pins, pin shapes and bumps,
-with ``clk_core`` at 1.000 ns, so that it carries 500 Mpps and drops into the
-chip's floorplan in place of release 1.1. It is built with ``GRADE=1ghz`` into
-``build/1ghz``; its sign-off runs are ``tile-1ghz-01`` and ``top-1ghz-02``
-(commits c0a4ebb and ff5f66a, ``runs/grade-04-signoff.rst``). ``make
-check-drop-in`` compares its abstracts with release 1.1's: the top's outline
-(160 x 720 um) and all 781 pins, and the tile's outline and all 431 pins, are
-equal in layer, shape and order along their edges. Everything under Placement,
-Pins, Resets and Scan and test above holds for it unchanged, with the figures
-below in place of release 1.1's.
+Release 1.4 is built from the same RTL as release 1.3, with the same outline,
+pins, pin shapes and bumps, and its own layouts with ``clk_core`` at 1.000 ns,
+so that the block carries 500 Mpps. It is built with ``GRADE=1ghz`` into
+``build/1ghz``. Placement, Pins, the clock relations, Port budgets, Resets,
+Power's grid and shares, Scan and test, Estimates and Views hold for it except
+where this section says otherwise. The figures that name release 1.3's runs do
+not apply to it.
 
-Clocks of release 1.2, with release 1.1's beside them (latency as the mean
-arrival at the top's own registers that sign-off's clock check gives):
+``clk_lite``, still ``clk_core`` divided by 2, runs at 2.000 ns. ``clk_time``
+stays at 4.000 ns, and all three run at 10 ns in the shift mode. The stream and
+AXI4-Lite port delays stay 500, 555 and 890 ps, since they are the MAC's, the
+DMA engine's and the host bridge's, and at 1.0 GHz they leave the block 500, 445
+and 1,110 ps of the period. The test ports keep 40% of their clock's period
+outside the block: 400 ps for ``scan_en``, ``test_mode`` and chains 0 to 37, and
+800 ps for chain 38.
 
-.. list-table::
-   :header-rows: 1
+The tile columns stand 16 um apart across the spine, not 12 um. This misses the
+specification's bound of 12 um on every channel between tiles: at 12 um the
+grade's top kept gcell edges over capacity after global routing, at the upper
+west payload SRAM's pin face (the run record "The 1 GHz grade's spine at 12 um:
+global route of the repaired top"), and the sign-off's pending list names the
+miss. Each column therefore stands 2 um further from the block's centre line,
+and the rest of Placement holds unchanged.
 
-   * - Clock
-     - Period, 1.1 and 1.2
-     - Shift period
-     - Latency SS, 1.1 and 1.2
-     - Latency TT
-     - Latency FF
-   * - ``clk_core``
-     - 1.111 ns, 1.000 ns
-     - 10 ns
-     - 432 ps, 434 ps
-     - 320 ps, 318 ps
-     - 257 ps, 254 ps
-   * - ``clk_lite``
-     - 2.222 ns, 2.000 ns (``clk_core`` divided by 2, synchronous)
-     - 10 ns
-     - 449 ps, 444 ps
-     - 332 ps, 329 ps
-     - 264 ps, 263 ps
-   * - ``clk_time``
-     - 4.000 ns, 4.000 ns (asynchronous)
-     - 10 ns
-     - 190 ps, 179 ps
-     - 142 ps, 134 ps
-     - 116 ps, 108 ps
+The grade's tile was signed off as ``tile-1ghz-05``. Over the workload run's
+steady window at 1.0 GHz (3,423 to 7,423 ns of its 10,494 ns) it takes
+4.63 mW and drops 0.22% on VDD and 0.19% on VSS inside itself, against the
+tile's share of 0.6%. Its own clock tree measures 224 ps at SS, 166 ps at TT
+and 133 ps at FF, and its thinnest margins are +82.0 ps of setup at SS and
++7.7 ps of hold at FF, in both modes.
 
-The tile's own tree gives 224 ps at SS, 166 ps at TT and 133 ps at FF in
-release 1.2 (214, 159 and 128 ps in release 1.1). The stream and AXI4-Lite
-port delays stay 500, 555 and 890 ps, since they are the MAC's, the DMA
-engine's and the host bridge's; at 1.0 GHz they leave the block 500, 445 and
-1,110 ps of the period.
+The scan chains have the lengths and lockup latches of release 1.3, in a
+different order: the grade's tile layout (``tile-1ghz-05``) has chains of 1,799,
+1,799, 1,799 and 1,800 flip-flops with 80 lockup latches, and its top layout six ``clk_core``
+chains of 3,927, a ``clk_lite`` chain of 344 and a ``clk_time`` chain of 193,
+with 278 lockup latches (the grade's ``reports/scan_chains.txt``). Test
+patterns must be generated from the grade's own netlists.
 
-Power and IR drop of release 1.2, at the workload run at 1.0 GHz, with release
-1.1's beside them:
+In the grade's functional views of the top, the reset arcs are raised at slow,
+typical and fast by 364.9, 274.6 and 223.3 ps for ``rst_core_n``, 422.1, 314.6
+and 252.2 ps for ``rst_lite_n``, and 172.8, 130.8 and 107.0 ps for
+``rst_time_n``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - Release 1.2
-     - Limit
-   * - Workload power, top (SRAMs at their stated power)
-     - 105.1 mW (``eco-02``)
-     - 112.5 mW (``top-1ghz-02``)
-     -
-   * - Workload power, one tile
-     - 4.20 mW (``tile-09``)
-     - 4.63 mW (``tile-1ghz-01``)
-     -
-   * - Leakage at TT, one tile; the top's own cells
-     - 0.040 mW; 0.950 mW (``runs/grade-04-signoff.rst``)
-     - 0.041 mW; 0.949 mW
-     -
-   * - Top's drop at workload power, VDD and VSS
-     - 1.06%, 1.40%
-     - 1.15%, 1.55%, worst at the program store's SRAMs
-     - 1.8%
-   * - Tile's own drop at workload power
-     - 0.16%
-     - 0.22%
-     - 0.6%
-
-At 1.25 times peak power, with the top's drop at its pins included, the worst
-tile copy drops 0.59% on VDD and 0.54% on VSS (``u_tile_e0``; release 1.1:
-0.50% and 0.46%), the top's own cells 1.03% and 0.95%, its SRAMs 1.35% and
-1.63%, against 3% (``make GRADE=1ghz check-ir``, ``runs/ir-copies-1ghz.txt``).
-
-Timing margins of release 1.2 at sign-off: the tile +82.0 ps of setup at SS and
-+7.7 ps of hold at FF, the top +86.9 ps and +7.7 ps, in both modes. The scan
-chains use the same 40 ports (``scan_in[0:39]``, ``scan_out[0:39]``) and
-domains: each tile's four chains hold 1,799 or 1,800 flip-flops as in release
-1.1, the top's six ``clk_core`` chains 3,778 or 3,779 (release 1.1: 3,772 or
-3,773, and 3,806 in chain 35), its ``clk_lite`` and ``clk_time`` chains 342
-and 193. The top holds 272 lockup latches and each tile 80. Each chain's order
-differs from release 1.1's, so test patterns are generated for the grade's own
-netlists.
-
-``make GRADE=1ghz handoff`` builds release 1.2's views into
-``build/1ghz/handoff/1.2``, with a manifest that names the grade and its
-commit: the views of release 1.1 and, for each level, a Liberty view of the
-shift mode at each corner (``pcf_tile_shift_slow.lib`` and so on), written on
-the shift constraints at 10 ns. The tile view check (``make GRADE=1ghz
-check-tile-model``) times the top's shift mode with the tile's shift views.
+``make GRADE=1ghz handoff`` builds release 1.4's views into
+``build/1ghz/handoff/1.4``, with a manifest that names the grade and its
+commit.
