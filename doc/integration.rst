@@ -315,8 +315,8 @@ rising edges after the release. The clock must therefore run while a reset is
 applied. A pulse of any width above the synchronizer flip-flops' minimum then
 holds the domain in reset for at least two cycles.
 
-The block needs no sequence between the three, but two dependencies should be
-known to the chip:
+The block needs no sequence between the three resets, but the chip should
+know of three dependencies:
 
 * Ingress is not ready after a core reset until the first time value has
   crossed from the time domain, so ``clk_time`` must run and ``rst_time_n`` be
@@ -325,6 +325,10 @@ known to the chip:
   until ``STATUS[2]`` and ``STATUS[3]`` (core and time domain in reset) read
   0, loads the program and ``PROG_LEN`` while capture is disabled, writes the
   time increment, and only then sets capture enable.
+* After a core reset the first beat of each ring is a marker, with
+  ``m_axis_tkeep`` all zero and ``m_axis_tlast`` set. The DMA engine must
+  discard the bytes of that ring since its last ``m_axis_tlast``, because the
+  reset cut the record in progress.
 
 What a reset of one domain alone does to the others, and what software must
 redo after it, is given in the specification's reset table. No port accepts a
