@@ -189,7 +189,7 @@ $(BUILD)/pcf_tile/stamps/views.sum: flow/views.tcl flow/pcf_tile.tcl $(call grad
   $(BUILD)/pcf_tile/final.odb $(BUILD)/pcf_tile/extracted.spef FORCE
 	$(stamp)
 
-$(TILE_VIEWS)/pcf_tile_%.lib: $(BUILD)/pcf_tile/stamps/views.sum
+$(TILE_LIBS): $(TILE_VIEWS)/pcf_tile_%.lib: $(BUILD)/pcf_tile/stamps/views.sum
 	$(call run_step,pcf_tile,views_$*,LEVEL=pcf_tile $(call GRADE_ENV,pcf_tile) CORNER=$* $(LAYOUT) flow/views.tcl)
 
 $(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
@@ -199,7 +199,7 @@ $(TILE_LEF) $(TILE_VIEWS)/pcf_tile.v: $(TILE_VIEWS)/pcf_tile_slow.lib
 SHIFT_CORNERS := slow typical fast
 TILE_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TILE_VIEWS)/pcf_tile_shift_$(corner).lib)
 
-$(TILE_VIEWS)/pcf_tile_shift_%.lib: $(BUILD)/pcf_tile/stamps/views.sum constraints/pcf_tile.shift.sdc $(CLOCK_GATE_LIBS)
+$(TILE_SHIFT_LIBS): $(TILE_VIEWS)/pcf_tile_shift_%.lib: $(BUILD)/pcf_tile/stamps/views.sum constraints/pcf_tile.shift.sdc $(CLOCK_GATE_LIBS)
 	$(call run_step,pcf_tile,views_shift_$*,LEVEL=pcf_tile $(call GRADE_ENV,pcf_tile) VIEW_MODE=shift CORNER=$* \
 	  CLOCK_GATE_LIBERTY_DIR=$(CLOCK_GATE_LIB_DIR) \
 	  $(LAYOUT) flow/views.tcl)
@@ -249,14 +249,14 @@ $(BUILD)/pcf_top/stamps/views.sum: flow/views.tcl flow/pcf_top.tcl $(call grade_
   $(BUILD)/pcf_top/final.odb $(BUILD)/pcf_top/extracted.spef $(TILE_LIBS) FORCE
 	$(stamp)
 
-$(TOP_VIEWS)/pcf_top_%.lib: $(BUILD)/pcf_top/stamps/views.sum
+$(TOP_LIBS): $(TOP_VIEWS)/pcf_top_%.lib: $(BUILD)/pcf_top/stamps/views.sum
 	$(call run_step,pcf_top,views_$*,LEVEL=pcf_top $(call GRADE_ENV,pcf_top) CORNER=$* $(LAYOUT) flow/views.tcl)
 
 $(TOP_LEF) $(TOP_VIEWS)/pcf_top.v: $(TOP_VIEWS)/pcf_top_slow.lib
 
 TOP_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TOP_VIEWS)/pcf_top_shift_$(corner).lib)
 
-$(TOP_VIEWS)/pcf_top_shift_%.lib: $(BUILD)/pcf_top/stamps/views.sum constraints/pcf_top.shift.sdc $(CLOCK_GATE_LIBS) \
+$(TOP_SHIFT_LIBS): $(TOP_VIEWS)/pcf_top_shift_%.lib: $(BUILD)/pcf_top/stamps/views.sum constraints/pcf_top.shift.sdc $(CLOCK_GATE_LIBS) \
   $(TILE_VIEWS)/pcf_tile_shift_%.lib
 	$(call run_step,pcf_top,views_shift_$*,LEVEL=pcf_top $(call GRADE_ENV,pcf_top) VIEW_MODE=shift CORNER=$* \
 	  CLOCK_GATE_LIBERTY_DIR=$(CLOCK_GATE_LIB_DIR) \
