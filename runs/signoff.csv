@@ -46,21 +46,21 @@ pcf_top,synth_cells,54954
 pcf_top,timed_endpoints,105076
 pcf_top,wire_length_um,914377
 pcf_top_1ghz,bench_packets_per_kcycle,500
-pcf_top_1ghz,bench_steady_from_ns,3424
-pcf_top_1ghz,bench_steady_to_ns,7424
-pcf_top_1ghz,cell_area_um2,14395.7
+pcf_top_1ghz,bench_steady_from_ns,3423
+pcf_top_1ghz,bench_steady_to_ns,7423
+pcf_top_1ghz,cell_area_um2,15116.4
 pcf_top_1ghz,core_area_um2,113238
 pcf_top_1ghz,die_area_um2,115200
 pcf_top_1ghz,excepted_endpoints,1048
 pcf_top_1ghz,exceptions,44
-pcf_top_1ghz,hold_slack_ns,0.007745
+pcf_top_1ghz,hold_slack_ns,0.008266
 pcf_top_1ghz,max_delays_ns,17
 pcf_top_1ghz,period_ns,1
-pcf_top_1ghz,power_mw,112.477
-pcf_top_1ghz,setup_slack_ns,0.086922
-pcf_top_1ghz,synth_cells,52136
-pcf_top_1ghz,timed_endpoints,101476
-pcf_top_1ghz,wire_length_um,868520
+pcf_top_1ghz,power_mw,116.907
+pcf_top_1ghz,setup_slack_ns,0.075428
+pcf_top_1ghz,synth_cells,54533
+pcf_top_1ghz,timed_endpoints,105076
+pcf_top_1ghz,wire_length_um,886533
 pcf_top_eco,bench_packets_per_kcycle,500
 pcf_top_eco,bench_steady_from_ns,3801
 pcf_top_eco,bench_steady_to_ns,8245
