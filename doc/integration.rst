@@ -648,6 +648,19 @@ tile's share of 0.6%. Its own clock tree measures 224 ps at SS, 166 ps at TT
 and 133 ps at FF, and its thinnest margins are +82.0 ps of setup at SS and
 +7.7 ps of hold at FF, in both modes.
 
+The grade's top was signed off as ``top-1ghz-06``. The mean clock arrival at
+the top's own registers is 436, 320 and 256 ps on ``clk_core`` at SS, TT and
+FF, 463, 344 and 274 ps on ``clk_lite`` and 200, 149 and 120 ps on
+``clk_time``, and the port registers on ``clk_core`` lie within 9.5 ps of the
+mean at SS. Over the steady window the top takes 116.9 mW with the SRAMs at
+their stated power and drops 1.16% on VDD and 1.57% on VSS, both at the program
+store's SRAMs, against its share of 1.8%. Its thinnest margins are +75.4 ps of
+setup at SS and +8.3 ps of hold at FF, in both modes. At 1.25 times peak power,
+with the top's drop at its pins included, the worst tile copy drops 0.59% on
+VDD and 0.54% on VSS (``u_tile_e0``), the top's own cells 1.01% on both rails
+and its SRAMs 1.36% and 1.64%, against 3% (``make GRADE=1ghz check-ir`` on
+``tile-1ghz-05`` and ``top-1ghz-06``, ``runs/ir-copies-1ghz.txt``).
+
 The scan chains have the lengths and lockup latches of release 1.3, in a
 different order: the grade's tile layout (``tile-1ghz-05``) has chains of 1,799,
 1,799, 1,799 and 1,800 flip-flops with 80 lockup latches, and its top layout six ``clk_core``

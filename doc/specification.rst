@@ -430,7 +430,10 @@ um at the south. The width is two tiles, the spine and two 4 um margins
 (2 x 63.6 + 12 + 8 = 147 um, within four pitches). The height is the hub, four
 rows of 125.3 um and three 4 um gaps (200 + 501 + 12 = 713 um, within eighteen
 pitches). West tiles are placed R0 and east tiles MY, so every tile's ports
-face the spine in the same bit order.
+face the spine in the same bit order. The 1 GHz grade's spine is 16 um wide,
+which misses the 12 um bound on channels between tiles, because its top's
+global route did not close at 12 um; its columns each stand 2 um further out,
+inside the same die.
 
 The hub is sized by its SRAMs and its cells. The four payload SRAMs, 16.7 by
 84 um each, stand as two facing pairs one above the other at the east of the
@@ -438,9 +441,9 @@ hub, near the egress pins, with a shared 18 um channel for their datapath,
 the lower pair 14 um above the core's edge. The program store's two SRAMs sit
 at the spine's root and face each other across a 14 um channel. The parser and ingress lie in the west of the hub near the ingress
 pins, and the register file and time unit by the west edge. The top's own
-cells cover about 14,800 um2 after routing, 34% of the core that the tiles
-and SRAMs leave free (the hub, the spine and the margins), and about 26% at
-placement. The floorplan check holds the placed top to 25 to 40%, and every
+cells cover about 15,200 um2 after routing, 35% of the core that the tiles
+and SRAMs leave free (the hub, the spine and the margins), and about 31% at
+placement (release 1.3). The floorplan check holds the placed top to 25 to 40%, and every
 channel between two facing tiles, across the spine or within a column, to at
 most 12 um. Signals use M1 to M7, and M7 also runs over the tiles.
 
