@@ -16,7 +16,7 @@ checkout, which wrote its figures into ``runs/signoff.csv``:
    * - ``tile-1ghz-01``
      - ``make GRADE=1ghz tile-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, c0a4ebb
      - SIGNOFF PASS, 27 checks passed, 13 minutes; setup +82.0 ps (SS), hold +7.7 ps
-       (FF), 4.63 mW (``runs/pcf_tile_1ghz-signoff.txt``). A first run at c0a4ebb's
+       (FF), 4.63 mW (``runs/pcf_tile_1ghz-signoff-1.2.txt``). A first run at c0a4ebb's
        parent failed power and IR: the tile's power named the bench's run
        ``test=workload``, which at the grade is ``test=workload,period_ns=1.0``.
    * - ``top-1ghz-01``
@@ -28,7 +28,7 @@ checkout, which wrote its figures into ``runs/signoff.csv``:
    * - ``top-1ghz-02``
      - ``make GRADE=1ghz top-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, ff5f66a
      - SIGNOFF PASS, 29 checks passed, 46 minutes; setup +86.9 ps (SS), hold +7.7 ps
-       (FF), 112.5 mW (``runs/pcf_top_1ghz-signoff.txt``)
+       (FF), 112.5 mW (``runs/pcf_top_1ghz-signoff-1.2.txt``)
 
 Release runs from a clean checkout
 ----------------------------------
@@ -60,10 +60,10 @@ failed in its last step, the drop-in check, after 9 s::
 
 - ``tile-1ghz-02``: SIGNOFF PASS with the release bars, 28 checks passed, the lock
   check comparing the locked limits and the record check passing all 17 figures
-  against ``tile-1ghz-01``'s (``runs/pcf_tile_1ghz-release.txt``).
+  against ``tile-1ghz-01``'s (``runs/pcf_tile_1ghz-release-1.2.txt``).
 - ``top-1ghz-03``: SIGNOFF PASS with the release bars, 30 checks passed, the record
   check passing all 18 figures against ``top-1ghz-02``'s
-  (``runs/pcf_top_1ghz-release.txt``). Setup +86.9 ps, hold +7.7 ps, 112.5 mW, as
+  (``runs/pcf_top_1ghz-release-1.2.txt``). Setup +86.9 ps, hold +7.7 ps, 112.5 mW, as
   recorded.
 
 The drop-in step builds release 1.1's abstracts with ``make GRADE=900mhz``, and

@@ -29,4 +29,4 @@ clean checkout has no folder of locked limits beside it, so the check compared
 nothing. The lock check alone, run in the
 working checkout on the same committed limit files, passed (``PASS lock 2 of 2
 items passed``). The whole output of the release run is in
-``runs/pcf_tile-signoff.txt``.
+``runs/pcf_tile-signoff-1.0.1.txt``.

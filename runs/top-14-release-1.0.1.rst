@@ -25,7 +25,7 @@ record check compared the run's 18 main figures with ``runs/signoff.csv``, which
 ``top-13`` had written with ``--record`` on that layout, and every one matched.
 As for the tile, the lock check was not applicable in the clean checkout and
 passed alone in the working checkout. The whole output is in
-``runs/pcf_top-signoff.txt``.
+``runs/pcf_top-signoff-1.0.1.txt``.
 
 .. list-table::
    :header-rows: 1
