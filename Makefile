@@ -284,7 +284,7 @@ HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_ti
   $(notdir $(TILE_SHIFT_LIBS))
 HANDOFF_TOP_VIEWS := pcf_top.lef pcf_top_slow.lib pcf_top_typical.lib pcf_top_fast.lib pcf_top.v \
   $(notdir $(TOP_SHIFT_LIBS))
-HANDOFF_SDCS := pcf_tile.func.sdc pcf_tile.shift.sdc pcf_top.func.sdc pcf_top.shift.sdc
+HANDOFF_SDCS := $(foreach level,pcf_tile pcf_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(level).$(mode).$(corner).sdc)))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,pcf_tile.gds $(HANDOFF_TILE_VIEWS) pcf_tile.spef \
   pcf_top.gds $(HANDOFF_TOP_VIEWS) pcf_top.spef $(HANDOFF_SDCS))
 
@@ -313,30 +313,31 @@ $(HANDOFF_DIR)/pcf_top.spef: $(HANDOFF_TOP_DIR)/extracted.spef
 	cp $< $@
 
 
-# Each SDC is written by OpenSTA from the project's constraints at the slow and the fast
-# corner together, then read alone at each corner, where it must give the worst setup
-# and hold slack of the project's constraints at that corner within 1 ps, or make
-# deletes the file and stops (scripts/handoff_sdc.py).
+# Each SDC is written by OpenSTA from the project's constraints at one corner, slow or
+# fast, then read alone at that corner, where it must give the worst setup and hold
+# slack of the project's constraints within 1 ps, or make deletes the file and stops
+# (scripts/handoff_sdc.py). A port budget names the register nearest the mean clock
+# arrival, and one file for both corners must name one register for both: on release
+# 1.4's top the nearest at both stood 1.68 ps from the nearest at the slow corner alone.
 HANDOFF_STA := sta -no_init -no_splash -exit
 HANDOFF_SDC_TOLERANCE_PS := 1.0
+HANDOFF_SDC_CORNERS := slow fast
 
-# LEVEL, MODE, the project's constraints of that mode
+# LEVEL, MODE, CORNER, the project's constraints of that mode
 define handoff_sdc
-$(HANDOFF_DIR)/$(1).$(2).sdc: $(3) flow/handoff_sdc.tcl scripts/handoff_sdc.py scripts/timing_libs.tcl $(CLOCK_GATE_LIBS)
-	@echo "$(1) handoff_sdc_$(2)"
-	python3 scripts/handoff_sdc.py --level $(1) --mode $(2) --project-sdc $(lastword $(3)) \
+$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(4) flow/handoff_sdc.tcl scripts/handoff_sdc.py scripts/timing_libs.tcl $(CLOCK_GATE_LIBS) \
+  $(HANDOFF_DIR)/$(1).spef $(HANDOFF_DIR)/$(1).v $(if $(filter pcf_top,$(1)),$(TILE_LIBS))
+	@echo "$(1) handoff_sdc_$(2)_$(3)"
+	python3 scripts/handoff_sdc.py --level $(1) --mode $(2) --corner $(3) --project-sdc $(lastword $(4)) \
 	  --netlist $(HANDOFF_DIR)/$(1).v --spef $(HANDOFF_DIR)/$(1).spef --tile-views $(TILE_VIEWS) \
 	  --clock-gate-liberty-dir $(CLOCK_GATE_LIB_DIR) --sta "$(HANDOFF_STA)" --threads 2 \
 	  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --log-dir $(BUILD)/$(1)/logs --out $$@
 endef
-$(eval $(call handoff_sdc,pcf_tile,func,$(call func_sdcs,pcf_tile)))
-$(eval $(call handoff_sdc,pcf_tile,shift,constraints/pcf_tile.shift.sdc))
-$(eval $(call handoff_sdc,pcf_top,func,$(call func_sdcs,pcf_top)))
-$(eval $(call handoff_sdc,pcf_top,shift,constraints/pcf_top.shift.sdc))
-
-$(HANDOFF_DIR)/pcf_tile.func.sdc $(HANDOFF_DIR)/pcf_tile.shift.sdc: $(HANDOFF_DIR)/pcf_tile.spef $(HANDOFF_DIR)/pcf_tile.v
-$(HANDOFF_DIR)/pcf_top.func.sdc $(HANDOFF_DIR)/pcf_top.shift.sdc: $(HANDOFF_DIR)/pcf_top.spef $(HANDOFF_DIR)/pcf_top.v \
-  $(TILE_LIBS)
+$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_sdc,pcf_tile,func,$(corner),$(call func_sdcs,pcf_tile)))\
+  $(eval $(call handoff_sdc,pcf_tile,shift,$(corner),constraints/pcf_tile.shift.sdc))\
+  $(eval $(call handoff_sdc,pcf_top,func,$(corner),$(call func_sdcs,pcf_top)))\
+  $(eval $(call handoff_sdc,pcf_top,shift,$(corner),constraints/pcf_top.shift.sdc)))
 
 # The manifest is written afresh on every call, so that it names the commit of the call.
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE

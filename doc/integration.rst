@@ -541,8 +541,8 @@ corner or mode and the commit.
      - ``pcf_tile.v``, ``pcf_tile.spef``
      - the final layout, extracted with the kit's rules
    * - tile constraints
-     - ``pcf_tile.func.sdc``, ``pcf_tile.shift.sdc``
-     - each mode's constraints, written out on the extracted layout
+     - ``pcf_tile.func.slow.sdc``, ``pcf_tile.func.fast.sdc``, ``pcf_tile.shift.slow.sdc``, ``pcf_tile.shift.fast.sdc``
+     - each mode's constraints at each corner, written out on the extracted layout
    * - top layout and abstract
      - ``pcf_top.gds``, ``pcf_top.lef``
      - the top's final layout, with the tile's GDS in its eight places
@@ -558,8 +558,8 @@ corner or mode and the commit.
      - ``pcf_top.v``, ``pcf_top.spef``
      - the final layout, extracted with the kit's rules
    * - top constraints
-     - ``pcf_top.func.sdc``, ``pcf_top.shift.sdc``
-     - each mode's constraints, written out on the extracted layout
+     - ``pcf_top.func.slow.sdc``, ``pcf_top.func.fast.sdc``, ``pcf_top.shift.slow.sdc``, ``pcf_top.shift.fast.sdc``
+     - each mode's constraints at each corner, written out on the extracted layout
 
 Each level's Liberty views are written on the level's final layout as sign-off
 extracts it (the same extraction as the hand-off SPEF), from constraints without
@@ -601,12 +601,14 @@ record "The top's Liberty view and the top's exceptions").
 
 The SPEF comes from the extraction that sign-off runs, with the kit's rules
 and via resistances. The kit's rules hold one process corner, so one file
-serves the SS, TT and FF corners. Each SDC is the mode's constraints as
-OpenSTA wrote them after reading them on the extracted layout with the slow and
-the fast corner loaded, so that each port budget names the register nearest the
-mean clock arrival at both. It sources no other file. Read alone at SS and at
-FF, each file gives the worst setup and hold slack of the project's constraints
-at that corner within 1 ps, or ``make handoff`` stops. The shift files need a
+serves the SS, TT and FF corners. Each SDC is one mode's constraints at one
+corner, SS or FF, as OpenSTA wrote them after reading them on the extracted
+layout with that corner loaded, so that each port budget names the register
+nearest the mean clock arrival at that corner. A single file for both corners
+would name one register for both, which on release 1.4's top stands 1.68 ps
+from the nearest at SS alone. A file sources no other file. Read alone at its
+corner, each gives the worst setup and hold slack of the project's constraints
+there within 1 ps, or ``make handoff`` stops. The shift files need a
 timer that passes the clock through a clock gate whose SE is held at 1: the
 kit's Liberty conditions the gates' clock arc on ``ENA + !ENA * SE``, and with
 that condition OpenSTA passes no rising edge through a gate in the shift mode,

@@ -13,7 +13,11 @@ sta::set_thread_count $::env(THREADS)
 # reference: the project's constraints at one corner, which picks the register at that
 # corner alone, as sign-off's session of that corner does;
 # check: the written file alone at one corner.
-set corners [expr {$step eq "write" ? {slow fast} : [list $::env(CORNER)]}]
+set write_corners {slow fast}
+if {[info exists ::env(WRITE_CORNERS)] && $::env(WRITE_CORNERS) ne ""} {
+  set write_corners $::env(WRITE_CORNERS)
+}
+set corners [expr {$step eq "write" ? $write_corners : [list $::env(CORNER)]}]
 define_corners {*}$corners
 foreach corner $corners {
   set libs $corner_libs($corner)

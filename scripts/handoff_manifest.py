@@ -10,9 +10,9 @@ from pathlib import Path
 import klayout.db as db
 
 VIEWS = {"gds": "layout", "lef": "abstract", "lib": "liberty", "v": "netlist", "spef": "parasitics", "sdc": "constraints"}
-# LEVEL[_MODE]_CORNER.lib for Liberty, whose mode is func unless named; LEVEL.MODE.sdc
+# LEVEL[_MODE]_CORNER.lib for Liberty, whose mode is func unless named; LEVEL.MODE[.CORNER].sdc
 NAME = re.compile(r"^(?P<level>[a-z0-9]+_[a-z0-9]+)(?:_(?P<view_mode>shift))?(?:_(?P<corner>slow|typical|fast))?"
-                  r"(?:\.(?P<mode>[a-z]+))?\.(?P<kind>gds|lef|lib|v|spef|sdc)$")
+                  r"(?:\.(?P<mode>[a-z]+))?(?:\.(?P<sdc_corner>slow|fast))?\.(?P<kind>gds|lef|lib|v|spef|sdc)$")
 
 
 class HandoffError(Exception):
@@ -88,10 +88,14 @@ def main():
             raise HandoffError(f"{path.name} names a mode where only Liberty may")
         if kind == "sdc" and not match["mode"]:
             raise HandoffError(f"{path.name} names no mode")
+        if match["sdc_corner"] and kind != "sdc":
+            raise HandoffError(f"{path.name} names a constraints corner on a file that is no SDC")
         if kind == "spef":
             corner = arguments.rc_corners.replace(" ", ",")
         else:
             corner = match["corner"] or match["mode"] or "-"
+            if match["sdc_corner"]:
+                corner = f"{match['mode']} {match['sdc_corner']}"
             if match["view_mode"]:
                 corner = f"{corner} {match['view_mode']}"
         rows.append([path.name, str(path.stat().st_size), sha256(path), match["level"], VIEWS[kind], corner, built_from])

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Writes one hand-off SDC file and proves that, read alone, it times the level as the
-project's constraints do at the slow and the fast corner.
+project's constraints do at the slow and the fast corner, or at the one corner given.
 
 flow/handoff_sdc.tcl runs in OpenSTA in three steps: write (the project's constraints
-at both corners, and the file), reference (the project's constraints at one corner)
-and check (the written file alone at one corner). The worst setup and hold slack of
-each check session must lie within the tolerance of the reference session at the same
-corner; else the file is deleted and the step fails.
+at both corners, or at the one given, and the file), reference (the project's
+constraints at one corner) and check (the written file alone at one corner). The worst
+setup and hold slack of each check session must lie within the tolerance of the
+reference session at the same corner; else the file is deleted and the step fails.
 """
 
 import argparse
@@ -31,7 +31,8 @@ def session(arguments, step, corner, log):
                        PROJECT_SDC=str(arguments.project_sdc),
                        NETLIST=str(arguments.netlist), SPEF=str(arguments.spef), SDC=str(arguments.out),
                        THREADS=str(arguments.threads), TILE_VIEWS=str(arguments.tile_views),
-                       CLOCK_GATE_LIBERTY_DIR=str(arguments.clock_gate_liberty_dir))
+                       CLOCK_GATE_LIBERTY_DIR=str(arguments.clock_gate_liberty_dir),
+                       WRITE_CORNERS=" ".join(arguments.corners))
     command = shlex.split(arguments.sta) + ["flow/handoff_sdc.tcl"]
     with open(log, "w") as output:
         try:
@@ -68,10 +69,12 @@ def main():
     parser.add_argument("--log-dir", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--given", type=Path, help="check this file in place of writing one (for trying the check)")
+    parser.add_argument("--corner", choices=CORNERS, help="write and check the file at this corner alone")
     arguments = parser.parse_args()
+    arguments.corners = [arguments.corner] if arguments.corner else list(CORNERS)
     arguments.log_dir.mkdir(parents=True, exist_ok=True)
     name = arguments.out.name
-    stem = f"handoff_sdc_{arguments.level}_{arguments.mode}"
+    stem = f"handoff_sdc_{arguments.level}_{arguments.mode}" + (f"_{arguments.corner}" if arguments.corner else "")
     try:
         for path in (arguments.netlist, arguments.spef, arguments.project_sdc):
             if not path.is_file():
@@ -81,14 +84,14 @@ def main():
             arguments.out.write_bytes(arguments.given.read_bytes())
         else:
             session(arguments, "write", None, arguments.log_dir / f"{stem}_write.log")
-        jobs = [(step, corner) for corner in CORNERS for step in ("reference", "check")]
+        jobs = [(step, corner) for corner in arguments.corners for step in ("reference", "check")]
         with ThreadPoolExecutor(max_workers=len(jobs)) as pool:
             futures = {job: pool.submit(session, arguments, job[0], job[1],
                                         arguments.log_dir / f"{stem}_{job[0]}_{job[1]}.log") for job in jobs}
             results = {job: future.result() for job, future in futures.items()}
         lines = [f"{name}: corner, check, project's constraints ps, written file alone ps, difference ps"]
         misses = []
-        for corner in CORNERS:
+        for corner in arguments.corners:
             for index, check in enumerate(("setup", "hold")):
                 reference = results[("reference", corner)][index]
                 alone = results[("check", corner)][index]
