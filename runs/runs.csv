@@ -59,3 +59,8 @@ tile-1ghz-03-clean-release,signoff,0.0,0.0,7.7,0,0,4265.9
 top-1ghz-04-clean-release,signoff,0.0,0.0,7.7,0,0,14395.7
 tile-11-signoff-1.3,signoff,0.0,0.0,8.2,0,0,4267.9
 top-16-signoff-1.3,signoff,0.0,0.0,7.4,0,0,15160
+tile-1ghz-05-release-1.4,signoff,0.0,0.0,7.7,0,0,4265.9
+top-1ghz-06-signoff-1.4,signoff,0.0,0.0,8.3,0,0,15116
+top-17-release-1.3,signoff,0.0,0.0,7.4,0,0,15160
+tile-12-release-1.3,signoff,0.0,0.0,8.2,0,0,4267.9
+top-1ghz-07-release-1.4,signoff,0.0,0.0,8.3,0,0,15116

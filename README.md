@@ -8,218 +8,137 @@ behind a 16-byte record header, to the DMA engine as four packed ring streams.
 It is built in ASAP7 as two hardened levels: `pcf_tile`, four filter lanes
 placed eight times, and `pcf_top`, with the parser, time unit, registers,
 program store, spine, payload buffer, metadata queue, compactor and all six
-SRAMs. Releases 1.0.1 and 1.1 run at 900 MHz; release 1.2 is the same block at
-1.0 GHz, a speed grade that drops into the chip's floorplan in place of release
-1.1.
+SRAMs. Release 1.3 runs at 900 MHz. Release 1.4 is the same block at 1.0 GHz,
+a speed grade that drops into the chip's floorplan in its place.
 
-<img src="runs/pcf_top.png" alt="routed pcf_top: eight tiles either side of the spine over the hub" height="420">
+<img src="runs/pcf_top.png" alt="routed pcf_top of release 1.3: eight tiles either side of the spine over the hub" height="420">
 
-## Release 1.2, the 1 GHz grade
+## Releases 1.3 and 1.4
 
-Release 1.2 is release 1.1 with `clk_core` at 1.000 ns (`clk_lite` 2.000 ns,
-`clk_time` 4.0 ns as before), so that the block carries 500 Mpps: the same
-function (release 1.1's RTL with the `COUNT_HELD` patch, as `make eco-sources`
-writes it), the same outline, pins, pin shapes and bumps. The RTL does not
-change for the grade. It is built with `GRADE=1ghz` into `build/1ghz`, from the
-grade's constraints (`constraints/*_1ghz.func.sdc`), flow settings
-(`flow/*_1ghz.tcl`) and sign-off configurations (`signoff/*_1ghz.toml`, each
-including the locked limits of its name). Releases 1.0.1 and 1.1 build from the
-same checkout as before: with the grade's changes in place, `make tile-final
-eco-views eco-layout` rebuilt release 1.1's tile, top and ECO with the same
-sha256 for the tile's DEF and GDS, both tops' DEF and the abstracts as before
-them, and the sign-off command's slack checks on them equal the recorded
-figures (`runs/grade-04-signoff.rst`).
+Releases 1.3 and 1.4 are built from one RTL, that of releases 1.1 and 1.2
+with four repairs in the top's own logic. Each repair is seen at the ports of
+`pcf_top`, and each has a test in the project's testbench that fails without
+it (`eco/top_repairs_tests.patch`, testbench document).
 
-<img src="runs/pcf_top_1ghz.png" alt="routed pcf_top of the 1 GHz grade" height="420">
+| Repair | Releases 1.1 and 1.2 | Releases 1.3 and 1.4 |
+|---|---|---|
+| Window queue of six entries in place of five, and a metadata queue of 106 entries in place of 105 | a packet start held for a cycle at the start of every line-rate burst and after an odd start spacing (70 cycles in 2,000 packets with 10% of 3 to 7 beats) | each start taken max(beats of the previous packet, 2) cycles after the one before while the ring and the queue have room; a 64-cycle egress stall at line rate still holds ingress in no cycle |
+| `s_axis_tready` and the AXI4-Lite readies and valids gated by the settled domain reset | a beat, or a request, taken at the third edge of a domain reset, and the request never answered | nothing taken from the third edge after a reset port falls; an access taken earlier and not answered gets SLVERR after the reset (`doc/interface.rst`, Register map) |
+| The front busy for an admitted start only | with capture stopped, program and `PROG_LEN` writes refused and `STATUS.IDLE` low at random under traffic | the writes answer OKAY and `STATUS` reads 0x01 |
+| The compactor gives a record's completing tail and the next record's first chunk one cycle | egress at 0.8 beat a cycle for records of unequal length (56 and 72 bytes) | one beat a cycle |
 
-The grade's tile signed off as run `tile-1ghz-01` (commit c0a4ebb) and its top
-as `top-1ghz-02` (commit ff5f66a), each SIGNOFF PASS with its figures written
-with `--record` into `runs/signoff.csv` (`runs/pcf_tile_1ghz-signoff.txt`,
-`runs/pcf_top_1ghz-signoff.txt`). Release 1.2's own run is `make signoff
-SIGNOFF_GRADES=1ghz SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` from a clean
-checkout with an empty HOME. At commit 527679e it built both levels from
-synthesis and signed them off with the release bars, the tile as `tile-1ghz-02`
-(28 checks passed) and the top as `top-1ghz-03` (30 passed), each SIGNOFF PASS
-with the locked limits and the recorded figures compared, and passed the eight
-project checks on their layouts; its last step, the drop-in check, then failed
-on a Makefile fault. Run again from a clean checkout of 5233d18, everything
-passed again and the drop-in step failed on a second fault (the grade's
-abstracts were not built); with that fixed (2c131ae) the step passed in the
-same clean build. Release 1.2's own run, `make signoff` from a clean checkout
-of 2c131ae, ended with exit 0 after 76 minutes: the tile and the top SIGNOFF
-PASS with the release bars, the locked limits and the recorded figures
-compared (28 and 30 checks), the eight project checks and the drop-in check
-passed (`runs/grade-04-signoff.rst`). Release 1.2 is commit 2c131ae.
+Both grades are new layouts from synthesis with one floorplan and one flow:
+the placement density, channels and chain order that release 1.2 brought in
+are now both grades' own. The top's power, and the IR drop that it drives, are
+taken over the workload run's steady window of line-rate traffic, as the
+tile's are. Release 1.3 has the 12 um spine that the requirements allow
+between tiles. Release 1.4 keeps release 1.2's 16 um spine, because at 12 um
+its top's global route kept 2 to 11 gcell edges over capacity in every run
+tried (`runs/repairs-02-grade-spine.rst`). It therefore misses the
+requirements' 12 um, which `signoff/pending`, the floorplan check and Open
+items list.
 
-| Figure | Release 1.1 (900 MHz) | Release 1.2 (1.0 GHz) |
+Release 1.3 is signed off as runs `tile-11` and `top-16`, with their figures
+written into `runs/signoff.csv`, and then `tile-12` and `top-17` with the
+release bars, the locked limits and those figures compared. Release 1.4 is
+signed off as `tile-1ghz-05`, with the release bars, and `top-1ghz-06`, with
+its figures written, and then `top-1ghz-07` with the release bars. Each run is
+SIGNOFF PASS (`runs/pcf_tile-signoff.txt`, `runs/pcf_top-signoff.txt`,
+`runs/pcf_top_1ghz-signoff.txt` and the `-release.txt` file of each level). The
+project's checks pass on both grades' layouts: scan shift through all 40
+chains, four-state reset, flat timing in both modes, the tile's views against
+flat timing, IR of every tile copy, SLVT share, tile utilization and the
+equivalence of both final netlists with the RTL. A clean clone with an empty
+HOME rebuilt all four layouts byte for byte, and CI passed in another
+(`runs/repairs-01-layout-and-signoff.rst`). The layouts that these runs
+judged are those that every commit from 5c6751c on builds, byte for byte.
+
+| Figure | Release 1.3 (900 MHz) | Release 1.4 (1.0 GHz) |
 |---|---|---|
 | Setup SS, FF (func), tile | +53.9 ps, +265.8 ps | +82.0 ps, +226.5 ps |
-| Setup SS, FF (func), top | +58.7 ps, +222.1 ps | +86.9 ps, +238.8 ps |
+| Setup SS, FF (func), top | +129.6 ps, +312.2 ps | +75.4 ps, +228.1 ps |
 | Hold FF, SS (func and shift), tile | +8.2 ps, +25.1 ps | +7.7 ps, +23.4 ps |
-| Hold FF, SS (func and shift), top | +7.0 ps, +21.4 ps | +7.7 ps, +26.2 ps |
-| Workload power, top; one tile | 105.1 mW; 4.20 mW | 112.5 mW; 4.63 mW |
-| Leakage at TT, one tile; the top's own cells | 0.040 mW; 0.950 mW | 0.041 mW; 0.949 mW |
-| IR drop at workload power, top VDD, VSS; tile | 1.06%, 1.40%; 0.16% | 1.15%, 1.55%; 0.22% |
-| SLVT share, tile; top | 1.0%; 3.3% | 1.1%; 3.1% |
-| Instances, tile; top (hold cells) | 20,702 (680); 79,285 (3,727) | 20,574 (755); 79,658 (3,896) |
+| Hold FF, SS (func and shift), top | +7.4 ps, +20.9 ps | +8.3 ps, +27.0 ps |
+| Workload power over the steady window, top; one tile | 109.3 mW; 4.20 mW | 116.9 mW; 4.63 mW |
+| Leakage at TT, one tile; the top's own cells | 0.040 mW; 0.952 mW | 0.041 mW; 0.953 mW |
+| IR drop at workload power, top VDD, VSS; tile | 1.09%, 1.46%; 0.16% | 1.16%, 1.57%; 0.22% |
+| Spine between the tile columns | 12 um | 16 um (the requirements allow 12) |
+| SLVT share, tile; top | 1.0%; 2.7% | 1.1%; 2.9% |
+| Instances, tile; top (hold cells) | 20,702 (680); 85,406 (4,858) | 20,574 (755); 83,459 (4,412) |
 
-The record of the grade, in order: `runs/grade-01-chain-order-loss.rst` (the
-setup lost when the chains were stitched by clock gate, read at its cause, and
-the grade's fixes), `runs/grade-02-trial-and-path-classes.rst` (a trial at
-1.0 GHz and the 100 worst setup paths of each level by class),
-`runs/grade-03-top-global-route.rst` (the top's global route taken to no
-overflow) and `runs/grade-04-signoff.rst` (sign-off, the project's checks, the
-table of both grades and the hand-off). `make GRADE=1ghz handoff` builds the
-grade's views into `build/1ghz/handoff/1.2`; they add a Liberty view of each
-level for the shift mode, and the integration notes give the grade's clocks,
-latencies, power and IR beside release 1.1's (`doc/integration.rst`, Release
-1.2).
+`make handoff` builds release 1.3's views into `build/handoff/1.3` and
+`make GRADE=1ghz handoff` release 1.4's into `build/1ghz/handoff/1.4`: GDS, LEF,
+netlist and SPEF of each level, Liberty of both modes at three corners, and an
+SDC file for each mode at SS and at FF, with a manifest (`doc/integration.rst`,
+Views).
 
-## Release 1.1
-
-Release 1.1 adds the read-only register `COUNT_HELD` at 0x044, the
-`clk_core` cycles in which `s_axis_tvalid` is high and `s_axis_tready` low
-(`doc/interface.rst`). It is made by an ECO on release 1.0.1's routed top,
-since the change came after the RTL freeze. The released RTL, bench and flow
-stay as they are, and the RTL and bench changes are patches in `eco/` that make
-applies to a copy of the sources. The tile is release 1.0.1's, byte for byte.
-
-The top of release 1.1 is signed off from commit 3440975 as run `eco-03`,
-`signoff run signoff/pcf_top_eco.toml -j 8 --release`, SIGNOFF PASS with the
-release bars (31 checks passed, 70 minutes, nothing open). The configuration includes the locked top
-limits unchanged, reads the patched sources, bench and synthesis, and freezes
-release 1.0.1's ports, pin order, outline and placement. The record check
-compares its figures with those that run `eco-02` wrote with `--record` on the
-same layout. The project's checks pass on the ECO's layout: scan shift through
-all 40 chains, four-state reset, flat timing, IR of every tile copy, SLVT
-share, and the equivalence of the ECO's netlist with the patched RTL. The
-record is `runs/eco-02-count-held-layout.rst`, and the sign-off output
-`runs/pcf_top_eco-signoff.txt`.
-
-| Change since 1.0.1 | Release 1.0.1 | Release 1.1 |
-|---|---|---|
-| `COUNT_HELD` at 0x044 | SLVERR, read data 0 | the count; 33 flip-flops, a clock gate and a 32-bit incrementer in the top |
-| Cells of the top | 79,089 final instances | 577 added, 367 removed, none moved or resized, 2,576 nets rerouted |
-| Scan chain 35 | 3,773 flip-flops, 77 lockup latches | 3,806 flip-flops, 81 lockup latches |
-| Timing of the top | setup +58.7 ps (SS), hold +7.6 ps (FF), +19.0 ps (SS) | setup +58.7 ps, hold +7.0 ps, +21.4 ps |
-| Power, IR drop | 105.1 mW, 1.06% VDD, 1.40% VSS | 105.1 mW, 1.06%, 1.40% |
-
-`make signoff` was run from a clean checkout of commit 83a6ba1 with an empty
-HOME and `SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`: it built every level and the
-ECO from the committed sources, signed off the tile (`tile-10`, 28 checks
-passed), release 1.0.1's top (`top-15`, 30 passed) and the ECO (`eco-04`, 31
-passed), each SIGNOFF PASS with the release bars and the locked limits
-compared, then passed all 14 project checks, and ended with exit 0 after 4
-hours 4 minutes. Its layouts are byte for byte those that `eco-02` and `eco-03`
-judged, and every figure equals theirs (`runs/make-02-signoff-release-1.1.rst`).
-
-Both releases build from this checkout. `make top-final` and
-`make handoff HANDOFF_RELEASE=1.0.1` give release 1.0.1's top and views;
-`make eco-layout` and `make handoff` give release 1.1's, with the manifest
-naming the ECO, and `make signoff` builds and signs off both in turn.
-
-## Release 1.0.1
-
-This is release 1.0.1 of Derwent-PCF, built from commit a0018bb. The RTL is
-that of release 1.0. The repository was cloned at that commit into an empty
-folder and `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` was run in it
-with an empty HOME: it built both levels from synthesis, ran the sign-off
-command with the release bars on the tile and then on the top, and ran every
-project check, and it ended with exit 0 after 2 hours 48 minutes. `pcf_tile` passed as run
-`tile-09` (27 checks passed, 30.5 minutes) and `pcf_top` as run `top-14` (29
-checks passed, 76 minutes), SIGNOFF PASS with nothing open. The check of the
-locked limits found no copy of them beside the clean checkout and was not
-applicable there; run alone in the working checkout on the same committed
-files, it passed at both levels. `make handoff` then built the 18 views and
-the manifest from the same checkout (21 minutes). The output of both runs is in
-`runs/pcf_tile-signoff.txt` and `runs/pcf_top-signoff.txt`, and the records in
-`runs/tile-09-release-1.0.1.rst` and `runs/top-14-release-1.0.1.rst`. Every
-figure in this README comes from these runs at a0018bb unless its row names
-another.
-
-Changes since release 1.0 (d0ba208):
-
-| Change | Before (1.0) | After (1.0.1) | Record |
-|---|---|---|---|
-| The tile's and the top's timing views are written on sign-off's extraction, not the router's (10 to 20% more capacitance); the top is rebuilt on the tile's new views | top setup +61.2 ps (SS), hold +7.4 ps (FF), hold +25.7 ps (SS), 105.3 mW | top setup +58.7 ps, hold +7.6 ps, hold +19.0 ps, 105.1 mW | `runs/views-01-signoff-extraction.rst` |
-| The view check times both sessions against one port reference and covers both modes, setup and hold at SS and FF, every group of the tile's ports each way (48 rows) | view up to 5.2 ps above flat timing, the check failed | view from 0.4 ps below to 0.2 ps above flat timing, the check passes; it fails on views made 6 ps optimistic | `runs/tile-model-check.rst` |
-| The shift-mode hand-off SDC files: the checks' and hand-off's timing reads the kit's sequential Liberty with the clock gates' clock arc unconditioned, and the writer loads the slow and fast corners | the top's shift file read 319 ps more setup than sign-off, both levels' shift files 3 to 7 ps more hold at SS | every file, read alone, within 0.05 ps of sign-off's worst setup and hold at SS and at FF | `runs/handoff-02-shift-constraints.rst` |
-| The top's Liberty: the reset ports' setup arcs ask what their set_max_delay bound asks | looser than the top by the capture clock arrival (353.6 ps at SS on `rst_core_n`) | equal to the bound within 0.03 ps on `rst_core_n` at SS; no other exception touches a port path | `runs/handoff-03-top-exceptions.rst` |
-| `make signoff`, `make checks` and `make handoff` install the Python packages of `requirements.txt`; every step runs and the target names each that failed; `check-ir` writes into `build/` only, `make ir-record` renews `runs/` | stopped at `check-ir` on a machine without matplotlib, rewrote the committed IR record, and ended in the view check's error | exit 0 | `runs/make-01-signoff-targets.rst` |
-| Flat timing reads the same clock gate Liberty, so its shift mode times the registers behind clock gates | shift hold +28.9 ps (SS), +9.0 ps (FF) | shift hold +19.0 ps (SS), +7.6 ps (FF) | `make check-flat-timing` |
-
-The release holds what `make handoff` builds from the commit into
-`build/handoff`, with a manifest of each file's size, sha256, level, corner or
-mode and commit (`doc/integration.rst`, Views):
-
-- `pcf_tile`: GDS, LEF, Liberty at the slow, typical and fast corners, the
-  netlist, SPEF, and the SDC of the functional and shift modes;
-- `pcf_top`: GDS with the tile's layout in its eight places (the SRAMs, which
-  have no layout in the kit, as black boxes), LEF, Liberty at the three
-  corners, the netlist, SPEF and the SDC of both modes;
-- the IR maps of both levels at 1.25 times peak power and the drop at each tile
-  copy's pins (`runs/ir-*.png`, `runs/ir-copies.txt`);
-- the integration notes (`doc/integration.rst`): pins, clocks and their
-  latencies, bumps and supply, the IR budget, scan chains, resets, corners, the
-  views and the estimated figures.
-
-Release 1.0 (d0ba208, runs `tile-08` and `top-12`) is recorded in
-`runs/tile-08-release.rst` and `runs/top-12-release.rst`. What stays open is
-listed under Open items, each with its figure. Nothing is on the sign-off's
-pending list.
+Both grades' tops and tiles drop into the chip's floorplan where release 1.1
+stood: the outline and all 781 pins of the top, and all 431 of the tile, are
+equal to release 1.1's in layer, shape and order along their edges (`make
+check-drop-in-1.1` on release 1.1's abstracts, built at its commit 2c131ae).
 
 ## Targets and measured figures
 
 Runs are recorded in `runs/` and `runs/runs.csv`, and the sign-off command's
-main figures in `runs/signoff.csv`.
+main figures in `runs/signoff.csv`. Release 1.3's figures come from `tile-11`
+(commit 6b2140d) and `top-16` (commit acce548), release 1.4's from
+`tile-1ghz-05` (commit 21b94a2) and `top-1ghz-06` (commit 5c6751c), and
+the project's checks ran on those runs' layouts at the same commits.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Release 1.3 (900 MHz) | Release 1.4 (1.0 GHz) |
 |---|---|---|---|
-| Throughput | 0.5 packet a cycle (500 per 1,000 cycles) at line rate, against 297.6 Mpps needed | 500 packets per 1,000 cycles in the sign-off bench at both levels | tile-09 and top-14, a0018bb |
-| Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +53.9 ps (SS), hold +8.2 ps (FF), func and shift, extracted | tile-09, a0018bb |
-| Timing, `pcf_top` | the same | setup +58.7 ps (SS), hold +7.6 ps (FF) in func and shift, hold +19.0 ps (SS), extracted | top-14, a0018bb |
-| Timing, `pcf_top` of release 1.1 | the same | setup +58.7 ps (SS), hold +7.0 ps (FF) in func and shift, hold +21.4 ps (SS), extracted | eco-02, 6077263; eco-04, 83a6ba1 (clean `make signoff`) |
-| Timing across both levels | the same | setup +53.9 ps (SS), hold +7.6 ps (FF) in func; shift hold +19.0 ps (SS) and +7.6 ps (FF), each tile copy with its own parasitics | `make check-flat-timing` on tile-09 and top-14, a0018bb |
-| Timing across both levels, release 1.1 | the same | setup +53.9 ps (SS), hold +7.0 ps (FF) in func; shift hold +21.4 ps (SS) and +7.0 ps (FF) | `make eco-check-flat-timing` on tile-09 and eco-02, 6077263; on tile-10 and eco-04, 83a6ba1 |
-| SLVT share | at most 35% of instances at each level | 1.0% tile, 3.2% top (final layouts) | `make check-slvt`, a0018bb |
-| Tile starting utilization | 52% | 54.5% at placement with taps (54.0% without); 56.9% routed, as the sign-off counts it | `make check-utilization`, tile-09, a0018bb |
-| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.50% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 1.02% and 1.07%, its SRAMs 1.24% and 1.46% | `make check-ir` on both levels' sign-off power (runs/ir-copies.txt, maps in runs/ir-*.png), a0018bb |
-| Static IR drop, top | the specification's share is 1.8% at workload power | 1.06% VDD, 1.40% VSS, worst at the program store's SRAMs | top-14, a0018bb |
-| Static IR drop, release 1.1 | the same bars | top 1.06% VDD, 1.40% VSS; at 1.25 times peak power the worst tile copy 0.50% and 0.46%, the top's cells 1.02% and 1.07% | eco-02 and `make eco-check-ir`, 6077263; eco-04 and `make eco-check-ir`, 83a6ba1 |
-| Static IR drop, tile alone | 0.6% at workload power (the specification's share) | 0.16% VDD, 0.16% VSS | tile-09, a0018bb |
-| Size | about 224,000 placed instances | 8 x 19,358 + 60,269 = 215,133 at detailed placement; 8 x 20,702 + 79,089 = 244,705 routed, with the clock trees, 911 lockup latches and 9,165 hold cells | tile-09, top-14, a0018bb |
-| Planned size of each level | 36,000 cells for `pcf_tile`, 100,000 for `pcf_top`, at most 1.5 times | 17,866 and 52,035 cells, buffers and ties aside, as the size check counts them (17,871 and 52,165 synthesized) | tile-09, top-14, a0018bb |
-| Die area | `pcf_tile` 7,960 to 7,975 um2, `pcf_top` at most 115,250 um2 | 7,969.3 um2 and 115,200 um2 | tile-09, top-14, a0018bb |
-| Workload power | (no limit; used for the IR budget) | 4.20 mW a tile; 105.1 mW at the top, the SRAMs at their stated power | tile-09, top-14, a0018bb |
-| SRAM power for IR | 8 mW per 256x128, 1.5 mW per 64x28 | given to the power analysis by the locked limits | |
-| Mutants | the sign-off's mutant check | `pcf_top` 30 of 30 (20 of 20 in control logic); `pcf_tile` 29 of 30 (20 of 20 in control), `u_decode.store_a` survives (Open items) | tile-09, top-14, a0018bb |
-| Equivalence | each netlist equal to the RTL | both final netlists proved equivalent to the RTL by the equivalence tool, 63 s for both | `make check-equivalence`, a0018bb |
-| Equivalence, release 1.1 | the ECO's netlist equal to the patched RTL | proved equivalent by the equivalence tool, and equal to the patched synthesis in the sign-off's check | `make eco-check-equivalence`, eco-02, 6077263; eco-04, 83a6ba1 |
-| Tile view against flat timing | the view may read at most 5 ps more slack than the tile (the project's bar) | from 0.4 ps less to 0.2 ps more, 48 rows: both modes, setup and hold at SS and FF, every group of the tile's ports each way | `make check-tile-model`, a0018bb |
-| Hand-off SDC against sign-off | each file alone within 1 ps of sign-off's worst setup and hold at SS and FF (the project's bar) | every file within 0.05 ps at SS and at FF (the tile's shift setup at FF: 2,821.79 against 2,821.84 ps) | `make handoff`, a0018bb |
-| Release 1.2: throughput | 500 Mpps at 1.0 GHz, the grade's `bench_packets_per_kcycle` at least 500 | 500 packets per 1,000 cycles at both levels | tile-1ghz-01, c0a4ebb; top-1ghz-02, ff5f66a |
-| Release 1.2: timing, `pcf_tile` | setup and hold met in both modes at SS (5% OCV) and FF, `clk_core` 1.000 ns, 35/8 ps uncertainty | setup +82.0 ps (SS), hold +7.7 ps (FF), func and shift, extracted | tile-1ghz-01, c0a4ebb |
-| Release 1.2: timing, `pcf_top` | the same | setup +86.9 ps (SS), hold +7.7 ps (FF), hold +26.2 ps (SS), func and shift | top-1ghz-02, ff5f66a |
-| Release 1.2: timing across both levels | the same | setup +82.0 ps (SS), hold +7.7 ps (FF) in func; shift hold +23.4 ps (SS) and +7.7 ps (FF), each tile copy with its own parasitics | `make GRADE=1ghz check-flat-timing` on tile-1ghz-02 and top-1ghz-03, 527679e |
-| Release 1.2: static IR drop | 1.8% at the top and 0.6% in the tile at workload power; 3% at every tile copy at 1.25 times peak power | top 1.15% VDD, 1.55% VSS; tile 0.22%; at 1.25 times peak the worst copy 0.59% VDD, 0.54% VSS (`u_tile_e0`), the top's cells 1.03% and 0.95%, its SRAMs 1.35% and 1.63% (`runs/ir-copies-1ghz.txt`) | top-1ghz-02, tile-1ghz-01; `make GRADE=1ghz check-ir` on tile-1ghz-02 and top-1ghz-03, 527679e |
-| Release 1.2: SLVT share | at most 35% of each level's instances | 1.1% tile, 3.1% top | `make GRADE=1ghz check-slvt`, ff5f66a |
-| Release 1.2: tile starting utilization | 52% | 54.6% at placement with taps, 56.9% routed | `make GRADE=1ghz check-utilization`, tile-1ghz-01 |
-| Release 1.2: outline, pins, bumps | release 1.1's, as goals on `die_area_um2` | 7,969.3 and 115,200 um2; the drop-in check passes on all 781 top pins and 431 tile pins | tile-1ghz-01, top-1ghz-02; `make GRADE=1ghz check-drop-in`, ff5f66a |
-| Release 1.2: equivalence | both final netlists equal to release 1.1's patched RTL | both EQUIVALENT (exit 0) from the equivalence tool, with `scan_en` held at 0 | `make GRADE=1ghz check-equivalence` in the clean checkout of 527679e |
-| Release 1.2: tile views against flat timing | at most 5 ps more slack than flat timing, 48 rows, the shift mode with the shift views | from 0.3 ps below to 0.2 ps above | `make GRADE=1ghz check-tile-model`, ff5f66a |
-| Release 1.2: top's global route | no overflow before detailed routing | 0 edges over capacity after 5 relief rounds (4 after repair); detailed routing 0 violations | `runs/grade-03-top-global-route.rst`, ff5f66a |
+| Throughput | 0.5 packet a cycle at line rate (297.6 Mpps needed at 900 MHz; 500 Mpps at 1.0 GHz) | 500 packets per 1,000 cycles at both levels (tile-11, top-16) | 500 per 1,000 cycles (tile-1ghz-05, top-1ghz-06) |
+| Timing, `pcf_tile` | setup and hold met in every mode, SS with 5% OCV, hold also at FF | setup +53.9 ps (SS), hold +8.2 ps (FF), func and shift, extracted (tile-11) | setup +82.0 ps, hold +7.7 ps (tile-1ghz-05) |
+| Timing, `pcf_top` | the same | setup +129.6 ps (SS), hold +7.4 ps (FF) and +20.9 ps (SS), func and shift (top-16) | setup +75.4 ps (SS), hold +8.3 ps (FF) and +27.0 ps (SS), func and shift (top-1ghz-06) |
+| Timing across both levels | the same | setup +53.9 ps (SS), hold +7.4 ps (FF) in func and shift, hold +20.9 ps (SS), each tile copy with its own parasitics (`make check-flat-timing`) | setup +76.2 ps (SS), hold +7.7 ps (FF) in func and shift, hold +23.4 ps (SS) (`make GRADE=1ghz check-flat-timing`) |
+| Tile view against flat timing | the view may read at most 5 ps more slack than the tile (the project's bar) | from 0.4 ps less to 0.2 ps more, 48 rows, both modes with the shift views (`make check-tile-model`) | from 0.3 ps less to 0.2 ps more, 48 rows (`make GRADE=1ghz check-tile-model`) |
+| Static IR drop, top | the specification's share, 1.8% at workload power | 1.09% VDD, 1.46% VSS, at the program store's SRAMs (top-16) | 1.16% VDD, 1.57% VSS, at the program store's SRAMs (top-1ghz-06) |
+| Static IR drop, tile alone | the specification's share, 0.6% at workload power | 0.16% VDD, 0.16% VSS (tile-11) | 0.22% VDD, 0.19% VSS (tile-1ghz-05) |
+| Static IR drop, tile copies | at most 3% at 1.25 times peak power, each copy | worst copy 0.50% VDD, 0.46% VSS (`u_tile_e0`), the top's drop at its pins included; the top's own cells 0.92% and 0.90%, its SRAMs 1.28% and 1.54% (`make check-ir`, `runs/ir-copies.txt`) | worst copy 0.59% VDD, 0.54% VSS (`u_tile_e0`); the top's own cells 1.01% and 1.01%, its SRAMs 1.36% and 1.64% (`runs/ir-copies-1ghz.txt`) |
+| Channels between tiles | no wider than 12 um | spine 12.000 um, rows 4.128 um apart (floorplan check) | spine 16.000 um, rows 4.128 um apart: missed, listed in `signoff/pending` |
+| SLVT share | at most 35% of instances at each level | 1.0% tile, 2.7% top (`make check-slvt`) | 1.1% tile, 2.9% top (`make GRADE=1ghz check-slvt`) |
+| Tile starting utilization | 52% | 54.5% at placement with taps, 56.9% routed (`make check-utilization`) | 54.6% at placement with taps (`make GRADE=1ghz check-utilization`) |
+| Size | about 224,000 placed instances | 8 x 20,702 + 85,406 = 251,022 routed, with the clock trees, lockup latches and hold cells | 8 x 20,574 + 83,459 = 248,051 routed |
+| Planned size of each level | 36,000 cells for `pcf_tile`, 100,000 for `pcf_top`, at most 1.5 times | 17,866 and 54,823 cells, buffers and ties aside (tile-11, top-16) | 17,895 and 54,432 cells (tile-1ghz-05, top-1ghz-06) |
+| Die area | `pcf_tile` 7,960 to 7,975 um2, `pcf_top` at most 115,250 um2 | 7,969.3 um2 and 115,200 um2 | the same |
+| Workload power | (no limit; it sets the IR budget) | 4.20 mW a tile, 109.3 mW at the top with the SRAMs at their stated power | 4.63 mW and 116.9 mW |
+| SRAM power for IR | 8 mW per 256x128, 1.5 mW per 64x28 | given to the power analysis by the locked limits | the same |
+| Mutants | the sign-off's mutant check | `pcf_top` 30 of 30 (20 of 20 in control logic); `pcf_tile` 29 of 30 (20 of 20 in control), `u_decode.store_a` survives (Open items) | `pcf_top` 30 of 30 (20 of 20 in control); `pcf_tile` 29 of 30 (20 of 20 in control), the same survivor |
+| Coverage | the sign-off's coverage check | 1,433 of 1,433 lines, 641 of 641 branches | the same |
+| Equivalence | each netlist equal to the RTL | both final netlists proved equivalent by the equivalence tool (`make check-equivalence`) | both proved equivalent (`make GRADE=1ghz check-equivalence`) |
+| Hand-off SDC against the project's constraints | each file alone within 1 ps of their worst setup and hold at its corner (the project's bar) | 8 files, one for each level, mode and corner (SS, FF), each +0.00 ps (`make handoff`) | 8 files, each +0.00 ps (`make GRADE=1ghz handoff`) |
+| Scan | every chain shifts | 40 chains shifted through both levels (`make check-scan`) | 40 chains shifted (`make GRADE=1ghz check-scan`) |
 
-## RTL freeze
+## Earlier releases
 
-The RTL is frozen at commit 8578f15, its last change, which set the metadata
-queue to 105 entries (Open items); both levels of this release were synthesized
-from it. A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded with it.
+Earlier releases build from their own commits. Their records stay in `runs/`.
+
+| Release | What it is | Commit | Sign-off runs and record |
+|---|---|---|---|
+| 1.0.1 | the first hand-off at 900 MHz, with views on sign-off's extraction | a0018bb | `tile-09`, `top-14`; `runs/tile-09-release-1.0.1.rst`, `runs/top-14-release-1.0.1.rst` |
+| 1.1 | release 1.0.1 with the register `COUNT_HELD`, by an ECO on its routed top | 83a6ba1 (clean `make signoff`), 2c131ae | `eco-02` to `eco-04`; `runs/eco-02-count-held-layout.rst`, `runs/make-02-signoff-release-1.1.rst` |
+| 1.2 | release 1.1 at 1.0 GHz, both levels from their own flow | 2c131ae | `tile-1ghz-01` to `-04`, `top-1ghz-02` to `-05`; `runs/grade-01-chain-order-loss.rst` to `runs/grade-04-signoff.rst` |
+
+At commit 2c131ae `make top-final`, `make eco-layout` and `make GRADE=1ghz
+top-final` build releases 1.0.1, 1.1 and 1.2, and `make signoff` signs them
+off. The ECO's scripts and patches stay in the tree for that commit and are
+no longer part of the build or CI: `flow/eco_change.tcl`, `flow/eco_route.tcl`,
+`flow/eco_repair.tcl`, `flow/eco_common.tcl`, `scripts/eco_cones.py`,
+`eco/count_held_rtl.patch`, `signoff/pcf_top_eco.toml` and
+`designs/pcf_top_eco.json`.
+
+## RTL
+
+The RTL was frozen at commit 8578f15 for release 1.0. It has changed since
+for the `COUNT_HELD` register of release 1.1, now part of `rtl/`, and for the
+four repairs of release 1.3 (commits 9d49391, 1c20d21, d923493, 2482825 and
+25a1220), each made for a failing test at the ports. Both grades of the
+current releases are synthesized from it.
 
 | Level | Die outline | Die area | Core | Utilization |
 |---|---|---|---|---|
 | `pcf_tile` | 63.612 x 125.280 um | 7,969 um2 | 61.452 x 123.120 um inside a 1.08 um margin | sized for the specification's 52%; 54.5% at placement with taps, 56.9% routed |
-| `pcf_top` | 160 x 720 um, 4 x 18 bump pitches of 40 um | 115,200 um2 | 157.788 x 717.660 um | set by the tiles and the bumps; the top's own cells take 14,258 um2 routed |
+| `pcf_top` | 160 x 720 um, 4 x 18 bump pitches of 40 um | 115,200 um2 | 157.788 x 717.660 um | set by the tiles and the bumps; the top's own cells take 15,160 um2 routed in release 1.3 |
 
 ## Documents
 
@@ -232,8 +151,8 @@ test, and is recorded with it.
 - `doc/model.rst`: the reference model and the test cases
 - `runs/`: the record of each run that decided something, layout pictures,
   IR maps and excerpts of the sign-off reports
-- `eco/`: the RTL and bench patches of the release 1.1 ECO, with what was
-  simulated and the mutants of the new logic
+- `eco/`: the bench patches that the build applies to a copy of the locked
+  bench, and the RTL patch of release 1.1, with what was simulated
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and which step each runs
 
@@ -243,108 +162,86 @@ The build needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, Python 3 with the packages of
 `requirements.txt` (pytest, matplotlib, numpy; `make python-packages` installs
 them, and `make signoff`, `make checks` and `make handoff` run it first), the
-tools named in `tools/README.rst`, the SMT solver Z3 (`z3`, for the ECO's
-plan), and the sign-off command `signoff`, which is
+tools named in `tools/README.rst`, and the sign-off command `signoff`, which is
 the project's sign-off: only its SIGNOFF PASS signs a level off. `build/` holds
 every result and may be a link to a folder elsewhere.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the tile's equivalence, floorplan check and early sign-off. 10.2 minutes for its 12 steps in a clean clone of 1d3956f with an empty HOME on 15 cores, against a 20-minute aim (`runs/ci-timing.rst`); `.ci/run` in a clean clone of 2fb4cd4 with an empty HOME passed its 13 steps, the drop-in check's cases among them, in 7.4 minutes |
+| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the drop-in check's cases, the tile's equivalence, floorplan check and early sign-off. `.ci/run` in a clean clone of 1fcfeb7 with an empty HOME passed its 13 steps in 7.7 minutes, against a 20-minute aim (`runs/ci-timing.rst`) |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
-| `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty and netlist |
-| `make handoff` | every hand-off view of release 1.1 from the checkout in `build/handoff/1.1`, the top's from the ECO's layout, with a manifest that names the release (`doc/integration.rst`); each SDC file is read back alone at SS and FF and must agree with the project's constraints within 1 ps. `HANDOFF_RELEASE=1.0.1` builds release 1.0.1's views into `build/handoff/1.0.1` |
-| `make signoff` | both grades side by side, each in its own build folder: for 900 MHz every level to GDS and the ECO on the top, the sign-off command on the tile, the top and the ECO in turn, then the project's checks on release 1.0.1's levels and on the ECO's layout; for 1.0 GHz both levels, their sign-off and the project's checks on them; then the drop-in check of the grade's abstracts against release 1.1's. It exits 0 only when every step passed and otherwise names each step that failed. `SIGNOFF_GRADES=1ghz` (or `900mhz`) limits it to one grade; `SIGNOFF_FLAGS=--release` gives the release bars |
-| `make release` | every level to GDS, then the sign-off command with the release bars on each, the tile first |
+| `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty of both modes at three corners, and netlist |
+| `make handoff` | every hand-off view of release 1.3 in `build/handoff/1.3`, with a manifest that names the release (`doc/integration.rst`); each SDC file, one for each level, mode and corner, is read back alone at its corner and must agree with the project's constraints within 1 ps |
+| `make signoff` | both grades side by side, each in its own build folder: both levels to GDS, the sign-off command on the tile and then the top, and the project's checks on their layouts; then the drop-in check of the 1 GHz grade's abstracts against the 900 MHz grade's. It exits 0 only when every step passed and otherwise names each step that failed. `SIGNOFF_GRADES=1ghz` (or `900mhz`) limits it to one grade; `SIGNOFF_FLAGS=--release` gives the release bars |
+| `make release` | both levels to GDS, then the sign-off command with the release bars on each, the tile first |
 | `make checks` | the project's own checks, three at a time, each into `build/checks/logs`: scan shift, four-state reset, flat timing, the tile's timing view against flat timing, IR of every tile copy with its maps, SLVT share, tile utilization, equivalence of both final netlists; it names each check that failed |
 | `make ir-record RECORD_RUN=... RECORD_COMMIT=...` | the IR table and maps in `runs/`, renewed from the named sign-off runs in `build/` (`make check-ir` writes into `build/` only) |
-| `make eco-sources`, `make eco-synth` | the release 1.1 ECO's patched copy of the sources in `build/eco/src`, and its synthesis (`runs/eco-01-count-held-synthesis.rst`) |
-| `make eco-layout` | the release 1.1 top: the ECO's plan from release 1.0.1's routed top and the patched synthesis, then the change placed, routed, repaired, its final reports and GDS in `build/eco/layout` (`runs/eco-02-count-held-layout.rst`) |
-| `make eco-signoff`, `make eco-checks` | the sign-off command on the ECO's configuration (`signoff/pcf_top_eco.toml`), and the project's checks on the ECO's layout: scan shift, four-state reset, flat timing, IR of every tile copy, SLVT share, equivalence with the patched RTL |
-| `make try-tile-model-optimistic` | the view check tried on views made 6 ps optimistic; it passes when the check fails |
+| `make try-tile-model-optimistic`, `make try-tile-model-optimistic-shift` | the view check tried on views, or shift views, made 6 ps optimistic; each passes when the check fails |
 | `make try-floorplan-wide-channel` | the floorplan check tried on a copy of the top's taps floorplan with the spine widened from 12 to 16 um; it passes when the check fails on the channels (`runs/check-floorplan-bad-input.rst`) |
-| `GRADE=1ghz` with any target above | the 1 GHz grade (release 1.2) in `build/1ghz`: `make GRADE=1ghz tile-final top-final`, `make GRADE=1ghz handoff` (into `build/1ghz/handoff/1.2`, with the shift-mode Liberty views), `make GRADE=1ghz checks`; `GRADE=900mhz` is the default |
-| `make GRADE=1ghz check-drop-in`, `make GRADE=1ghz try-drop-in` | the grade's top and tile abstracts against release 1.1's (outline, symmetry, every pin's direction, use, shapes and order along its edge), from the default build folder; and the check tried on the grade's own abstracts with one pin moved by a pitch, renamed or the outline widened, where it must fail (`tests/drop_in_cases.py`) |
-| `make GRADE=1ghz try-tile-model-optimistic-shift` | the view check tried on shift views made 6 ps optimistic; it passes when the check fails |
-
-Releases from this checkout: release 1.0.1 is `make top-final` and `make
-handoff HANDOFF_RELEASE=1.0.1`; release 1.1 is `make eco-layout` and `make
-handoff`; release 1.2 is `make GRADE=1ghz top-final` and `make GRADE=1ghz
-handoff`. `make signoff` signs off all three.
+| `make GRADE=1ghz check-drop-in`, `make GRADE=1ghz try-drop-in` | the 1 GHz grade's top and tile abstracts against the 900 MHz grade's (outline, symmetry, every pin's direction, use, shapes and order along its edge); and the check tried on the grade's own abstracts with one pin moved by a pitch, renamed or the outline widened, where it must fail (`tests/drop_in_cases.py`) |
+| `make check-drop-in-1.1 RELEASE_1_1_BUILD=...` | either grade's abstracts against release 1.1's, from a build folder that release 1.1's commit made |
+| `GRADE=1ghz` with any target above | the 1 GHz grade (release 1.4) in `build/1ghz`: `make GRADE=1ghz tile-final top-final`, `make GRADE=1ghz handoff` (into `build/1ghz/handoff/1.4`), `make GRADE=1ghz checks`; `GRADE=900mhz` is the default |
 
 ## Open items
 
-Nothing is on the pending list. What is still open or thin, with its figure:
+What is still open or thin, with its figure:
 
-- `make signoff` of both grades together from a clean checkout was not run
-  (release 1.2's own run limits it to the grade, and release 1.1's part took 4
-  hours 4 minutes at 83a6ba1); release 1.1 was not signed off again in this
-  checkout, though its layouts rebuild with the same sha256 and slack figures.
-
-- The ECO's plan finds the changed endpoints by random values on 262,144
-  patterns. A difference that they miss would stay in the layout; the sign-off's
-  equivalence check with the patched synthesis and the equivalence tool's proof
-  against the patched RTL both found none.
-- In release 1.2 the top's VSS drop at workload power is 1.55% against its
-  share of 1.8%, worst at the program store's SRAMs (release 1.1: 1.40%).
-- Hold is the thinnest margin: +7.7 ps at FF at both levels of release 1.2,
-  +7.0 ps at FF at the top of release 1.1 (+7.6 ps
-  in release 1.0.1), in both modes, and +8.2 ps in the tile. Flat timing across
-  both levels gives the same at FF in both modes.
-- Setup fell from +86 ps to +53.9 ps in the tile and from +119 ps to +58.7 ps at
-  the top when the chains were stitched by clock gate (runs `tile-07`,
-  `top-11`). `runs/grade-01-chain-order-loss.rst` reads the cause: in the tile,
-  the A register loop's launch and capture now part at the tree's first level
-  in place of its fifth, which cost 21.1 ps of reconvergence credit, and the
-  repair stopped 18.3 ps short on its data path; at the top, a scan link ran
-  510 um in half a cycle. Release 1.1 keeps both. The 1 GHz grade fixes the
-  scan link (runs folded, longest link 199 um) and the repair (40 ps margin),
-  but its A loops still part near the tree's root (CRPR 11.6 ps): the stock
-  tree builder cuts the sinks by place and has no means to keep a group under
-  one branch.
-- The metadata queue has 105 entries: 71 packets in flight at line rate, 32 for
-  an egress stall of 64 cycles with minimum-size packets, and 2 for the
-  boundary registers. The bench's stall case filled 103 of them, so the depth
-  has no margin beyond the stated stall. Stalls within one burst of line-rate
-  traffic add up; a longer stall holds ingress and loses nothing.
+- Release 1.4's spine is 16 um, against the 12 um that the requirements allow
+  between tiles (`signoff/pending`, `runs/repairs-02-grade-spine.rst`). `make
+  GRADE=1ghz top-check` fails on its four channels across the spine. At 12 um
+  the grade's top kept 2 to 11 gcell edges over capacity at the upper west
+  payload SRAM's pin face in every run tried, where the ingress's cells in the
+  SRAMs' channel and in the west of the hub are joined across the SRAM on M6.
+  Moving that logic or the SRAMs' pins was not tried.
+- `make signoff`, which builds and signs off both grades from a clean
+  checkout in one command, was not run for releases 1.3 and 1.4. Each level
+  was signed off in the working checkout, one run at a time, and a clean clone
+  with an empty HOME rebuilt the layouts, byte for byte the same.
+- Both tops' global routes reach no overflow only through relief rounds that
+  pad cells near the last overflowing gcells: release 1.3 in the sixth of 8
+  rounds (15 edges after repair), release 1.4 in the sixth (3 after repair).
+  The route is not monotonic in small changes, and a later change upstream may
+  leave an edge, at which the stage stops.
+- Hold is the thinnest margin: +7.4 ps at FF at the top of release 1.3 and
+  +8.3 ps at release 1.4's, +8.2 ps and +7.7 ps in the tiles, in both modes.
+  Flat timing across both levels gives the same at FF.
+- The tile's A register loops part near the root of its clock tree: release
+  1.3's tile, which is release 1.0.1's, loses about 21 ps of reconvergence
+  credit there and its repair stops 18.3 ps short, and release 1.4's tile
+  (repair margin 40 ps) still loses 11.6 ps of CRPR
+  (`runs/grade-01-chain-order-loss.rst`). The stock tree builder cuts the sinks
+  by place and cannot keep a group under one branch.
+- The metadata queue's 106 entries leave no margin at two of the four phases
+  of a 64-cycle egress stall at line rate, where the count reaches 104 and 2
+  are kept back (`runs/queue-01-depth-after-window-queue.rst`). Stalls within
+  one burst of line-rate traffic add up; a longer stall holds ingress and loses
+  nothing.
 - In the tile, `u_decode.store_a` stuck at 1 survives the mutant check. It only
   opens the scratch word select when no instruction uses it, which by reading
-  changes no output, and the check's proof ended undecided at its frame bound.
-  The enable it defeats saves an estimated 0.05 mW a tile (testbench document,
-  Coverage and mutants).
-- The sign-off's rtl check proves all but 10 of the top's 73,572 compare points;
-  those (`u_ingress.meta_length`) rest on its 20,000 random cycles. The
+  changes no output. The enable it defeats saves an estimated 0.05 mW a tile
+  (testbench document, Coverage and mutants).
+- The sign-off's rtl check proves all but 10 of the top's 76,359 compare
+  points; those (`u_ingress.meta_length`) rest on its 20,000 random cycles. The
   equivalence tool's own proof of the same final netlist against the RTL
-  (`make check-equivalence`, `scan_en` held at 0) ended EQUIVALENT with exit
-  code 0, which leaves nothing undecided in the functional mode.
-- Release 1.0.1's clean runs (`tile-09`, `top-14`) did not compare the locked
-  limits: that checkout had no copy of them beside it, so the lock check was not
-  applicable there, and it passed alone in the working checkout. Release 1.1's
-  clean `make signoff` compared them in all three runs (`tile-10`, `top-15`,
-  `eco-04`).
-- Release 1.1's layout flow reads the kit's sequential Liberty, in which a clock gate
-  whose SE is held at 1 passes no rising edge in the timing tool, so the flow's
-  shift-mode repair does not see the registers behind clock gates. Sign-off and
-  the project's checks time them, and shift hold passes with +19.0 ps at SS and
-  +7.6 ps at FF. The hand-off's shift SDC files need a timer that passes the
-  gated clock in that case (`doc/integration.rst`, Views).
-- Release 1.1's timing views cover the functional mode only (release 1.2 adds
-  a shift-mode Liberty view of each level). Where the chip drives a
-  reset port from a register on the same clock, the top's view is tighter than
-  flat timing by the capture clock's arrival (353.6 ps at SS on `rst_core_n`),
+  (`make check-equivalence`, `scan_en` held at 0) ended EQUIVALENT, which
+  leaves nothing undecided in the functional mode.
+- The new tests' own limits are listed in the testbench document (What is not
+  covered): among them, the egress rate check allows 4 beats in 400 cycles,
+  early AXI4-Lite accesses across a lite reset are all taken at its first edge,
+  and the case with the core also in reset during a lite reset has no test.
+- Release 1.3's layout flow reads the kit's sequential Liberty, in which a
+  clock gate whose SE is held at 1 passes no rising edge in the timing tool,
+  so the flow's shift-mode repair does not see the registers behind clock
+  gates; release 1.4's flow reads the project's copy in which the gates pass
+  the clock. Sign-off and the project's checks time them in both.
+- Where the chip drives a reset port from a register on the same clock, the
+  top's view is tighter than flat timing by the capture clock's arrival,
   because its reset arcs carry the port's bound that ignores clock latency
   (`runs/handoff-03-top-exceptions.rst`).
-- Release 1.1's top's global route ended with 38 tracks over capacity on 38
-  gcell edges, none short of tracks; the detailed router closed them with no
-  violation. The grade's ends with none, but only after relief rounds that pad
-  cells near and on the nets of the last overflowing gcells: 4 edges after
-  repair, 0 after the fifth of at most 8 rounds, and the route is not monotonic
-  in small changes (`runs/grade-03-top-global-route.rst`). A later change
-  upstream may leave an edge, and the stage then stops.
 - The sign-off's DRC does not judge markers in rules that the kit's stock
-  blocks break too: 325,132 in 16 rules at the top, on the 231 of its 1,152
-  windows that the deck ran, and 18,340 in 10 rules in the tile, on 36 of its
-  91 windows. The other windows were not run.
+  blocks break too: 319,714 in 14 rules at release 1.3's top, on the 231 of
+  its 1,152 windows that the deck ran, and about 18,300 in 10 rules in each
+  tile, on 36 of its 91 windows. The other windows were not run.
 - Figures on paths and power of the SRAMs are estimates: their timing views
   are typical only, and their power is the stated 8 and 1.5 mW.
