@@ -2,7 +2,7 @@ source /opt/signoff/sdc.tcl
 
 # core clock
 # A speed grade's constraints give the grade's period in pcf_grade_core_period and then
-# read this file; without one, the core clock runs at 900 MHz as in release 1.1.
+# read this file; without one, the core clock runs at 900 MHz.
 set period 1111.0
 if {[info exists ::pcf_grade_core_period]} {
   set period $::pcf_grade_core_period

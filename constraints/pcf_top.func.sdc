@@ -5,7 +5,7 @@ source /opt/signoff/sdc.tcl
 # ports, so the two are timed together; clk_time comes from the timing unit and is
 # asynchronous to both.
 # A speed grade's constraints give the grade's core period in pcf_grade_core_period and
-# then read this file; without one, the core clock runs at 900 MHz as in release 1.1.
+# then read this file; without one, the core clock runs at 900 MHz.
 set core_period 1111.0
 if {[info exists ::pcf_grade_core_period]} {
   set core_period $::pcf_grade_core_period

@@ -1,4 +1,4 @@
-# The 1 GHz grade: release 1.1's functional constraints of the top with the core clock at
+# The 1 GHz grade: the top's functional constraints with the core clock at
 # 1.000 ns and clk_lite, divided by two, at 2.000 ns. The stream and AXI4-Lite delays
 # (500, 555 and 890 ps) are the MAC's, the DMA engine's and the host bridge's and stay as
 # they are; clk_time stays at 4.0 ns.

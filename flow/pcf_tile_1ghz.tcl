@@ -1,9 +1,9 @@
-# The 1 GHz grade of the tile: release 1.1's tile settings (flow/pcf_tile.tcl) with the
-# grade's constraints. Outline, pins, grid and tree targets stay as in release 1.1.
+# The 1 GHz grade of the tile: the tile's settings (flow/pcf_tile.tcl) with the grade's
+# constraints. Outline, pins, grid and tree targets stay as at 900 MHz.
 set func_sdc constraints/pcf_tile_1ghz.func.sdc
 
 # floorplan
-# The core is release 1.1's, 61.452 x 123.120 um inside the same 1.08 um margin (a die of
+# The core is the 900 MHz tile's, 61.452 x 123.120 um inside the same 1.08 um margin (a die of
 # 63.612 x 125.280 um), so that the tile drops into the top's floorplan in its place.
 set core_size {61.452 123.120}
 

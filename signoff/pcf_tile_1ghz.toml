@@ -1,5 +1,4 @@
-# The 1 GHz grade of the tile (release 1.2): release 1.1's tile from its patched sources,
-# with the core clock at 1.000 ns. The rest is as in signoff/pcf_tile.toml.
+# The 1 GHz grade of the tile (release 1.4), with the core clock at 1.000 ns. The rest is as in signoff/pcf_tile.toml.
 include = "signoff/pcf_tile_1ghz.limits.toml"
 design = "designs/pcf_tile_1ghz.json"
 

@@ -1,5 +1,5 @@
-# The 1 GHz grade of the top (release 1.2): release 1.1's top from its patched sources, with
-# the core clock at 1.000 ns and clk_lite at 2.000 ns, built afresh with the grade's tiles.
+# The 1 GHz grade of the top (release 1.4), with the core clock at 1.000 ns and clk_lite at
+# 2.000 ns, built with the grade's tiles.
 # The rest is as in signoff/pcf_top.toml.
 include = "signoff/pcf_top_1ghz.limits.toml"
 design = "designs/pcf_top_1ghz.json"

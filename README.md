@@ -22,10 +22,10 @@ it (`eco/top_repairs_tests.patch`, testbench document).
 
 | Repair | Releases 1.1 and 1.2 | Releases 1.3 and 1.4 |
 |---|---|---|
-| Window queue of six entries in place of five, and a metadata queue of 106 entries in place of 105 | a packet start held for a cycle at the start of every line-rate burst and after an odd start spacing (70 cycles in 2,000 packets with 10% of 3 to 7 beats) | each start taken max(beats of the previous packet, 2) cycles after the one before while the ring and the queue have room; a 64-cycle egress stall at line rate still holds ingress in no cycle |
+| Window queue of six entries in place of five, and a metadata queue of 106 entries in place of 105 | a packet start held for a cycle at the start of every line-rate burst and after an odd start spacing | each start taken max(beats of the previous packet, 2) cycles after the one before while the ring and the queue have room; a 64-cycle egress stall at line rate still holds ingress in no cycle |
 | `s_axis_tready` and the AXI4-Lite readies and valids gated by the settled domain reset | a beat, or a request, taken at the third edge of a domain reset, and the request never answered | nothing taken from the third edge after a reset port falls; an access taken earlier and not answered gets SLVERR after the reset (`doc/interface.rst`, Register map) |
 | The front busy for an admitted start only | with capture stopped, program and `PROG_LEN` writes refused and `STATUS.IDLE` low at random under traffic | the writes answer OKAY and `STATUS` reads 0x01 |
-| The compactor gives a record's completing tail and the next record's first chunk one cycle | egress at 0.8 beat a cycle for records of unequal length (56 and 72 bytes) | one beat a cycle |
+| The compactor gives a record's completing tail and the next record's first chunk one cycle | egress at 0.8 beat a cycle for records of 56 and 72 bytes in turn (320 beats in 400 cycles in the bench) | one beat a cycle |
 
 Both grades are new layouts from synthesis with one floorplan and one flow:
 the placement density, channels and chain order that release 1.2 brought in
