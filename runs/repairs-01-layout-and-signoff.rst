@@ -171,7 +171,10 @@ their GDS and views (``make tile-final top-final top-views``, with and without
 ``GRADE=1ghz``). The final DEF and GDS of all four layouts, the tops' LEF and the
 slow Liberty of each level have the sha256 of the layouts that the sign-off runs
 judged. ``.ci/run`` in a clean clone of 1fcfeb7 with an empty HOME passed its 13
-steps in 462 s. A clean clone of 70f9766 had failed CI's tile views step: with
+steps in 462 s, and in one of 04c2f6e in 420 s. At 04c2f6e, with comments changed
+in the constraints and flow settings, both grades rebuilt from synthesis in the
+working checkout came out with the same sha256 for every final DEF and GDS and
+their views. A clean clone of 70f9766 had failed CI's tile views step: with
 the clock gate Liberty copies not yet made, make took a shift view for a
 functional one and asked for a corner named ``shift_slow``. The views' rules now
 name their own targets.
