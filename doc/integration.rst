@@ -301,8 +301,17 @@ Resets
 
 Each domain has its own active-low reset: ``rst_core_n`` for ``clk_core``,
 ``rst_lite_n`` for ``clk_lite`` and ``rst_time_n`` for ``clk_time``. Each
-reset port drives only its domain's reset synchronizer, so it may be asserted
-and released at any time and in any order with respect to the others.
+reset port drives only its domain's reset synchronizer, so after power-up it
+may be asserted and released at any time and in any order with respect to the
+others.
+
+At power-up, ``rst_core_n`` must be asserted no later than ``rst_lite_n`` is
+first released, and the AXI4-Lite master must present no request until the
+lite domain has left that first reset. The slave keeps a record of the access
+that a lite reset cut, so that it can answer it after the reset, and only a
+core reset clears that record. Without this order the record can hold its
+power-up value, and the slave then answers an access that it never took.
+Asserting all three resets together meets the rule.
 
 Assertion is asynchronous into the synchronizer, and the domain reset follows
 at the second rising edge, through two plain flip-flops. The last of these
@@ -315,8 +324,8 @@ rising edges after the release. The clock must therefore run while a reset is
 applied. A pulse of any width above the synchronizer flip-flops' minimum then
 holds the domain in reset for at least two cycles.
 
-The block needs no sequence between the three resets, but the chip should
-know of three dependencies:
+The block needs no other sequence between the three resets, but the chip
+should know of three dependencies:
 
 * Ingress is not ready after a core reset until the first time value has
   crossed from the time domain, so ``clk_time`` must run and ``rst_time_n`` be

@@ -410,7 +410,7 @@ Outcomes of each access
      - OKAY; capture enable changes admission at the next packet start
    * - any access
      - address taken at edge 2 of a lite reset or earlier, response not taken by edge 2
-     - SLVERR, read data 0, raised at the first edge after the lite domain leaves reset and before any new access is taken; a write may or may not have taken effect. If the core domain is also in reset in some cycle of the lite reset, as at power-up, no response is given
+     - SLVERR, read data 0, raised at the first edge after the lite domain leaves reset and before any new access is taken; a write may or may not have taken effect. If the core domain is in reset at some ``clk_lite`` edge between the address being taken and the lite domain leaving reset, no response is given. At power-up the resets must follow the order given in the integration notes (Resets)
 
 ``CONTROL``, ``PROG_LEN`` and the program store are only read by the core. A
 program write while capture runs can never change the instructions of a pass.

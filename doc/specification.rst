@@ -646,6 +646,15 @@ without reading its beats. For a captured packet it reads the first
 header and packs the record into its ring's accumulator at that ring's fill
 offset.
 
+Each chunk of 32 record bytes takes one cycle and one payload beat. A
+record's last chunk that holds only the upper half of a beat already read
+needs no beat of its own, so it shares the cycle of the next record's first
+chunk. Such a cycle can complete two egress beats. An output queue of four
+beats holds them while egress takes one a cycle, and the compactor stops only
+when the queue has no room for what it offers. The cycles that follow, which
+complete one beat or none, drain the queue, so the second beat costs the
+compactor no cycle.
+
 Record format
 ~~~~~~~~~~~~~
 
@@ -730,7 +739,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - All packet state is cleared, the record in progress is cut, counters and the core's time copy are cleared, and the ``PROG_LEN`` copy is marked stale. Ingress is not ready during the reset, and after it until the first time value has crossed from the time domain. The parser then discards beats up to the next end of packet, because the MAC may be mid-packet. They are counted as one packet in ``COUNT_DISCARDED``, and if the MAC was between packets they are the whole next packet. Lite registers and the program store keep their contents. AXI4-Lite accesses to core state get SLVERR during the reset.
+     - All packet state is cleared, the record in progress is cut, counters and the core's time copy are cleared, and the ``PROG_LEN`` copy is marked stale. Ingress is not ready during the reset, and after it until the first time value has crossed from the time domain. The parser then discards beats up to the next end of packet, because the MAC may be mid-packet. They are counted as one packet in ``COUNT_DISCARDED``, and if the MAC was between packets they are the whole next packet. Lite registers and the program store keep their contents. AXI4-Lite accesses to core state get SLVERR during the reset. An access that a lite reset cut and that has not been answered gets no response.
    * - ``rst_lite_n``
      - Registers return to their defaults, which clears capture enable. The core admits no new packet and drains those in flight. The time unit keeps its increment and value. AXI4-Lite takes nothing and raises no valid while the domain is in reset.
    * - ``rst_time_n``

@@ -167,13 +167,22 @@ module pcf_compactor
   logic         current_pure_tail;
   logic [127:0] held;
 
-  // stall; a beat waiting in the second register goes out first
+  // The merge stage offers up to two beats a cycle and egress takes one. It
+  // stalls only when the output queue can't hold what it offers, so a cycle
+  // without a beat gives back the one with two. The beat that egress takes in
+  // the same cycle is not counted as room, so that no slot is written while
+  // it is read.
+  localparam int OUT_DEPTH = 4;
+
   logic         out_pending;
-  logic         second_valid;
+  logic         out_second;
+  logic [2:0]   out_count;
+  logic [2:0]   out_offered;
   logic         stall;
   logic         advance;
 
-  assign stall = out_pending & (second_valid | ~record_ready);
+  assign out_offered = out_count + 3'(out_pending) + 3'(out_second);
+  assign stall = out_pending & (out_offered > 3'(OUT_DEPTH));
   assign advance = ~stall;
 
   logic                  marker_due;
@@ -224,7 +233,7 @@ module pcf_compactor
 
   // A last chunk without a beat goes out beside the next record's first
   // chunk, so records pack without a spare cycle. When both complete a beat,
-  // the chunk's beat follows from the second register.
+  // the chunk's beat follows from the output queue.
   assign tail_alone = current_active & current_last & current_pure_tail;
 
   assign head_size = (head_chunks == 9'd0) ? 6'(head_last_size) + 6'd1 : 6'd32;
@@ -330,7 +339,6 @@ module pcf_compactor
   logic [31:0]           out_keep;
   logic [31:0]           out_from_chunk;
   logic [31:0]           out_from_tail;
-  logic                  out_second;
   logic [1:0]            second_ring;
   logic                  second_from_tail;
   logic [31:0]           fill_mask;
@@ -493,13 +501,8 @@ module pcf_compactor
   // second beat, the chunk's, when a tail completes a beat in the same cycle
   logic [247:0] second_accumulator;
   logic [255:0] second_next;
-  logic [255:0] second_data;
-  logic [1:0]   second_dest;
-  logic         second_load;
-  logic         second_clk;
 
   assign second_accumulator = accumulator[second_ring];
-  assign second_load = advance & out_second;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_second_lane
     if (lane < 31) begin : g_stored
@@ -517,33 +520,71 @@ module pcf_compactor
     end
   end
 
-  pcf_clock_gate u_second_gate (
-    .clk      (clk_core),
-    .enable   (second_load),
-    .scan_en  (scan_en),
-    .gated_clk(second_clk)
-  );
+  // output queue
+  localparam int BEAT_BITS = 256 + 32 + 2 + 1;
 
-  always_ff @(posedge second_clk) begin
-    second_data <= second_next;
-    second_dest <= second_ring;
+  logic [BEAT_BITS-1:0] first_beat;
+  logic [BEAT_BITS-1:0] second_beat;
+  logic [BEAT_BITS-1:0] queue_slot [OUT_DEPTH];
+  logic [BEAT_BITS-1:0] queue_head;
+  logic [BEAT_BITS-1:0] record_beat;
+  logic [1:0]           queue_write;
+  logic [1:0]           queue_read;
+  logic                 queue_valid;
+  logic                 record_take;
+  logic                 first_push;
+  logic                 second_push;
+
+  assign first_beat = {out_last, out_ring, out_keep, out_data};
+  assign second_beat = {1'b0, second_ring, 32'hffff_ffff, second_next};
+  assign first_push = advance & out_pending;
+  assign second_push = advance & out_second;
+
+  // Every beat offered enters the queue. One that egress takes at once is
+  // read out of it in the same cycle, so the port shows the stage's beat
+  // while the queue is empty.
+  for (genvar slot = 0; slot < OUT_DEPTH; slot++) begin : g_queue
+    logic                 first_here;
+    logic                 second_here;
+    logic                 slot_clk;
+    logic [BEAT_BITS-1:0] slot_word;
+
+    assign first_here = first_push & (queue_write == 2'(slot));
+    assign second_here = second_push & (queue_write + 2'd1 == 2'(slot));
+
+    pcf_clock_gate u_slot_gate (
+      .clk      (clk_core),
+      .enable   (first_here | second_here),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_word <= first_here ? first_beat : second_beat;
+    end
+
+    assign queue_slot[slot] = slot_word;
   end
+
+  assign queue_valid = out_count != 3'd0;
+  assign queue_head = queue_slot[queue_read];
+  assign record_take = record_valid & record_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      second_valid <= 1'b0;
-    end else if (second_load) begin
-      second_valid <= 1'b1;
-    end else if (record_ready) begin
-      second_valid <= 1'b0;
+      queue_write <= '0;
+      queue_read <= '0;
+      out_count <= '0;
+    end else begin
+      queue_write <= queue_write + 2'(first_push) + 2'(second_push);
+      queue_read <= queue_read + 2'(record_take);
+      out_count <= out_count + 3'(first_push) + 3'(second_push) - 3'(record_take);
     end
   end
 
-  assign record_valid = second_valid | out_pending;
-  assign record_data = second_valid ? second_data : out_data;
-  assign record_keep = second_valid ? 32'hffff_ffff : out_keep;
-  assign record_dest = second_valid ? second_dest : out_ring;
-  assign record_last = ~second_valid & out_last;
+  assign record_beat = queue_valid ? queue_head : first_beat;
+  assign record_valid = queue_valid | out_pending;
+  assign {record_last, record_dest, record_keep, record_data} = record_beat;
 
   // busy
   logic accumulators_filled;
@@ -563,7 +604,7 @@ module pcf_compactor
                  | tail_valid
                  | chunk_valid
                  | out_pending
-                 | second_valid
+                 | queue_valid
                  | accumulators_filled
                  | marker_due;
     end

@@ -111,19 +111,19 @@ module pcf_regs
   assign s_axil_rvalid = read_response && lite_port_rst_n;
 
   // Accesses taken and not yet answered. The lite reset keeps them, so that
-  // each is answered once the domain leaves reset. Both domains in reset at
-  // once, as at power-up, clear them.
+  // each is answered once the domain leaves reset. A core reset clears them,
+  // which is what clears their power-up state.
   always_ff @(posedge clk_lite) begin
-    if (!rst_lite_n && core_in_reset) begin
+    if (core_in_reset) begin
       write_owed <= 1'b0;
       read_owed <= 1'b0;
     end else begin
-      if (s_axil_awready) begin
+      if (s_axil_awvalid && s_axil_awready) begin
         write_owed <= 1'b1;
       end else if (s_axil_bvalid && s_axil_bready) begin
         write_owed <= 1'b0;
       end
-      if (s_axil_arready) begin
+      if (s_axil_arvalid && s_axil_arready) begin
         read_owed <= 1'b1;
       end else if (s_axil_rvalid && s_axil_rready) begin
         read_owed <= 1'b0;
