@@ -80,7 +80,17 @@
        if (mac_sent < 0 && mac_queue.size() != 0 && !mac_pause && !gap) begin
          if (sent_count >= SENT_MAX) begin
            stop_run("bench: sent table full");
-@@ -1775,6 +1827,74 @@
+@@ -1742,7 +1794,8 @@
+     if (m_axis_tvalid && m_axis_tready && rst_core_n) begin
+       egress_beat(int'(m_axis_tdest), m_axis_tdata, m_axis_tkeep, m_axis_tlast);
+     end
+-    egress_held = m_axis_tvalid && !m_axis_tready && rst_core_n;
++    // a power-on with the resets apart starts from a random state, so egress is judged from the first core reset
++    egress_held = m_axis_tvalid && !m_axis_tready && rst_core_n && core_release_ps != EDGE_NEVER;
+     if (!m_axis_tready) begin
+       egress_stall_cycle = core_cycle;
+     end
+@@ -1775,6 +1828,74 @@
      end
    end
  
@@ -155,7 +165,7 @@
    // counts since the core reset, as the bench knows them
    function automatic void tally(int e, output int admitted, output int discarded, output int captured,
                                  output int dropped, output int cut);
-@@ -2201,6 +2321,29 @@
+@@ -2201,6 +2322,29 @@
        end
      endtask
  
@@ -185,7 +195,82 @@
      // idle point: traffic stopped, pipeline idle, every expected record arrived whole
      task automatic settle(input string what);
        if (mac_sent >= 0 || (mac_queue.size() != 0 && !mac_pause)) begin
-@@ -2556,13 +2699,20 @@
+@@ -2546,6 +2690,74 @@
+       end
+     endtask
+ 
++    // Power-on with the resets apart, from a random state: every reset port
++    // high for 12 cycles, then the core and time resets together, then the lite
++    // reset alone. The register port stays idle with bready and rready low until
++    // the lite reset ends, so no response may follow. Egress is held until the
++    // core reset acts, because outputs mean nothing before it.
++    task automatic power_on_apart();
++      int lite_edge;
++      bit answered;
++      dma_mode = DMA_HOLD;
++      clocks_running = 1'b1;
++      repeat (12) @(posedge clk_core);
++
++      // core and time resets
++      core_reset_begin();
++      drive_rst_time_n = 1'b0;
++      -> drive_inputs;
++      note_time_reset_assert();
++      repeat (20) @(posedge clk_core);
++      @(posedge clk_lite);
++      drive_rst_core_n = 1'b1;
++      drive_rst_time_n = 1'b1;
++      -> drive_inputs;
++      note_time_reset_release();
++      core_release_ps = now_ps();
++      core_reset_window = 1'b0;
++      dma_mode = DMA_READY;
++
++      // lite reset alone
++      repeat (40) @(posedge clk_core);
++      assert_async(2*core_period_ps);
++      drive_rst_lite_n = 1'b0;
++      -> drive_inputs;
++      repeat (10) @(posedge clk_lite);
++      @(posedge clk_lite);
++      drive_rst_lite_n = 1'b1;
++      drive_bready = 1'b1;
++      drive_rready = 1'b1;
++      -> drive_inputs;
++      mirror_lite_reset();
++      answered = 1'b0;
++      for (lite_edge = 1; lite_edge <= 40; lite_edge++) begin
++        @(posedge clk_lite);
++        if (!answered && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
++          answered = 1'b1;
++          fail($sformatf("power-on with the resets apart: response at clk_lite edge %0d after the lite reset with no access taken (bvalid %b bresp %s, rvalid %b rresp %s rdata 0x%08h)",
++                         lite_edge, s_axil_bvalid, response_name(s_axil_bresp), s_axil_rvalid,
++                         response_name(s_axil_rresp), s_axil_rdata));
++        end
++      end
++      drive_bready = 1'b0;
++      drive_rready = 1'b0;
++      -> drive_inputs;
++      read_expect(REG_ID, OKAY, ID_VALUE, 32'hffff_ffff, "ID after power-on with the resets apart");
++
++      set_admission(ADMISSION_OFF, -1);
++      if (marker_next != 4) begin
++        repeat (2000) begin
++          @(posedge clk_core);
++          if (marker_next == 4) begin
++            break;
++          end
++        end
++      end
++      if (marker_next != 4) begin
++        stop_run("the reset markers did not leave after power-on");
++      end
++    endtask
++
+     // The parser discards up to the first end of packet after a core reset,
+     // so one packet goes through with capture disabled before any test.
+     task automatic settle_parser();
+@@ -2556,13 +2768,20 @@
  
      // one segment of a case at line rate: load, enable, send, stop, check
      task automatic run_segment(input int slot, input int segment, input int words, input bit counters,
@@ -207,7 +292,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        stop_capture(1'b0);
        if (counters) begin
-@@ -2577,7 +2727,8 @@
+@@ -2577,7 +2796,8 @@
        int lowest;
        lowest = 1000;
        for (int s = 0; s < case_segments(slot); s++) begin
@@ -217,7 +302,7 @@
          if (segment_count(slot, s) >= 64) begin
            if (rate < lowest) begin
              lowest = rate;
-@@ -2711,13 +2862,16 @@
+@@ -2711,13 +2931,16 @@
        int slot;
        int first_sent;
        int rate;
@@ -234,7 +319,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        $display("FIGURE packets_per_kcycle %0d", rate);
  
-@@ -2729,6 +2883,47 @@
+@@ -2729,6 +2952,47 @@
        end
        stop_capture(1'b0);
        checkpoint("workload");
@@ -282,7 +367,7 @@
      endtask
  
      // the bench's own header layers: IPv4 and IPv6 at each of the seven
-@@ -2842,6 +3037,59 @@
+@@ -2842,6 +3106,126 @@
        run_all_segments(slot, need_rate);
      endtask
  
@@ -339,10 +424,89 @@
 +      checkpoint(what);
 +    endtask
 +
++    // 64-byte packets at line rate that take their ring from byte 4 and their
++    // capture length from byte 5 (ldb [4]; and #3; lsh #16; tax; ldb [5]; or x;
++    // ret a). Capture lengths come in pairs, c then 96 - c with c from 32 to 64,
++    // or 56 and 40 in turn, so that records of 48 to 80 bytes average 64 bytes.
++    // Egress must move one beat in every cycle of the burst's middle half and
++    // ingress must never wait.
++    task automatic paired_records(input bit random_pairs, input bit random_rings, input int packets);
++      string what;
++      int first;
++      int first_sent;
++      int held_before;
++      int capture;
++      int ring;
++      int a;
++      int b;
++      longint cycles;
++      longint beats;
++      what = random_pairs ? "capture lengths c and 96 - c" : "capture lengths 56 and 40";
++      what = {what, random_rings ? " on random rings" : " on ring 1"};
++      lane_program[0] = instruction(8'h30, 4);
++      lane_program[1] = instruction(8'h54, 3);
++      lane_program[2] = instruction(8'h64, 16);
++      lane_program[3] = instruction(8'h07, 0);
++      lane_program[4] = instruction(8'h30, 5);
++      lane_program[5] = instruction(8'h4c, 0);
++      lane_program[6] = instruction(8'h16, 0);
++      lane_length = 7;
++      load_words(0, 6);
++      write_expect(REG_PROG_LEN, 32'd7, 4'hf, OKAY, "program length");
++
++      // packets
++      first = BUILT_SLOT*CASE_PACKETS + built_count;
++      for (int n = 0; n < packets; n++) begin
++        if (n % 2 == 0) begin
++          capture = random_pairs ? $urandom_range(32, 64) : 56;
++        end else begin
++          capture = 96 - capture;
++        end
++        ring = random_rings ? $urandom_range(3) : 1;
++        build_header($urandom_range(255), $urandom_range(1), 0, 16'h8847, 4, 0, 5, 17, -1, 64);
++        built_buffer[4] = 8'({6'($urandom_range(63)), 2'(ring)});
++        built_buffer[5] = 8'(capture);
++        void'(add_built(1'($urandom_range(1))));
++      end
++      predict_built(first, packets);
++
++      // burst
++      start_capture(1'b0);
++      spacing_begin(what, held_before);
++      first_sent = sent_count;
++      queue_packets(first, packets);
++      wait_sent();
++      spacing_end(held_before);
++      a = first_sent + packets / 4;
++      b = first_sent + 3*packets / 4;
++      cycles = sent_start_cycle[b] - sent_start_cycle[a];
++      beats = sent_start_beats[b] - sent_start_beats[a];
++      $display("%0d ps %s: %0d egress beats in the %0d cycles of the burst's middle half", now_ps(), what, beats,
++               cycles);
++      if (beats < cycles - 4) begin
++        fail($sformatf("%s: egress moved %0d beats in %0d cycles at line rate (%0d a 1,000 cycles), one a cycle expected",
++                       what, beats, cycles, (beats * 1000) / cycles));
++      end
++      stop_capture(1'b0);
++      checkpoint(what);
++    endtask
++
      // egress held until ingress stops, then released; every record checked
      task automatic fill_and_release(input int slot, input int packets, input string what);
        int first_sent;
-@@ -3031,6 +3279,24 @@
+@@ -2953,6 +3337,11 @@
+       end
+       stall_at_line_rate(workload, 500, 300, 1'b1, "egress stall of 500 cycles");
+ 
++      // records of unequal length that average 64 bytes, egress never stalled
++      paired_records(1'b1, 1'b0, 2000);
++      paired_records(1'b1, 1'b1, 1000);
++      paired_records(1'b0, 1'b1, 1000);
++
+       // random egress stalls at line rate
+       load_program(mixed, 0, segment_prog_len(mixed, 0));
+       start_capture(1'b0);
+@@ -3031,6 +3420,24 @@
        stop_traffic();
        checkpoint("core reset with ingress held");
  
@@ -367,7 +531,7 @@
        stop_capture(1'b0);
        checkpoint("end of core resets");
        check_store("program store after core resets");
-@@ -3258,6 +3524,297 @@
+@@ -3258,6 +3665,297 @@
        check_store("program store after the stops");
      endtask
  
@@ -665,7 +829,7 @@
      task automatic test_registers();
        int slot;
        logic [31:0] data;
-@@ -3460,6 +4017,7 @@
+@@ -3460,6 +4158,7 @@
        checkpoint("counting");
        check_store("program store after refused writes");
        read_expect(REG_PROG_LEN, OKAY, 32'd64, 32'hffff_ffff, "PROG_LEN after refused writes");
@@ -673,7 +837,7 @@
  
        // a long core reset: core state refuses, CONTROL still answers
        core_reset_begin();
-@@ -3518,6 +4076,12 @@
+@@ -3518,6 +4217,12 @@
        check_lite_defaults("registers after a lite reset");
        check_store("program store after a lite reset");
  
@@ -686,7 +850,24 @@
        // A core reset that lands while a program write or read waits for the
        // core answers SLVERR, or OKAY if the access finished first. After
        // SLVERR the word may hold either value, since the write can reach the
-@@ -3751,7 +4315,7 @@
+@@ -3746,12 +4451,23 @@
+       "limits": watchdog_ps = 40_000_000;
+       default: watchdog_ps = 80_000_000;
+     endcase
+-    seq.power_on();
++    // the lite reset run powers on with every reset port high
++    if (test_name == "reset_lite") begin
++      drive_rst_core_n = 1'b1;
++      drive_rst_lite_n = 1'b1;
++      drive_rst_time_n = 1'b1;
++      rst_core_n = 1'b1;
++      rst_lite_n = 1'b1;
++      rst_time_n = 1'b1;
++      seq.power_on_apart();
++    end else begin
++      seq.power_on();
++    end
+     case (test_name)
        "workload": seq.test_workload();
        "headers": seq.test_headers();
        "opcodes": seq.test_opcodes();
