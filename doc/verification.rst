@@ -79,11 +79,19 @@ of ``clk_core``, so it has twice the period and rising edges aligned with it.
 ``scan_in`` are held at 0, and so is ``test_mode`` except in one step of
 ``registers``.
 
-All three resets are asserted from time 0 and released in a random order. A
-reset in mid-traffic is asserted at a random point of a cycle. ``rst_core_n``
-and ``rst_lite_n`` are released at a rising edge of ``clk_lite``, in the same
-cycle as the register access that must follow them, and ``rst_time_n`` is
-released at a random time with the access at the next edge of ``clk_lite``.
+All three resets are asserted from time 0 and released in a random order,
+except in ``reset_lite``, which powers on with the resets apart. There every
+reset port is high for the first 12 cycles of ``clk_core``, then
+``rst_core_n`` and ``rst_time_n`` are low for 20 cycles and released together
+at a rising edge of ``clk_lite``, and 40 cycles later ``rst_lite_n`` is low
+for 11 edges of ``clk_lite`` and released at an edge of ``clk_lite``.
+Egress stays not ready and no output is judged until ``rst_core_n`` falls. In
+every run ``rst_core_n`` is asserted no later than the first release of
+``rst_lite_n``. A reset in mid-traffic is asserted at a random point of a
+cycle. ``rst_core_n`` and ``rst_lite_n`` are released at a rising edge of
+``clk_lite``, in the same cycle as the register access that must follow them,
+and ``rst_time_n`` is released at a random time with the access at the next
+edge of ``clk_lite``.
 Reset lengths are drawn from 1 to 20 cycles of the reset's own clock.
 
 Edges after a reset port falls are counted as 1, 2, 3 and so on, edge 1
@@ -260,7 +268,7 @@ and exactly from then on (see "What is not covered").
 Runs
 ----
 
-Every run starts with the power-on reset, the four markers, and one packet with
+Every run starts with a power-on reset, the four markers, and one packet with
 capture disabled, which absorbs the parser's discard up to the first end of
 packet after a core reset.
 
@@ -294,16 +302,16 @@ packet after a core reset.
      - Admission and ingress flow control (cut at 9,600) and Record format
    * - ``+test=backpressure``
      - mixed, workload
-     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked, with ``COUNT_HELD`` at least 400 while ingress is held. Then the workload's program and packets at line rate in five bursts, each with one egress stall after 300 to 324 packets and 400 packets behind it: four of 64 cycles at four phases of the pass, where ``s_axis_tready`` must never fall from the stall to the end of the burst, and one of 500 cycles, which must hold ingress. ``COUNT_HELD`` is read before each of these bursts, at its stall and after it, and must not rise over a 64-cycle stall and must rise over the 500-cycle one. Each burst is followed by a checkpoint. Last, random egress stalls at line rate
-     - Admission and ingress flow control, Payload buffer and compactor (queue depth), and the ingress overrun row
+     - egress held until ingress stops for 400 cycles, first with mixed packets (the ring fills) and then with minimum-size packets (the queue fills), released, every record checked, with ``COUNT_HELD`` at least 400 while ingress is held. Then the workload's program and packets at line rate in five bursts, each with one egress stall after 300 to 324 packets and 400 packets behind it: four of 64 cycles at four phases of the pass, where ``s_axis_tready`` must never fall from the stall to the end of the burst, and one of 500 cycles, which must hold ingress. ``COUNT_HELD`` is read before each of these bursts, at its stall and after it, and must not rise over a 64-cycle stall and must rise over the 500-cycle one. Each burst is followed by a checkpoint. Then three bursts of the bench's own 64-byte packets at line rate with egress never stalled, under a 7-instruction program that takes the ring from byte 4 and the capture length from byte 5: 2,000 packets on ring 1 with capture lengths in pairs of c and 96 - c, c drawn from 32 to 64 for each pair, 1,000 such packets on random rings, and 1,000 with capture lengths of 56 and 40 in turn on random rings. Records are 48 to 80 bytes long and 64 on average. Start spacing is checked, ``COUNT_HELD`` must not rise over a burst, and between the starts of the packets at a quarter and at three quarters of each burst egress must move no fewer beats than there are cycles, less 4. Last, random egress stalls at line rate
+     - Pass schedule and throughput, Admission and ingress flow control, Payload buffer and compactor (queue depth), and the ingress overrun row
    * - ``+test=reset_core``
      - mixed
      - four core resets at random points of line-rate traffic with random egress stalls, capture left enabled, the third held while core state is accessed. Then ingress held for 200 cycles by an egress stall and a core reset with records in flight and the MAC between packets, after which ``COUNT_HELD`` reads 0, and a core reset while ingress is held and the MAC is in mid-packet. Last, four core resets of 1 to 20 cycles at line rate with egress always ready, each of which must find a beat offered at edge 3. A ``COUNT_ADMITTED`` or ``COUNT_HELD`` read, in turn, comes in the first cycle after each reset, and registers and program store are checked afterwards
      - Reset table (``rst_core_n``), Clocks, resets and modes (no transfer in reset), the rows on cut records, accesses in reset and the first stamp, and the first and third rows of the second reading
    * - ``+test=reset_lite``
      - mixed
-     - four lite resets in traffic after one or two increment and set writes, a ``CONTROL`` or ``COUNT_HELD`` read, in turn, in the first cycle after each, register defaults, the drain of the packets in flight, time read across the reset. In two rounds capture is enabled again before the drain ends and the next packets run with ``PROG_LEN`` 1
-     - Reset table (``rst_lite_n``), Program length, the rows on crossing resets and ``PROG_LEN``, and the second and third rows of the second reading
+     - power-on with the resets apart (see "Clocks and resets"). The register port is idle, with ``s_axil_bready`` and ``s_axil_rready`` low until the release of ``rst_lite_n`` and high for 40 edges of ``clk_lite`` after it, at which neither ``s_axil_bvalid`` nor ``s_axil_rvalid`` may be high, since no access was taken. An ``ID`` read must then answer OKAY with the ID. Then four lite resets in traffic after one or two increment and set writes, a ``CONTROL`` or ``COUNT_HELD`` read, in turn, in the first cycle after each, register defaults, the drain of the packets in flight, time read across the reset. In two rounds capture is enabled again before the drain ends and the next packets run with ``PROG_LEN`` 1
+     - Reset table (``rst_lite_n``), Program length, the outcome table, the rows on crossing resets and ``PROG_LEN``, and the second and third rows of the second reading
    * - ``+test=reset_time``
      - mixed
      - five time resets in traffic after one or two increment and set writes, a ``TIME_SET_HI`` write or ``TIME_LO`` read in the first cycle after each of the first four and a ``COUNT_HELD`` read after the fifth, one held reset with time accesses inside it, one that comes while a ``TIME_INC`` write waits, and the writes again afterwards
@@ -523,9 +531,13 @@ What is not covered
   peak counts in "Queue depth" were read in a separate simulation.
 * Start spacing outside the bursts named in the runs' table. The odd start
   spacing burst follows one fixed pattern of idle spans and packet lengths.
-* Egress capacity beyond two pairs of record lengths on one ring. The check
-  allows 4 beats fewer than cycles over about 400 cycles, so a loss below 1%
-  passes.
+* Egress capacity for record lengths other than those of the program length
+  and backpressure runs. The check allows 4 beats fewer than cycles over 400
+  to 2,000 cycles, so a loss below 1% (0.2% in the longest burst) passes.
+* A stray register response after power-up that depends on the state at
+  power-up. The power-on with the resets apart finds one only when the start
+  state holds it. The sign-off command's RTL runs start every register at 0,
+  and its gate-level runs start from three random states and from all ones.
 * Program and ``PROG_LEN`` writes under traffic with capture disabled use
   64-byte packets only, and write and read word 5 alone. ``PROG_LO`` is
   written before the stream, not during it.
