@@ -80,8 +80,13 @@
        if (mac_sent < 0 && mac_queue.size() != 0 && !mac_pause && !gap) begin
          if (sent_count >= SENT_MAX) begin
            stop_run("bench: sent table full");
-@@ -1742,7 +1794,8 @@
-     if (m_axis_tvalid && m_axis_tready && rst_core_n) begin
+@@ -1739,10 +1791,12 @@
+         fail("egress beat changed or withdrawn while stalled");
+       end
+     end
+-    if (m_axis_tvalid && m_axis_tready && rst_core_n) begin
++    // egress still moves beats at edges 1 to 3 after rst_core_n falls
++    if (m_axis_tvalid && m_axis_tready && (rst_core_n || core_reset_cycles <= 3)) begin
        egress_beat(int'(m_axis_tdest), m_axis_tdata, m_axis_tkeep, m_axis_tlast);
      end
 -    egress_held = m_axis_tvalid && !m_axis_tready && rst_core_n;
@@ -90,7 +95,7 @@
      if (!m_axis_tready) begin
        egress_stall_cycle = core_cycle;
      end
-@@ -1775,6 +1828,74 @@
+@@ -1775,6 +1829,74 @@
      end
    end
  
@@ -165,7 +170,7 @@
    // counts since the core reset, as the bench knows them
    function automatic void tally(int e, output int admitted, output int discarded, output int captured,
                                  output int dropped, output int cut);
-@@ -2201,6 +2322,29 @@
+@@ -2201,6 +2323,29 @@
        end
      endtask
  
@@ -195,7 +200,7 @@
      // idle point: traffic stopped, pipeline idle, every expected record arrived whole
      task automatic settle(input string what);
        if (mac_sent >= 0 || (mac_queue.size() != 0 && !mac_pause)) begin
-@@ -2546,6 +2690,74 @@
+@@ -2546,6 +2691,74 @@
        end
      endtask
  
@@ -270,7 +275,7 @@
      // The parser discards up to the first end of packet after a core reset,
      // so one packet goes through with capture disabled before any test.
      task automatic settle_parser();
-@@ -2556,13 +2768,20 @@
+@@ -2556,13 +2769,20 @@
  
      // one segment of a case at line rate: load, enable, send, stop, check
      task automatic run_segment(input int slot, input int segment, input int words, input bit counters,
@@ -292,7 +297,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        stop_capture(1'b0);
        if (counters) begin
-@@ -2577,7 +2796,8 @@
+@@ -2577,7 +2797,8 @@
        int lowest;
        lowest = 1000;
        for (int s = 0; s < case_segments(slot); s++) begin
@@ -302,7 +307,7 @@
          if (segment_count(slot, s) >= 64) begin
            if (rate < lowest) begin
              lowest = rate;
-@@ -2711,13 +2931,16 @@
+@@ -2711,13 +2932,16 @@
        int slot;
        int first_sent;
        int rate;
@@ -319,7 +324,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        $display("FIGURE packets_per_kcycle %0d", rate);
  
-@@ -2729,6 +2952,47 @@
+@@ -2729,6 +2953,47 @@
        end
        stop_capture(1'b0);
        checkpoint("workload");
@@ -367,7 +372,7 @@
      endtask
  
      // the bench's own header layers: IPv4 and IPv6 at each of the seven
-@@ -2842,6 +3106,126 @@
+@@ -2842,6 +3107,126 @@
        run_all_segments(slot, need_rate);
      endtask
  
@@ -494,7 +499,7 @@
      // egress held until ingress stops, then released; every record checked
      task automatic fill_and_release(input int slot, input int packets, input string what);
        int first_sent;
-@@ -2953,6 +3337,11 @@
+@@ -2953,6 +3338,11 @@
        end
        stall_at_line_rate(workload, 500, 300, 1'b1, "egress stall of 500 cycles");
  
@@ -506,7 +511,7 @@
        // random egress stalls at line rate
        load_program(mixed, 0, segment_prog_len(mixed, 0));
        start_capture(1'b0);
-@@ -3031,6 +3420,24 @@
+@@ -3031,6 +3421,24 @@
        stop_traffic();
        checkpoint("core reset with ingress held");
  
@@ -531,7 +536,7 @@
        stop_capture(1'b0);
        checkpoint("end of core resets");
        check_store("program store after core resets");
-@@ -3258,6 +3665,297 @@
+@@ -3258,6 +3666,297 @@
        check_store("program store after the stops");
      endtask
  
@@ -829,7 +834,7 @@
      task automatic test_registers();
        int slot;
        logic [31:0] data;
-@@ -3460,6 +4158,7 @@
+@@ -3460,6 +4159,7 @@
        checkpoint("counting");
        check_store("program store after refused writes");
        read_expect(REG_PROG_LEN, OKAY, 32'd64, 32'hffff_ffff, "PROG_LEN after refused writes");
@@ -837,7 +842,7 @@
  
        // a long core reset: core state refuses, CONTROL still answers
        core_reset_begin();
-@@ -3518,6 +4217,12 @@
+@@ -3518,6 +4218,12 @@
        check_lite_defaults("registers after a lite reset");
        check_store("program store after a lite reset");
  
@@ -850,7 +855,7 @@
        // A core reset that lands while a program write or read waits for the
        // core answers SLVERR, or OKAY if the access finished first. After
        // SLVERR the word may hold either value, since the write can reach the
-@@ -3746,12 +4451,23 @@
+@@ -3746,12 +4452,23 @@
        "limits": watchdog_ps = 40_000_000;
        default: watchdog_ps = 80_000_000;
      endcase
