@@ -20,31 +20,22 @@ module pcf_egress (
   output logic         egress_busy
 );
 
-  // m_axis_tready only opens clock gates and steers the valid flags, so the
-  // compactor sees a registered ready and the port keeps its budget
-  logic         spare_valid;
-  logic [255:0] spare_data;
-  logic [34:0]  spare_side;
-  logic         out_open;
-  logic         record_move;
-  logic         out_load;
-  logic         spare_load;
-  logic         out_clk;
-  logic         spare_clk;
+  // The compactor's output queue holds beats while the port is stalled, so
+  // egress is a single register stage and m_axis_tready reaches the queue's
+  // read side through one gate.
+  logic out_open;
+  logic out_load;
+  logic out_clk;
 
-  assign record_ready = ~spare_valid;
   assign out_open = ~m_axis_tvalid | m_axis_tready;
-  assign record_move = record_valid & ~spare_valid;
-  assign out_load = out_open & (spare_valid | record_move);
-  assign spare_load = record_move & ~out_open;
+  assign record_ready = out_open;
+  assign out_load = out_open & record_valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
-      m_axis_tvalid <= ~out_open | spare_valid | record_move;
-      spare_valid <= spare_load | (spare_valid & ~out_open);
+      m_axis_tvalid <= ~out_open | record_valid;
     end
   end
 
@@ -55,31 +46,19 @@ module pcf_egress (
     .gated_clk(out_clk)
   );
 
-  pcf_clock_gate u_spare_gate (
-    .clk      (clk_core),
-    .enable   (spare_load),
-    .scan_en  (scan_en),
-    .gated_clk(spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= record_data;
-    spare_side <= {record_keep, record_dest, record_last};
-  end
-
   always_ff @(posedge out_clk) begin
-    m_axis_tdata <= spare_valid ? spare_data : record_data;
+    m_axis_tdata <= record_data;
   end
 
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       {m_axis_tkeep, m_axis_tdest, m_axis_tlast} <= '0;
     end else begin
-      {m_axis_tkeep, m_axis_tdest, m_axis_tlast} <= spare_valid ? spare_side : {record_keep, record_dest, record_last};
+      {m_axis_tkeep, m_axis_tdest, m_axis_tlast} <= {record_keep, record_dest, record_last};
     end
   end
 
-  assign egress_busy = m_axis_tvalid | spare_valid;
+  assign egress_busy = m_axis_tvalid;
 
   // Checks start once the reset has been low for several cycles in a row,
   // longer than a random start state can hold its register chain low.
