@@ -731,9 +731,10 @@ $(BENCH_SRC)/patched: $(BUILD)/stamps/bench_sources.sum
 
 bench-sources: $(BENCH_SRC)/patched
 
-# make signoff builds and signs off both grades side by side, each in its own build folder
-# (SIGNOFF_GRADES limits it to one), then checks the 1 GHz grade's abstracts against the
-# 900 MHz grade's; it names each step that failed and then fails.
+# make signoff builds and signs off both grades one after the other, each in its own build
+# folder (SIGNOFF_GRADES limits it to one), then checks the 1 GHz grade's abstracts against
+# the 900 MHz grade's; it names each step that failed and then fails. The grades don't run
+# side by side, because one top's sign-off takes most of the machine's memory.
 # A grade's own sign-off (signoff-grade) takes both levels from their sources to GDS, runs
 # the sign-off command on each in turn, and then the project's checks on its layouts.
 SIGNOFF_GRADES ?= 900mhz 1ghz
@@ -755,5 +756,5 @@ signoff-drop-in:
 
 signoff: python-packages
 	$(RUN_TARGETS) --log-dir build/logs/signoff-grades \
-	  --phase $(words $(SIGNOFF_GRADES)):$(subst $(space),$(comma),$(addprefix signoff-,$(SIGNOFF_GRADES))) \
+	  --phase 1:$(subst $(space),$(comma),$(addprefix signoff-,$(SIGNOFF_GRADES))) \
 	  $(if $(filter 1ghz,$(SIGNOFF_GRADES)),--phase 1:signoff-drop-in)
