@@ -147,9 +147,11 @@ set scan_fold_runs_um 50
 set scan_sync_pairs 1
 
 # placement
-# The hub's cells fill about a third of the area that the tiles and SRAMs leave them, and
-# a density of 0.70 packed them into the payload SRAMs' channel and the spine.
-set place_density 0.55
+# The hub's cells fill about a third of the area that the tiles and SRAMs leave them. A
+# density of 0.70 packed them into the payload SRAMs' channel and the spine. At 0.55 the
+# compactor spread west over the lower west payload SRAM, and the 220 of its nets that
+# crossed that SRAM overflowed the global route at its pin face.
+set place_density 0.60
 # The placer's own buffering is left out: its buffers join no spine region, so the
 # regions would push those on spine nets into the hub. Repair at detailed placement
 # buffers instead, once the regions hold only their members.
