@@ -107,8 +107,9 @@ addition, from the fifth cycle of a held ``rst_core_n`` ``s_axis_tready`` and
 ``rst_lite_n`` the register port must raise no ready and no valid, with
 ``test_mode`` high or low. Control outputs must never be unknown once the
 resets have acted. The egress model takes every beat that moves while
-``rst_core_n`` is high and at edges 1 to 3 after it falls, since the egress
-register leaves reset only at edge 3.
+``rst_core_n`` is high and, once the port has been released after a reset,
+at edges 1 to 3 after it falls, since the egress register takes the domain
+reset only at edge 3.
 
 Models
 ------

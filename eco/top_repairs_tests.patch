@@ -1,6 +1,14 @@
 --- a/tb/pcf_tb.sv
 +++ b/tb/pcf_tb.sv
-@@ -282,6 +282,21 @@
+@@ -268,6 +268,7 @@
+   bit egress_held = 1'b0;
+   logic [290:0] egress_held_beat;
+   int core_reset_cycles = 0;
++  bit core_released = 1'b0;
+   bit dma_seeded = 1'b0;
+ 
+   // traffic source for the reset and random runs
+@@ -282,6 +283,21 @@
    int core_first_reads = 0;
    int lite_first_reads = 0;
  
@@ -22,7 +30,7 @@
    function automatic longint now_ps();
      return longint'($realtime * 1000.0);
    endfunction
-@@ -1390,6 +1405,31 @@
+@@ -1390,6 +1406,31 @@
      sent_start_cycle[i] = core_cycle;
      sent_epoch[i] = core_epoch;
      sent_lost[i] = core_reset_window;
@@ -54,7 +62,7 @@
    endfunction
  
    always @(posedge clk_core) begin : mac
-@@ -1399,6 +1439,9 @@
+@@ -1399,6 +1440,9 @@
        mac_seeded = 1'b1;
      end
      moved = s_axis_tvalid && s_axis_tready;
@@ -64,7 +72,7 @@
      if (!s_axis_tready && rst_core_n) begin
        ingress_ready_low++;
      end
-@@ -1421,6 +1464,15 @@
+@@ -1421,6 +1465,15 @@
      if (moved || !s_axis_tvalid) begin
        bit gap;
        gap = (mac_gap_percent != 0) && ($urandom_range(99) < mac_gap_percent);
@@ -80,13 +88,22 @@
        if (mac_sent < 0 && mac_queue.size() != 0 && !mac_pause && !gap) begin
          if (sent_count >= SENT_MAX) begin
            stop_run("bench: sent table full");
-@@ -1739,10 +1791,12 @@
+@@ -1724,6 +1777,7 @@
+         end
+       end
+     end else begin
++      core_released |= core_reset_cycles != 0;
+       core_reset_cycles = 0;
+     end
+     if (clocks_running && core_release_ps != EDGE_NEVER && now_ps() > core_release_ps + 20*core_period_ps) begin
+@@ -1739,10 +1793,13 @@
          fail("egress beat changed or withdrawn while stalled");
        end
      end
 -    if (m_axis_tvalid && m_axis_tready && rst_core_n) begin
-+    // egress still moves beats at edges 1 to 3 after rst_core_n falls
-+    if (m_axis_tvalid && m_axis_tready && (rst_core_n || core_reset_cycles <= 3)) begin
++    // Egress still moves beats at edges 1 to 3 after rst_core_n falls, once the
++    // domain has been out of reset; before its first reset its state is unknown.
++    if (m_axis_tvalid && m_axis_tready && (rst_core_n || (core_released && core_reset_cycles <= 3))) begin
        egress_beat(int'(m_axis_tdest), m_axis_tdata, m_axis_tkeep, m_axis_tlast);
      end
 -    egress_held = m_axis_tvalid && !m_axis_tready && rst_core_n;
@@ -95,7 +112,7 @@
      if (!m_axis_tready) begin
        egress_stall_cycle = core_cycle;
      end
-@@ -1775,6 +1829,74 @@
+@@ -1775,6 +1832,74 @@
      end
    end
  
@@ -170,7 +187,7 @@
    // counts since the core reset, as the bench knows them
    function automatic void tally(int e, output int admitted, output int discarded, output int captured,
                                  output int dropped, output int cut);
-@@ -2201,6 +2323,29 @@
+@@ -2201,6 +2326,29 @@
        end
      endtask
  
@@ -200,7 +217,7 @@
      // idle point: traffic stopped, pipeline idle, every expected record arrived whole
      task automatic settle(input string what);
        if (mac_sent >= 0 || (mac_queue.size() != 0 && !mac_pause)) begin
-@@ -2546,6 +2691,74 @@
+@@ -2546,6 +2694,74 @@
        end
      endtask
  
@@ -275,7 +292,7 @@
      // The parser discards up to the first end of packet after a core reset,
      // so one packet goes through with capture disabled before any test.
      task automatic settle_parser();
-@@ -2556,13 +2769,20 @@
+@@ -2556,13 +2772,20 @@
  
      // one segment of a case at line rate: load, enable, send, stop, check
      task automatic run_segment(input int slot, input int segment, input int words, input bit counters,
@@ -297,7 +314,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        stop_capture(1'b0);
        if (counters) begin
-@@ -2577,7 +2797,8 @@
+@@ -2577,7 +2800,8 @@
        int lowest;
        lowest = 1000;
        for (int s = 0; s < case_segments(slot); s++) begin
@@ -307,7 +324,7 @@
          if (segment_count(slot, s) >= 64) begin
            if (rate < lowest) begin
              lowest = rate;
-@@ -2711,13 +2932,16 @@
+@@ -2711,13 +2935,16 @@
        int slot;
        int first_sent;
        int rate;
@@ -324,7 +341,7 @@
        rate = rate_per_kcycle(first_sent, sent_count);
        $display("FIGURE packets_per_kcycle %0d", rate);
  
-@@ -2729,6 +2953,47 @@
+@@ -2729,6 +2956,47 @@
        end
        stop_capture(1'b0);
        checkpoint("workload");
@@ -372,7 +389,7 @@
      endtask
  
      // the bench's own header layers: IPv4 and IPv6 at each of the seven
-@@ -2842,6 +3107,126 @@
+@@ -2842,6 +3110,126 @@
        run_all_segments(slot, need_rate);
      endtask
  
@@ -499,7 +516,7 @@
      // egress held until ingress stops, then released; every record checked
      task automatic fill_and_release(input int slot, input int packets, input string what);
        int first_sent;
-@@ -2953,6 +3338,11 @@
+@@ -2953,6 +3341,11 @@
        end
        stall_at_line_rate(workload, 500, 300, 1'b1, "egress stall of 500 cycles");
  
@@ -511,7 +528,7 @@
        // random egress stalls at line rate
        load_program(mixed, 0, segment_prog_len(mixed, 0));
        start_capture(1'b0);
-@@ -3031,6 +3421,24 @@
+@@ -3031,6 +3424,24 @@
        stop_traffic();
        checkpoint("core reset with ingress held");
  
@@ -536,7 +553,7 @@
        stop_capture(1'b0);
        checkpoint("end of core resets");
        check_store("program store after core resets");
-@@ -3258,6 +3666,297 @@
+@@ -3258,6 +3669,297 @@
        check_store("program store after the stops");
      endtask
  
@@ -834,7 +851,7 @@
      task automatic test_registers();
        int slot;
        logic [31:0] data;
-@@ -3460,6 +4159,7 @@
+@@ -3460,6 +4162,7 @@
        checkpoint("counting");
        check_store("program store after refused writes");
        read_expect(REG_PROG_LEN, OKAY, 32'd64, 32'hffff_ffff, "PROG_LEN after refused writes");
@@ -842,7 +859,7 @@
  
        // a long core reset: core state refuses, CONTROL still answers
        core_reset_begin();
-@@ -3518,6 +4218,12 @@
+@@ -3518,6 +4221,12 @@
        check_lite_defaults("registers after a lite reset");
        check_store("program store after a lite reset");
  
@@ -855,7 +872,7 @@
        // A core reset that lands while a program write or read waits for the
        // core answers SLVERR, or OKAY if the access finished first. After
        // SLVERR the word may hold either value, since the write can reach the
-@@ -3746,12 +4452,23 @@
+@@ -3746,12 +4455,23 @@
        "limits": watchdog_ps = 40_000_000;
        default: watchdog_ps = 80_000_000;
      endcase
