@@ -6,8 +6,8 @@ SHELL := /bin/bash
 .SECONDARY:
 .DEFAULT_GOAL := all
 
-# Speed grades. GRADE=900mhz (the default) builds release 1.3 into build/, GRADE=1ghz its
-# 1 GHz grade (release 1.4) into build/1ghz/, with the grade's constraints
+# Speed grades. GRADE=900mhz (the default) builds release 1.5 into build/, GRADE=1ghz its
+# 1 GHz grade (1.6, not yet closed) into build/1ghz/, with the grade's constraints
 # (constraints/LEVEL_1ghz.func.sdc), flow settings (flow/LEVEL_1ghz.tcl) and sign-off
 # configurations (signoff/LEVEL_1ghz.toml). Both build from the same RTL.
 GRADE ?= 900mhz
@@ -270,15 +270,15 @@ top-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_VIEWS)/pcf_top.v $(TOP_SHIFT_LIBS)
 # views also read. The kit's rules hold one process corner, so one file serves sign-off's
 # SS, TT and FF. Each mode's constraints are written out by the timing tool on the
 # extracted layout, so that they stand alone.
-# Release 1.3 is the 900 MHz grade and release 1.4 its 1 GHz grade (GRADE=1ghz), each with
+# Release 1.5 is the 900 MHz grade and 1.6 its 1 GHz grade (GRADE=1ghz), each with
 # both levels from its own flow; both hand off a Liberty view of each level for each mode.
 # Earlier releases are built from their own commits (README).
-HANDOFF_RELEASE := $(if $(GRADE_TAG),1.4,1.3)
+HANDOFF_RELEASE := $(if $(GRADE_TAG),1.6,1.5)
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_TOP_DIR := $(BUILD)/pcf_top
 HANDOFF_TOP_GDS := $(TOP_GDS)
 HANDOFF_TOP_TARGETS := top-views top-gds
-HANDOFF_NAME := $(HANDOFF_RELEASE), $(if $(GRADE_TAG),the 1 GHz grade of release 1.3 (GRADE=1ghz),the 900 MHz grade), both levels from their own flow
+HANDOFF_NAME := $(HANDOFF_RELEASE), $(if $(GRADE_TAG),the 1 GHz grade of release 1.5 (GRADE=1ghz),the 900 MHz grade), both levels from their own flow
 HANDOFF_RC_CORNERS := SS TT FF
 HANDOFF_TILE_VIEWS := pcf_tile.lef pcf_tile_slow.lib pcf_tile_typical.lib pcf_tile_fast.lib pcf_tile.v \
   $(notdir $(TILE_SHIFT_LIBS))

@@ -9,16 +9,17 @@ to M7. The ports, registers and their outcomes are in the Derwent-PCF
 interface specification, and the floorplan, clocking and power are derived in
 the Derwent-PCF specification.
 
-The block is built in two speed grades from one RTL: release 1.3 runs
-``clk_core`` at 900 MHz and release 1.4 at 1.0 GHz. Both replace releases
-1.0.1, 1.1 and 1.2 and drop in where release 1.1 stood, since ``make
-check-drop-in-1.1`` found the outline and all 781 pins of the top, and the
-outline and all 431 pins of the tile, equal to release 1.1's in direction,
-shape and place along the edge at both grades.
+Release 1.5 runs ``clk_core`` at 900 MHz. Release 1.4 runs it at 1.0 GHz,
+from the RTL of release 1.3, which lacks release 1.5's compactor output queue
+and its power-up rule for the resets. Both replace releases 1.0.1, 1.1 and 1.2
+and drop in where release 1.1 stood, since ``make check-drop-in-1.1`` found the
+outline and all 781 pins of the top, and the outline and all 431 pins of the
+tile, equal to release 1.1's in direction, shape and place along the edge.
 
-The figures below are release 1.3's, and the last section gives those of
-release 1.4 that differ. Each figure names the run that gave it: ``tile-11``
-and ``top-16`` are the sign-off runs of release 1.3's tile and top.
+The figures below that name the runs ``tile-11`` and ``top-16`` are those of
+release 1.3's layout, which has release 1.5's floorplan, pins, grid, clocks and
+constraints. Release 1.5's own sign-off figures are in the README, and the last
+section gives those of release 1.4 that differ.
 
 Placement
 ---------
@@ -526,8 +527,8 @@ memories.
 Views
 -----
 
-``make handoff`` builds every view of release 1.3 from a clean checkout into
-``build/handoff/1.3``, rebuilding both levels where they are not built, and
+``make handoff`` builds every view of release 1.5 from a clean checkout into
+``build/handoff/1.5``, rebuilding both levels where they are not built, and
 writes ``manifest.tsv`` with the release, each file's size, sha256, level,
 corner or mode and the commit.
 
@@ -628,10 +629,14 @@ the kit's sequential Liberty with that condition removed
 Release 1.4, the 1 GHz grade
 ----------------------------
 
-Release 1.4 is built from the same RTL as release 1.3, with the same outline,
+Release 1.4 is built from the RTL of release 1.3, with the same outline,
 pins, pin shapes and bumps, and its own layouts with ``clk_core`` at 1.000 ns,
-so that the block carries 500 Mpps. It is built with ``GRADE=1ghz`` into
-``build/1ghz``. Placement, Pins, the clock relations, Port budgets, Resets,
+so that the block carries 500 Mpps. It is built at commit 42d6ba3 with
+``GRADE=1ghz`` into ``build/1ghz``. Its register slave clears the record of a
+cut access only while both the lite and the core domain are in reset, so at
+power-up ``rst_core_n`` and ``rst_lite_n`` must be asserted together, and its
+compactor falls below one egress beat a cycle for some mixes of record
+lengths that average 64 bytes. Placement, Pins, the clock relations, Port budgets, Resets,
 Power's grid and shares, Scan and test, Estimates and Views hold for it except
 where this section says otherwise. The figures that name release 1.3's runs do
 not apply to it.
@@ -684,6 +689,6 @@ typical and fast by 364.9, 274.6 and 223.3 ps for ``rst_core_n``, 422.1, 314.6
 and 252.2 ps for ``rst_lite_n``, and 172.8, 130.8 and 107.0 ps for
 ``rst_time_n``.
 
-``make GRADE=1ghz handoff`` builds release 1.4's views into
+At commit 42d6ba3, ``make GRADE=1ghz handoff`` builds release 1.4's views into
 ``build/1ghz/handoff/1.4``, with a manifest that names the grade and its
 commit.

@@ -39,7 +39,7 @@ Patches
      - The model gains ``core_in_reset`` (the core's reset from the port through the synchronizer) and ``held_count``, with four known-answer tests. The testbench counts the same way at the ports and checks every ``COUNT_HELD`` read against that count, over the cycles from just before the address is taken to the data.
    * - ``top_repairs_tests.patch``
      - ``tb/pcf_tb.sv``
-     - Applied after ``count_held_tests.patch``. Checks of start spacing at line rate (workload and program length runs), egress at one beat a cycle for records of unequal length (program length and backpressure runs), a power-on with the resets apart with no register response after the lite reset (lite reset run), program and ``PROG_LEN`` writes with capture disabled under traffic and accesses across a lite reset (register run), four core resets at line rate (core reset run), and no ready or valid at an edge that a domain takes in reset (every run).
+     - Applied after ``count_held_tests.patch``. Checks of start spacing at line rate (workload and program length runs), egress at one beat a cycle for records of unequal length (program length and backpressure runs), a power-on with the resets apart with no register response after the lite reset (lite reset run), program and ``PROG_LEN`` writes with capture disabled under traffic and accesses across a lite reset (register run), four core resets at line rate (core reset run), no ready or valid at an edge that a domain takes in reset (every run), and egress beats taken at edges 1 to 3 after a core reset port falls (every run).
 
 The offset is kept in ``pcf_regs`` and in the testbench package, not in
 ``pcf_pkg``, because ``pcf_pkg`` is also a source of the hardened tile, whose
