@@ -638,7 +638,8 @@ both speed grades. The payload ring is not the limit here, because 104 packets
 of two beats fill 208 of its 512 beats. Each entry costs about 150 cells. The
 top synthesized to 47,862 cells with 76 entries and to 52,165 with 105 (run
 ``top-14``), about 148 cells an entry. With 106 entries and the repairs of
-release 1.3 it synthesized to 54,954 cells (run ``top-16``).
+release 1.3 it synthesized to 54,954 cells (run ``top-16``), and with release
+1.5's compactor output queue and single egress stage to 56,114 (run ``top-18``).
 
 The compactor takes packets in arrival order. It skips a dropped packet
 without reading its beats. For a captured packet it reads the first

@@ -64,3 +64,5 @@ top-1ghz-06-signoff-1.4,signoff,0.0,0.0,8.3,0,0,15116
 top-17-release-1.3,signoff,0.0,0.0,7.4,0,0,15160
 tile-12-release-1.3,signoff,0.0,0.0,8.2,0,0,4267.9
 top-1ghz-07-release-1.4,signoff,0.0,0.0,8.3,0,0,15116
+tile-13-release-1.5,signoff,0.0,0.0,8.2,0,0,4267.9
+top-18-release-1.5,signoff,0.0,0.0,8.3,0,0,15424

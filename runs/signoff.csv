@@ -32,19 +32,19 @@ pcf_tile_1ghz,wire_length_um,175302
 pcf_top,bench_packets_per_kcycle,500
 pcf_top,bench_steady_from_ns,3800
 pcf_top,bench_steady_to_ns,8244
-pcf_top,cell_area_um2,15160.4
+pcf_top,cell_area_um2,15424.1
 pcf_top,core_area_um2,113238
 pcf_top,die_area_um2,115200
 pcf_top,excepted_endpoints,1048
 pcf_top,exceptions,44
-pcf_top,hold_slack_ns,0.007381
+pcf_top,hold_slack_ns,0.008287
 pcf_top,max_delays_ns,17.333
 pcf_top,period_ns,1.111
-pcf_top,power_mw,109.312
-pcf_top,setup_slack_ns,0.129633
-pcf_top,synth_cells,54954
-pcf_top,timed_endpoints,105076
-pcf_top,wire_length_um,914377
+pcf_top,power_mw,110.478
+pcf_top,setup_slack_ns,0.141283
+pcf_top,synth_cells,56114
+pcf_top,timed_endpoints,107564
+pcf_top,wire_length_um,882562
 pcf_top_1ghz,bench_packets_per_kcycle,500
 pcf_top_1ghz,bench_steady_from_ns,3423
 pcf_top_1ghz,bench_steady_to_ns,7423
