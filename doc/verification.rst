@@ -454,6 +454,14 @@ changes one or two cycles early. The mutant check's run caught it
 (``test=reset_lite`` failed), and each of the twelve runs fails on it in a
 simulation of a scratch copy outside sign-off.
 
+In release 1.5's top one drawn mutant of the control logic survives (run
+``top-18``, 19 of 20): ``u_compactor.idle`` of a ring is not cleared when a
+chunk or tail of that ring issues. The ring then flushes its partial beat
+``FLUSH_CYCLES`` after the previous clear instead of after the last chunk.
+The bench checks a flush only against the last beat of the ring and the end
+of the packet that it closes, with 8 cycles of slack, and in no run did the
+early flush fall inside that window. No test was added for it.
+
 One drawn mutant survives in the tile, and no input at the ports can reveal
 it:
 
