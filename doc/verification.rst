@@ -459,8 +459,8 @@ In release 1.5's top one drawn mutant of the control logic survives (run
 chunk or tail of that ring issues. The ring then flushes its partial beat
 ``FLUSH_CYCLES`` after the previous clear instead of after the last chunk.
 The bench checks a flush only against the last beat of the ring and the end
-of the packet that it closes, with 8 cycles of slack, and in no run did the
-early flush fall inside that window. No test was added for it.
+of the packet that it closes, with 8 cycles of slack. Why no run caught it was
+not analysed, and no test was added for it.
 
 One drawn mutant survives in the tile, and no input at the ports can reveal
 it:
