@@ -169,7 +169,7 @@ every result and may be a link to a folder elsewhere.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the drop-in check's cases, the tile's equivalence, floorplan check and early sign-off. `.ci/run` in a clean clone of 04c2f6e with an empty HOME passed its 13 steps in 7.0 minutes, against a 20-minute aim (`runs/ci-timing.rst`) |
+| `make ci` | the test command, in three branches side by side on 15 cores: the testbench with coverage and mutants; the tile's flow through placement, its views, the top's synthesis, the top's floorplan to its taps with the floorplan check, and the top's early sign-off on its synthesized netlist; model tests, the drop-in check's cases, the tile's equivalence, floorplan check and early sign-off. `.ci/run` in a clean clone of c4bd7d3 with an empty HOME passed its 13 steps in 9.8 minutes, against a 20-minute aim (`runs/ci-timing.rst`) |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-final`, `make top-final` | each level routed, with its final reports |
 | `make tile-gds`, `make top-gds`, `make tile-views`, `make top-views` | the GDS of each level, each level's LEF, Liberty of both modes at three corners, and netlist |
